@@ -1,0 +1,46 @@
+{
+  "top": "sve_top",
+  "files": [
+    "rtl/sve_pkg.sv",
+    "rtl/sve_sram_2p512x32.sv",
+    "rtl/sve_clock_gate.sv",
+    "rtl/sve_sync_bit.sv",
+    "rtl/sve_reset_sync.sv",
+    "rtl/sve_spec_in.sv",
+    "rtl/sve_ifft16.sv",
+    "rtl/sve_intensity.sv",
+    "rtl/sve_look_writer.sv",
+    "rtl/sve_doppler.sv",
+    "rtl/sve_corr_ctrl.sv",
+    "rtl/sve_corr_window.sv",
+    "rtl/sve_lag_unit.sv",
+    "rtl/sve_corr_results.sv",
+    "rtl/sve_peak_search.sv",
+    "rtl/sve_lsq_fit.sv",
+    "rtl/sve_record_out.sv",
+    "rtl/sve_apb_regs.sv",
+    "rtl/sve_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "sve_tb",
+    "files": ["tb/sve_sram_monitor_pkg.sv", "tb/sve_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sve_model.py",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sve_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
