@@ -1,0 +1,241 @@
+====================
+SVE Engine Interface
+====================
+
+The SVE engine is seen through four interfaces, each on one die edge. Image
+chips enter as azimuth spectra on the spectrum port (west), one velocity record
+per chip leaves on the record port (east), control and status sit behind an
+APB3 slave (north), and the clock, reset and scan pins enter on the south edge.
+Word formats, cycle figures and reset lengths are given once in the SVE Engine
+Specification and are cited here by section.
+
+
+1 Ports
+=======
+
+The ports of sve_top are listed below. The reset value is the value that an
+output holds while the logic behind it is in reset. All outputs come from
+flops, and each port is sampled or launched on the rising edge of its clock.
+
+===========  ===  =====  ========  =====  =====  ==================================
+Port         Dir  Width  Clock     Edge   Reset  Meaning
+===========  ===  =====  ========  =====  =====  ==================================
+spec_valid   in   1      clk_core  west          a word is offered on spec_data
+spec_ready   out  1      clk_core  west   0      the engine takes the offered word
+spec_sop     in   1      clk_core  west          the offered word is header word 0
+spec_data    in   32     clk_core  west          header or sample word
+rec_valid    out  1      clk_core  east   0      a record is offered on rec_data
+rec_ready    in   1      clk_core  east          the refocus stage takes the record
+rec_data     out  80     clk_core  east   0      velocity record
+pclk         in   1                north         APB clock
+presetn      in   1      async     north         APB reset, active low
+apb_psel     in   1      pclk      north         slave selected
+apb_penable  in   1      pclk      north         access phase
+apb_pwrite   in   1      pclk      north         write when 1, read when 0
+apb_paddr    in   12     pclk      north         byte address, bits 1:0 ignored
+apb_pwdata   in   32     pclk      north         write data
+apb_prdata   out  32     pclk      north  0      read data
+apb_pready   out  1      pclk      north  0      access completes at the next edge
+apb_pslverr  out  1      pclk      north  0      access refused
+clk_core     in   1                south         core clock
+rst_core_n   in   1      async     south         core reset, active low
+scan_mode    in   1      static    south         resets straight from their pins
+scan_en      in   1      both      south         shift, opens every clock gate
+scan_in      in   8      both      south         chain inputs
+scan_out     out  8      both      south         chain outputs
+===========  ===  =====  ========  =====  =====  ==================================
+
+In functional mode scan_mode and scan_en are held low. The clocks, their
+periods and the minimum length of each reset are given in the SVE Engine
+Specification, sections 9.1 and 9.3, and the port budgets in section 13.2.
+
+
+2 Spectrum port
+===============
+
+A word is transferred at a rising edge of clk_core at which spec_valid and
+spec_ready are both high. spec_ready comes from a flop and does not depend on
+spec_valid in the same cycle. Only a word present at a transfer edge is taken,
+so the source may change or withdraw a word that has not been taken.
+
+A chip is sent as four header words and 4,096 sample words, with spec_sop high
+on the first header word only (SVE Engine Specification, section 2.1). The
+source may pause at any word by holding spec_valid low. spec_ready stays high
+from the header of a chip to its last sample, and is low between chips under
+the conditions of section 6.1 of the specification. Out-of-place and missing
+spec_sop are handled as in section 7 of the specification.
+
+
+3 Record port
+=============
+
+A record is transferred at a rising edge of clk_core at which rec_valid and
+rec_ready are both high. Once raised, rec_valid stays high and rec_data stays
+stable until the record is taken. rec_valid does not wait for rec_ready, and
+rec_ready may stay low for any length of time. Records leave in chip order and
+none is dropped. The record layout is given in section 2.3 of the
+specification.
+
+
+4 APB port
+==========
+
+The slave follows AMBA 3 APB with apb_pready and apb_pslverr. It starts an
+access by the rule of section 8 of the specification, and a transfer without a
+wait state runs as listed below, with the cycles numbered from the setup
+phase.
+
+=====  ========  ===========  ==========  ==================================================
+Cycle  apb_psel  apb_penable  apb_pready  Event at the closing edge
+=====  ========  ===========  ==========  ==================================================
+1      1         0            0           the slave performs the write, or loads apb_prdata,
+                                          and loads apb_pslverr, then raises apb_pready
+2      1         1            1           the transfer completes and apb_pready falls
+3      1         0            0           setup phase of a following transfer, started as
+                                          in cycle 1
+=====  ========  ===========  ==========  ==================================================
+
+apb_paddr, apb_pwrite and apb_pwdata must be valid in the setup phase, as APB
+requires. A write takes effect at the closing edge of the setup phase, and a
+read returns the register value at that edge. apb_prdata and apb_pslverr are
+valid while apb_pready is high.
+
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The registers are 32 bits wide at word addresses, decoded from apb_paddr[11:2].
+They are listed below with their fields. Bits not listed read as zero and
+ignore writes.
+
+======  ========  =====  =============  ======  ==========  ==================================================
+Offset  Register  Bits   Field          Access  Reset       Meaning
+======  ========  =====  =============  ======  ==========  ==================================================
+0x000   ID        31:0   ID             RO      0x53564501  block identity
+0x004   CTRL      0      ENABLE         RW      1           0 holds spec_ready low from the next chip boundary
+0x008   CLEAR     0      CLEAR          WO      0           writing 1 clears CHIPS, RECORDS and FRAMING
+0x00C   STATUS    0      CORE_RESET     RO      1           the pclk side sees the core in reset
+0x00C   STATUS    1      CLEAR_PENDING  RO      0           a clear is in flight
+0x00C   STATUS    2      BUSY           RO, S   0           a chip or record is in the engine
+0x010   CHIPS     15:0   CHIPS          RO, S   0           chips committed, wrapping
+0x014   RECORDS   15:0   RECORDS        RO, S   0           records taken at the record port, wrapping
+0x018   FRAMING   15:0   FRAMING        RO, S   0           framing errors, wrapping
+0x01C   LAST_ID   15:0   LAST_ID        RO, S   0           chip ID of the last record formed
+0x020   RANGE01   11:0   RANGE0         RO, S   0           range offset of surface 0, last record formed
+0x020   RANGE01   27:16  RANGE1         RO, S   0           range offset of surface 1, last record formed
+0x024   RANGE2    11:0   RANGE2         RO, S   0           range offset of surface 2, last record formed
+======  ========  =====  =============  ======  ==========  ==================================================
+
+A chip is committed when its sample 4,095 is accepted, and framing errors are
+counted as in section 7 of the specification. A record is formed when it
+enters the record port. Its range offsets are in Q3.8, and the bits above each
+offset read zero rather than its sign. BUSY is high while a
+chip is open at the spectrum port or in flight in the engine, or a record has
+not been taken.
+
+5.2 Errors and side effects
+---------------------------
+
+An access completes with apb_pslverr high in the cases below, and a refused
+write has no effect.
+
+* An address outside the map, which also reads zero.
+* A write to a read-only register.
+* A write to CTRL or CLEAR while STATUS.CORE_RESET is 1.
+
+A read of CLEAR returns zero without error. A write of 0 to CLEAR.CLEAR does
+nothing. STATUS.CLEAR_PENDING rises at the write that requests a clear and
+falls once the core has cleared the counters and a snapshot taken after the
+clear has been loaded, within 40 pclk cycles while the core runs.
+
+5.3 Snapshot
+------------
+
+The fields marked S are read from a snapshot of the core taken in one clk_core
+cycle and carried to pclk by request and acknowledge. The snapshot is
+refreshed continuously, and a change in the core reaches these fields within
+20 pclk cycles. A read always returns fields of one complete snapshot. While
+STATUS.CORE_RESET is 1 the fields hold their last values. After presetn they
+read zero until the first snapshot has been loaded.
+
+
+6 Requests that meet
+====================
+
+Where two requests can meet on one address or resource, the outcome is listed
+below. "Order free" means that either order can occur and both are correct.
+
+=================================================  =================================================================
+Case                                               Outcome
+=================================================  =================================================================
+Header of the next chip while the last look of     Both go ahead. Each pixel uses the shift of its chip, and each
+the previous chip is still in the pipeline         record carries the context of its chip.
+Pause between looks                                No effect on any pixel latency.
+Pause inside a look                                Only the pixels of that look are delayed, each by at most the
+                                                   length of the pause (specification, section 6.2).
+spec_sop inside a chip                             The chip is cut and discarded, and the new chip opens at that
+                                                   word (specification, section 7). Frames of an earlier complete
+                                                   chip still in the pipeline are kept.
+Chip sent without spec_sop                         Its words are dropped up to the next spec_sop, counted as one
+                                                   framing error.
+rec_ready low for a long time                      At most four chips are held (specification, section 6.1), then
+                                                   spec_ready stays low at the next header. Records leave in chip
+                                                   order once rec_ready rises, and none is dropped.
+Header offered while all look banks and context    spec_ready stays low until a bank and an entry are free.
+entries are taken
+Write to CTRL or CLEAR while STATUS.CORE_RESET     apb_pslverr is high and the write has no effect.
+is 1
+Write to CTRL or CLEAR within three pclk cycles    Order free. The write may complete without error. A CLEAR so
+after rst_core_n falls                             written has no effect, and a CTRL value so written is kept and
+                                                   used by the core after its reset.
+Counter clear and counter increment in the same    The clear wins and the counter is zero.
+clk_core cycle
+CTRL.ENABLE cleared inside a chip                  The chip completes and gives its record. spec_ready goes low at
+                                                   the next chip boundary and stays low while ENABLE is 0.
+CTRL.ENABLE changed while a header is offered      ENABLE reaches the core within three clk_core cycles of the
+between chips                                      writing edge. A header offered in that time is taken or held,
+                                                   order free.
+Write to CLEAR while STATUS.CLEAR_PENDING is 1     Merged with the pending clear, without error. No second clear
+                                                   is made.
+Read of an S field while a snapshot is loaded      Order free. The read returns the old or the new snapshot, whole.
+Write to CTRL followed by a read of CTRL           The read returns the written value.
+Record taken in the cycle a new record is formed   Both go ahead. The new record waits in the skid slot or the
+                                                   output register.
+=================================================  =================================================================
+
+
+7 Resets at the ports
+=====================
+
+The effect of each reset on each port, asserted at any cycle of a transfer, is
+listed below. Each reset must last at least the minimum length of section 9.3
+of the specification.
+
+==================  ==========================================  ==========================================
+Reset               Spectrum and record ports                   APB port
+==================  ==========================================  ==========================================
+rst_core_n alone    spec_ready, rec_valid and rec_data fall at  Accesses go on. STATUS.CORE_RESET rises
+                    once. The word on offer is not taken, and   within three pclk cycles and writes to CTRL
+                    every chip in flight and every record not   and CLEAR are refused while it is 1. A
+                    yet taken are lost. After the reset the     clear in flight is dropped. CTRL.ENABLE is
+                    source starts again with spec_sop, and      kept.
+                    spec_ready rises as in section 9.3 of the
+                    specification.
+presetn alone       No effect. Chips, records and counters go   apb_pready, apb_prdata and apb_pslverr fall
+                    on. CTRL.ENABLE returns to 1 and reaches    at once and an access under way is not
+                    the core within three clk_core cycles.      completed. If apb_psel is still 1 after the
+                                                                reset, the access starts again and
+                                                                completes with the effect of one access
+                                                                made after the reset. A clear in flight is
+                                                                made once or not at all.
+Both together       As rst_core_n alone.                        As presetn alone. STATUS.CORE_RESET reads
+                                                                1 until the core reset has ended and
+                                                                crossed.
+==================  ==========================================  ==========================================
+
+Each side of a crossing ignores the other until both reset states have
+crossed, so no reset, alone or with the other, in any cycle of a crossing,
+makes a clear act that was not written after it.

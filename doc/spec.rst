@@ -1,0 +1,819 @@
+========================
+SVE Engine Specification
+========================
+
+The SVE engine estimates the velocity of one AIS-cued ship per image chip in
+a spaceborne SAR ship monitor. Each chip arrives from the focusing core as 64
+range bins of 64 azimuth spectral bins. The engine splits each spectrum into
+four looks of 16 bins, transforms each look back to the image domain, and
+correlates the intensities of adjacent looks. Two velocities are fitted to the
+three correlation peaks, and one 80-bit record per chip goes to the refocus
+stage. The results are bit-exact against the NumPy reference model.
+
+The engine is hardened as one flat block, sve_top, on IHP SG13G2 at 120 MHz. It
+contains about 30,000 standard cells and five two-port 512 x 32 SRAM macros
+(RM_IHPSG13_2P_512x32_c2_bm_bist).
+
+
+1 Design
+========
+
+1.1 Data flow
+-------------
+
+The engine is built from the units below, listed in the order of the data.
+Each unit is one module.
+
+=================  ===========  ==================================================
+Unit               Group        Function
+=================  ===========  ==================================================
+sve_spec_in        look former  port registers, skid buffer, framing, context queue
+sve_ifft16         look former  16-point inverse FFT of each look
+sve_intensity      look former  squared magnitude, header shift, saturation
+sve_look_writer    look former  pixel writes, bank select, look energies
+sve_doppler        look former  centroid shift from the look energies
+sve_corr_ctrl      correlator   pass sequence, read addresses, masks
+sve_corr_window    correlator   seven-row window over the second look
+sve_lag_unit       correlator   tap select, product, 26-bit accumulate
+sve_corr_results   correlator   hands each pass's sums to memory and peak search
+sve_peak_search    correlator   peak, parabolic fit and contrast of each surface
+sve_lsq_fit        estimator    line fit and velocity scaling
+sve_record_out     estimator    record register, skid slot, record credits
+sve_apb_regs       control      APB3 slave and the pclk side of the crossings
+=================  ===========  ==================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind the
+wrappers sve_sram_2p512x32, sve_clock_gate, sve_sync_bit and sve_reset_sync.
+Kit cells and macros appear only inside these wrappers.
+
+Up to three chips are in flight at once: one being written into the look
+memories, one being correlated and one in the estimator. The header of each
+chip is held in a three-entry chip context queue and follows the chip to its
+record, so a later header cannot alter an earlier chip.
+
+The correlator contains LAG_UNITS lag units, planned as 21 and allowed from 14
+to 28 after trial synthesis. The count sets the pass count
+P = ceil(49 / LAG_UNITS), which scales the cycle figures of section 6.
+
+
+2 Word formats
+==============
+
+2.1 Spectrum words
+------------------
+
+A chip is four header words followed by 4,096 sample words. spec_sop is high
+with header word 0 only. The fields of each word are listed below, and header
+bits above each field are ignored.
+
+===========  ======  =======================  ==============================
+Word         Bits    Field                    Format
+===========  ======  =======================  ==============================
+Header 0     15:0    chip ID                  unsigned
+Header 1     4:0     intensity shift s        unsigned, 0 to 31
+Header 2     15:0    along-track scale Sa     signed, two's complement
+Header 3     15:0    cross-track scale Sc     signed, two's complement
+Sample w     31:16   I                        signed, two's complement
+Sample w     15:0    Q                        signed, two's complement
+===========  ======  =======================  ==============================
+
+Sample word w (0 to 4,095) carries range bin r = floor(w / 64) and spectral
+bin j = w mod 64. Bin j belongs to look k = floor(j / 16) as look bin
+m = j mod 16.
+
+I and Q enter the 18-bit IFFT word sign-extended, with their value unchanged.
+Bits 15:0 of the IFFT word hold the sample and bits 17:16 copy its sign, so the
+two top bits are headroom for the transform.
+
+2.2 Number formats
+------------------
+
+The number formats below are the block's interface definition. The focusing
+core and the refocus stage must use the same definitions.
+
+========================  ====  ========  ==========  ==================================
+Quantity                  Bits  Sign      Fraction    Unit
+========================  ====  ========  ==========  ==================================
+Chip ID                   16    unsigned  0
+Intensity shift s         5     unsigned  0           bits of right shift
+Along-track scale Sa      16    signed    0           1/128 m/s per pixel of drift
+Cross-track scale Sc      16    signed    0           1/128 m/s per pixel of offset or
+                                                      look of centroid shift
+IFFT word                 18    signed    0           sample units
+Pixel                     8     unsigned  0           shifted intensity
+Correlation sum           26    unsigned  0
+Range and azimuth offset  12    signed    8 (Q3.8)    pixels
+Centroid shift c          16    signed    14 (Q1.14)  looks
+Velocities va and vc      16    signed    0           1/128 m/s
+Peak quality              16    unsigned  16 (Q0.16)
+========================  ====  ========  ==========  ==================================
+
+The drift is the change of azimuth offset from one look pair to the next, in
+pixels. Sc multiplies the sum of the mean azimuth offset, in pixels, and the
+centroid shift, in looks. For example, Sa = 0x0100 with a drift of 0.5 pixel gives
+va = 128, which is 1 m/s.
+
+2.3 Record
+----------
+
+Each chip that completes gives one 80-bit record, laid out as follows.
+
+=======  ======================  ==========================
+Bits     Field                   Format (section 2.2)
+=======  ======================  ==========================
+79:64    chip ID                 from the chip's header
+63:48    along-track velocity    va
+47:32    cross-track velocity    vc
+31:16    centroid shift          c
+15:0     peak quality            Q0.16
+=======  ======================  ==========================
+
+
+3 Look former
+=============
+
+3.1 Rounding and saturation
+---------------------------
+
+Rounding in the engine is round half to even throughout, and each narrowing
+saturates. The following notation is used throughout.
+
+::
+
+    rhe(x / d)   exact quotient rounded half to even, for integers x and d > 0
+                   q = floor(x / d),  r = x - q d
+                   rhe = q + 1   if 2r > d, or 2r = d and q is odd
+                   rhe = q       otherwise
+    sat18(v)     v clamped to [-131072, 131071]
+    sat16(v)     v clamped to [-32768, 32767]
+    H(v)         sat18(rhe(v / 2)) on each component of a complex value
+
+3.2 Inverse FFT
+---------------
+
+The 16 samples of a look, X[0] to X[15] in the order of m, are transformed by a
+16-point inverse DFT with the +j kernel. Each of the four stages halves its
+outputs with H, so the result is the inverse DFT divided by 16. The stages
+follow the radix-2^2 order below, in time-order indices. The product j v is
+(-Im v, Re v) and is formed without loss before H is applied.
+
+::
+
+    Stage A, span 8    for i = 0..7
+                         A[i]   = H(X[i] + X[i+8])
+                         A[i+8] = H(X[i] - X[i+8])
+
+    Stage B, span 4    for h = 0..1, i = 0..3
+                         u = A[8h+i],  v = A[8h+i+4],  v = j v if h = 1
+                         B[8h+i]   = H(u + v)
+                         B[8h+i+4] = H(u - v)
+
+    Twiddle            for h = 0..1, g = 0..1, i = 0..3
+                         n = 8h + 4g + i,  e = i (h + 2g)
+                         T[n] = W(e) B[n]
+
+    Stage C, span 2    for q = 0..3, i = 0..1
+                         u = T[4q+i],  v = T[4q+i+2]
+                         C[4q+i]   = H(u + v)
+                         C[4q+i+2] = H(u - v)
+
+    Stage D, span 1    for q = 0..7
+                         u = C[2q],  v = C[2q+1],  v = j v if q is odd
+                         D[2q]   = H(u + v)
+                         D[2q+1] = H(u - v)
+
+    Output             slot t = 0..15 carries pixel a = bitrev4(t)
+                         x[a] = D[t]
+
+The twiddle factor W(e) = wr + j wi is exp(+j 2 pi e / 16) in Q2.14, each part
+rounded to the nearest integer. Only e = 0 to 9 occur, with the values below.
+
+====  =====  =====  =====  =====  =====  =====  ======  ======  ======  ======
+e     0      1      2      3      4      5      6       7       8       9
+====  =====  =====  =====  =====  =====  =====  ======  ======  ======  ======
+wr    16384  15137  11585  6270   0      -6270  -11585  -15137  -16384  -15137
+wi    0      6270   11585  15137  16384  15137  11585   6270    0       -6270
+====  =====  =====  =====  =====  =====  =====  ======  ======  ======  ======
+
+The twiddle product is exact before it is rounded and saturated on each part.
+With e = 0 it returns B[n] unchanged.
+
+::
+
+    Re T[n] = sat18(rhe((Br wr - Bi wi) / 2^14))
+    Im T[n] = sat18(rhe((Br wi + Bi wr) / 2^14))
+
+3.3 Delay structure and output order
+------------------------------------
+
+The transform is a single-path delay-feedback pipeline with 8 + 4 + 2 + 1 = 15
+complex delay words. Output slot t carries pixel a = bitrev4(t), the 4-bit
+reversal of t, so the pixels of a look leave in bit-reversed order.
+
+Each delay stage drains its stored differences by itself, one per cycle, with
+separate read and write pointers. A finished look therefore leaves the
+pipeline without waiting for samples of the next look, and a pause in one look
+never holds back the finished look before it. For a look sent without a pause,
+pixel a leaves the delay structure 15 + bitrev4(a) - a cycles after its
+sample, at most 24 cycles (a = 3).
+
+3.4 Intensity
+-------------
+
+The squared magnitude P = xr^2 + xi^2 is exact in 36 unsigned bits. The pixel
+is pix = min(255, rhe(P / 2^s)), where s is the shift in the header of the
+chip that the look belongs to. The shift travels with the looks of its chip,
+so the next header can be accepted while the last look of the previous chip is
+still in the pipeline.
+
+3.5 Look memory layout
+----------------------
+
+Look k of a chip is written to macro u_look<k>, in the bank b given to that
+chip. Pixel a of range bin r is written alone at word 256b + 4r + floor(a / 4),
+byte a mod 4 (bits 8(a mod 4) + 7 to 8(a mod 4)). The write carries the pixel
+in all four bytes with only that byte enabled in the bit mask. Banks alternate
+0, 1, 0, 1 from reset, and the bank of a cut chip goes to the next chip
+(section 7).
+
+3.6 Look energies and centroid shift
+------------------------------------
+
+The energy E_k is the sum of the 1,024 pixels of look k, in 18 unsigned bits.
+When the last pixel of a chip has been written, its centroid shift c is
+computed in Q1.14 and stored in its context entry.
+
+::
+
+    den = E0 + E1 + E2 + E3
+    num = E1 + 2 E2 + 3 E3
+    c   = 0                                if den = 0
+    c   = rhe(num 2^14 / den) - 24576      otherwise
+
+The centroid shift is the energy-weighted mean look index less 1.5, so it lies
+between -24,576 and 24,576.
+
+
+4 Correlator
+============
+
+4.1 Surfaces
+------------
+
+Each chip gives three surfaces, one for each pair of adjacent looks k and
+k + 1 (k = 0, 1, 2). For a range lag dr and an azimuth lag da, each from -3 to
+3, the surface is
+
+::
+
+    C_k(dr, da) = sum over r = 0..63, a = 0..15 of  I_k(r, a) I_k+1(r + dr, a + da)
+
+where I_k(r, a) is pixel a of range bin r in look k, taken as zero outside the
+look. The lag index is l = 7(dr + 3) + (da + 3), from 0 to 48. A sum is exact
+and unsigned in 26 bits, because its largest value is
+1,024 x 255 x 255 = 66,585,600.
+
+4.2 Passes
+----------
+
+Each pair takes P passes of 1,024 cycles, three at 21 lag units. In pass p,
+lag unit u computes lag l = u + p LAG_UNITS and idles when l is 49 or more. At
+21 units, pass 0 covers lags 0 to 20, pass 1 lags 21 to 41 and pass 2 lags 42
+to 48, with 14 units idle.
+
+A chip is correlated pair by pair (k = 0, 1, 2) with passes 0 to P - 1 within
+each pair, and chips are correlated in arrival order. Passes run back to back
+across pairs and chips. At a pass boundary each accumulator hands its sum on
+and restarts from the next product in the same cycle.
+
+4.3 Streams and surface memory
+------------------------------
+
+The reference stream broadcasts look k to all lag units, one pixel per cycle
+in raster order (index 16r + a). The window stream runs look k + 1 through a
+103-pixel shift register 51 pixels ahead (three rows and three pixels), so the
+tap at offset 16 dr + da holds the pixel of lag (dr, da). Row and column masks
+zero the taps outside the look, including taps that wrap into another row or
+still hold pixels of the previous pass. Each stream reads one 32-bit word
+every fourth cycle from port B of its macro.
+
+Sums are written to port A of u_surf at word 256b + 64k + l, in bits 25:0 with
+bits 31:26 zero, where b is the bank of the chip. They go to the peak search as
+they are written. A chip enters the correlator only when all its pixels are
+written, its surface bank is free and the record port has granted a credit.
+
+
+5 Estimator
+===========
+
+5.1 Peak search
+---------------
+
+The peak of surface k is found from its 49 sums C[0] to C[48]. The lowest index
+wins a tie.
+
+::
+
+    p    = lowest index l at which C[l] is largest
+    Pk   = C[p]
+    S    = C[0] + C[1] + ... + C[48]          (32 bits)
+    dr_p = floor(p / 7) - 3
+    da_p = (p mod 7) - 3
+
+A surface whose peak Pk is zero has range offset, azimuth offset and contrast
+all zero, and sections 5.2 and 5.3 do not apply to it.
+
+5.2 Parabolic fit
+-----------------
+
+The fit runs on each axis alone. The range axis uses the neighbours
+Cm = C[p - 7] and Cp = C[p + 7] with lag dr_p. The azimuth axis uses
+Cm = C[p - 1] and Cp = C[p + 1] with lag da_p.
+
+::
+
+    frac   = 0                             if the lag is -3 or 3 (surface edge)
+    N      = Cm - Cp
+    D      = 2 Pk - Cm - Cp                (never negative)
+    frac   = 0                             if D = 0 (flat)
+    frac   = -sign(N) rhe(128 |N| / D)     otherwise
+    offset = 256 lag + frac                (Q3.8)
+
+The fraction is the vertex of the parabola through the peak and its two
+neighbours, (Cm - Cp) / (2 (Cm - 2 Pk + Cp)) pixels, and its magnitude is at
+most 128.
+
+5.3 Peak quality
+----------------
+
+The contrast of a surface is 1 - mean / peak in Q0.16. Its largest value is
+64,199, reached when only the peak is non-zero.
+
+::
+
+    contrast = rhe(65536 (49 Pk - S) / (49 Pk))
+
+5.4 Velocities
+--------------
+
+Let a0, a1 and a2 be the azimuth offsets of surfaces 0, 1 and 2. A
+least-squares line through the points (k, a_k) has the slope (a2 - a0) / 2 and
+passes through the mean (a0 + a1 + a2) / 3 at k = 1. The along-track velocity
+is Sa times the slope. The cross-track velocity is Sc times the sum of the mean
+and the centroid shift.
+
+::
+
+    va      = sat16(rhe(Sa (a2 - a0) / 2^9))
+    mean14  = floor((64 (a0 + a1 + a2) + 1) / 3)
+    vc      = sat16(rhe(Sc (mean14 + c) / 2^14))
+    quality = min(contrast_0, contrast_1, contrast_2)
+
+mean14 is the mean offset with 14 fraction bits. It equals
+rhe(64 (a0 + a1 + a2) / 3), because a third cannot be a tie. Products are exact
+before rounding. The range offsets reach the status registers only.
+
+
+6 Flow control and cycle figures
+================================
+
+6.1 Back-pressure and credits
+-----------------------------
+
+spec_ready comes from a flop and stays high from the header of a chip to its
+last sample. It is low while the core is in reset, and between chips while
+CTRL.ENABLE is 0 or while no look bank or context entry is free for the next
+chip.
+
+The record port holds two records, in its output register and one skid slot,
+and grants one credit per slot. The correlator takes a credit when it starts a
+chip, and the credit returns when that chip's record is taken. A record held
+by rec_ready low therefore stops the correlator, then the look writer, and
+finally spec_ready at the next header. At most four chips are held between the
+two ports (two records and two chips of looks). No record is dropped and
+records leave in chip order.
+
+6.2 Latency definitions
+-----------------------
+
+The pixel latency is the count of clk_core rising edges from the edge that
+accepts a sample to the edge at which the look macro samples the write of its
+pixel (a = m, same look). For a look sent without a pause inside it, the pixel
+latency is L0 + bitrev4(a) - a, where L0 is a constant of the design, whatever
+is sent before or after that look. It is largest at a = 3, at L0 + 9, and must
+not exceed 48, so L0 must not exceed 39. A pause inside a look adds at most the
+length of the pause to the latency of the pixels of that look.
+
+The record latency is the count of clk_core rising edges from the edge that
+accepts the last sample of a chip to the first edge at which rec_valid is
+high, with the engine otherwise idle and rec_ready high. Each step has a fixed
+count, so the record latency is a constant. It must not exceed 9,600 cycles at
+21 lag units, because the refocus stage books its memory window from it.
+
+The chip interval is the spacing of records in steady state under
+back-to-back input with rec_ready high. It must not exceed 9,300 cycles at 21
+lag units. The correlator sets it, because a chip needs 3P x 1,024 cycles
+there and only 4,100 at the spectrum port, which is held off for the rest of
+each interval. The gap between chips in the correlator must therefore stay
+under 84 cycles at 21 units.
+
+6.3 Planned cycle figures
+-------------------------
+
+The cycle figures are planned as listed below, at 21 lag units. The measured
+constants will replace the planned ones once the testbench has measured the
+design.
+
+=====================================================  =========  ======
+Figure                                                 Planned    Limit
+=====================================================  =========  ======
+Pixel latency constant L0                              24         39
+Largest pixel latency, L0 + 9 at a = 3                 33         48
+Record latency, last sample to last pixel written      24
+Record latency, start and read pipeline                5
+Record latency, window lead                            51
+Record latency, nine passes (3P x 1,024)               9,216
+Record latency, lag-unit pipeline and last hand-off    24
+Record latency, neighbour reads, fits and quality      40
+Record latency, line fit, scaling and record register  15
+Record latency, total                                  9,375      9,600
+Chip interval                                          9,216      9,300
+=====================================================  =========  ======
+
+L0 is made of the 15 cycles of the delay structure and about 9 register
+stages for the twiddle multiply, the squares, the shift with rounding and
+saturation, and the write register. The last pixel of a chip is pixel 15 of
+look 3 in range bin 63. Its latency is L0, since bitrev4(15) = 15, and all
+other pixels of that look is written earlier, so the first step of the record
+latency is L0. The chip interval is planned with no gap between chips, since
+the next chip's looks are written long before the correlator needs them.
+
+6.4 Scaling with the lag-unit count
+-----------------------------------
+
+Only the passes depend on the lag-unit count. The chip interval is planned at
+3P x 1,024 cycles, and the record latency at 3P x 1,024 cycles plus the other
+steps of section 6.3. If trial synthesis moves LAG_UNITS, both limits are
+restated in proportion to the pass count, as 3,100 P and 3,200 P cycles, which
+gives the values below.
+
+===========  ===  ======================  ========================
+LAG_UNITS    P    Chip interval limit     Record latency limit
+===========  ===  ======================  ========================
+14 to 16     4    12,400                  12,800
+17 to 24     3    9,300                   9,600
+25 to 28     2    6,200                   6,400
+===========  ===  ======================  ========================
+
+
+7 Framing
+=========
+
+A chip opens with an accepted word that has spec_sop high. The next three
+words are header words 1 to 3 and the following 4,096 words are samples. The
+context entry of the chip (ID and scales, and later the centroid shift) is
+committed when sample 4,095 is accepted, and that commit is counted in CHIPS.
+
+Words accepted while no chip is open and with spec_sop low are dropped. A run
+of such words counts one framing error, so a chip sent without spec_sop is
+dropped and counted once.
+
+A word with spec_sop accepted inside a chip, before its sample 4,095, cuts that
+chip and opens a new chip with the word as its header word 0. The cut chip
+counts one framing error and is discarded with its header, its energies and
+any frame of it that is unfinished or still in the pipeline. It leaves no
+context entry and no record, and its look bank goes to the new chip. The
+record of the next complete chip carries the ID and scales of that chip.
+Because nothing is committed for a cut chip, cut chips in a row (three, for
+example) never fill the context queue. A cut acts whatever the value of
+CTRL.ENABLE, which is looked at only between chips.
+
+
+8 Control and status
+====================
+
+The control and status registers sit behind an APB3 slave clocked by pclk
+(SVE Engine Interface, section 5). Reads and writes are served from registers
+in the pclk domain, so an access does not wait for clk_core.
+
+apb_pready, apb_prdata and apb_pslverr come from flops, and apb_pready is low
+in reset. The slave starts an access at every rising edge of pclk at which
+apb_psel is 1 and apb_pready is 0, whatever apb_penable is. At that edge it
+performs the write or loads the read data, loads apb_pslverr and raises
+apb_pready for one cycle. A normal transfer therefore has no wait state. An
+access whose setup phase fell in the slave's reset starts at the first edge
+after that reset and completes with correct data.
+
+The slave is in reset from the fall of presetn until its reset synchronizer
+has released and the reset state of the core has crossed into pclk. An access
+presented when presetn rises completes no later than the eighth pclk rising
+edge after the rise.
+
+
+9 Clocks, resets and crossings
+==============================
+
+9.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other, listed below with their
+periods in each mode.
+
+=========  ======================  ===============  ======  ==========================
+Clock      Source                  Functional       Shift   Clocks
+=========  ======================  ===============  ======  ==========================
+clk_core   focusing core           8.333 ns         50 ns   everything but the APB
+                                                            slave
+pclk       housekeeping processor  20 ns            50 ns   the APB slave and the pclk
+                                                            side of each crossing
+=========  ======================  ===============  ======  ==========================
+
+9.2 Clock gating
+----------------
+
+The datapaths of the three processing groups sit behind one sve_clock_gate
+each (sg13g2_slgcp_1), enabled by the activity signal of the group. The SCE
+input of each gate is tied to scan_en, so scan_en opens all three. The gates
+and their enables are listed below.
+
+=========================  ======================================  ===============================
+Gate                       Registers                               Enabled while
+=========================  ======================================  ===============================
+Look former datapath       sve_ifft16, sve_intensity,              a sample, a frame or an energy
+                           sve_look_writer, sve_doppler            is in flight
+Correlator datapath        sve_corr_ctrl, sve_corr_window,         a chip is being correlated or
+                           sve_lag_unit, sve_corr_results,         its last surface is in the
+                           sve_peak_search                         peak search
+Estimator datapath         sve_lsq_fit                             surface results wait or a fit
+                                                                   runs
+=========================  ======================================  ===============================
+
+The port registers, skid buffers, chip context queue, record register and
+credits, APB slave, synchronizers and handshake flops stay on the free clock.
+They must see a transfer or a request before anything else is awake. The flags
+that wake a group (the count of written chips, credits and pending results)
+are kept on the free clock for the same reason.
+
+9.3 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through
+sve_reset_sync, two flops on the clock of the same domain. With scan_mode
+high both resets come straight from their pins. What each reset does alone is
+listed below.
+
+=============  ==================================================  ==========================================
+Reset          Clears                                              Leaves running
+=============  ==================================================  ==========================================
+rst_core_n     every clk_core register, chips in flight (no        APB registers and CTRL.ENABLE, the pclk
+               record for them), counters, look banks back to      side of each crossing. APB writes to CTRL
+               bank 0, spec_ready and rec_valid low                and CLEAR are refused while the core is
+                                                                   seen in reset (SVE Engine Interface,
+                                                                   section 6).
+presetn        APB registers (CTRL.ENABLE back to 1), the pclk     the core, with its chips, records and
+               side of each crossing, apb_pready low               counters
+=============  ==================================================  ==========================================
+
+The other domain samples the reset state through a two-stage synchronizer, so
+a reset must last two periods of the other domain's clock plus one period for
+the sampling phase. The minimum length of each reset follows from that.
+
+=============  ================  ========================  =========
+Reset          Seen by           Needs                     Minimum
+=============  ================  ========================  =========
+rst_core_n     pclk side         3 x 20 ns = 60 ns         100 ns
+presetn        clk_core side     3 x 8.333 ns = 25 ns      100 ns
+=============  ================  ========================  =========
+
+100 ns is five pclk periods and covers both with margin. In shift mode
+scan_mode is high, the resets act straight on the flops and no synchronizer
+takes part, so 100 ns is two 50 ns periods and far above the reset pulse width
+of the cells.
+
+The internal core reset ends at the second clk_core rising edge after
+rst_core_n rises. With CTRL.ENABLE at 1, spec_ready is high no later than the
+eighth clk_core rising edge after the rise.
+
+9.4 Crossings
+-------------
+
+The two domains cross at four places, each through a wrapper, as listed below.
+
+================  ======================  ==================================================
+Signal            Direction               Method
+================  ======================  ==================================================
+CTRL.ENABLE       pclk to clk_core        two-flop synchronizer (sve_sync_bit)
+Counter clear     pclk to clk_core        level request and acknowledge, sve_sync_bit each way
+Status snapshot   clk_core to pclk        request and acknowledge, data held stable while the
+                                          acknowledge crosses
+Reset state       each way                sve_sync_bit
+================  ======================  ==================================================
+
+Each side of a handshake ignores the level of the other until both reset
+states have crossed, so a reset of either domain alone never creates a false
+request. The core side of the ENABLE synchronizer resets to 0, so after a core
+reset no chip is taken until the value of CTRL.ENABLE has crossed.
+
+
+10 Test
+=======
+
+The block has full scan, inserted and stitched by the flow. The scan ports are
+declared in the RTL with scan_out tied low until the chains are stitched. The
+chains are listed below.
+
+========  ==============  ==============================================
+Chain     Ports           Flops
+========  ==============  ==============================================
+0 to 6    scan_in[0..6],  clk_core flops, balanced in length, stitched by
+          scan_out[0..6]  location
+7         scan_in[7],     pclk flops only
+          scan_out[7]
+========  ==============  ==============================================
+
+No chain mixes clocks, and no chain ends on the first stage of a
+synchronizer. scan_mode makes both resets come straight from their pins, and
+scan_en opens the clock gates. Shift runs at 20 MHz with both clocks at
+50 ns. The SRAM macros are not in the chains, and their BIST inputs are tied
+low.
+
+
+11 Memories
+===========
+
+The five macros are wrapped by sve_sram_2p512x32, which ties A_DLY and B_DLY
+high and the BIST inputs low. Their use is listed below.
+
+==================  ============================  ====================  ===================
+Instance            Contents                      Port A                Port B
+==================  ============================  ====================  ===================
+u_look0 to u_look3  look k of two chips, bank b   look writer, one      correlator reads
+                    at words 256b to 256b + 255,  byte-masked write
+                    four pixels per word          per pixel
+u_surf              surfaces of two chips, word   correlator results    peak search reads
+                    256b + 64k + l, 26-bit sums
+==================  ============================  ====================  ===================
+
+The look writer takes a bank only after the correlator has issued its last
+read of it, and the correlator starts a chip only when all its pixels are
+written, so one address is never read and written in the same cycle. Read
+data is captured in a flop beside the macro with no logic before it, because
+the clock-to-output delay is 6.62 ns of the 8.333 ns period at the slow corner
+(2.41 ns at the fast corner).
+
+The write inputs need up to 1.03 ns of hold at the slow corner on data and
+mask (A_DIN, A_BM), 0.85 ns on the address and 0.41 ns on the controls, and
+0.40 ns on data and mask at the fast corner. The macro clock pins are clocked
+about 0.7 ns ahead of the registers, which costs nothing on the reads, and the
+remaining hold is repaired at both corners.
+
+
+12 Floorplan
+============
+
+12.1 Size
+---------
+
+The die is a rectangle with a 1.4:1 ratio and its long side west to east. The
+core is sized from the standard-cell area of trial synthesis for a starting
+utilization of 52%, counting cells and macros over the core area.
+
+::
+
+    core area = (cell area + 5 x 150,650.14 um^2) / 0.52
+
+The core sits 10 um inside the die on all four sides. The die height H solves
+(1.4 H - 20)(H - 20) = core area. The core height is then rounded to whole
+rows of 3.78 um, and the core width (1.4 times the die height, less 20 um) is
+rounded up to whole sites of 0.48 um. The planned sizes for 550,000 um^2 of
+cells are listed below. They will be restated from trial synthesis.
+
+==========================  ==============================
+Quantity                    Planned
+==========================  ==============================
+Core area needed            2,506,251 um^2
+Core                        1,876.32 x 1,334.34 um
+                            (3,909 sites by 353 rows)
+Die                         1,896.32 x 1,354.34 um (1.400)
+Utilization                 52.1%
+==========================  ==============================
+
+12.2 Placement
+--------------
+
+The macros are 685.49 x 219.77 um, with all signal pins on one long edge in
+Metal2 (the south edge in R0). They stand in two rows along the north and
+south core edges, with the middle band between them for the datapaths. Their
+places are listed below.
+
+==================  ==============================================  ===========  =============
+Object              Place                                           Orientation  Pins face
+==================  ==============================================  ===========  =============
+u_look2, u_look3    north row, against the north core edge, from    R0           south
+                    the west core edge, 40 um apart
+u_look0, u_look1    south row, against the south core edge, from    MX           north
+                    the west core edge, 40 um apart
+u_surf              east end of the middle band, 40 um from the     R0           south
+                    east core edge, centred on the band
+==================  ==============================================  ===========  =============
+
+Each macro has a standard-cell keep-out of 10 um on each side. u_surf keeps a
+channel of at least 40 um all round, and a soft placement blockage covers
+each mouth of the channel between u_surf and the east core edge.
+
+The units follow the data from west to east. The look former takes the west
+end of the middle band beside the spectrum pins, and the correlator its centre
+between the macro rows. The estimator and the record port take the east strip
+beside u_surf and the record pins, and the APB slave the north-east corner
+beside the APB pins.
+
+12.3 Pins
+---------
+
+Each interface has one die edge, as listed below. Pins on the west and east
+edges are in Metal3, pins on the north and south edges in Metal2.
+
+========================================  ======  ==================================  =====
+Pins                                      Edge    Place                               Count
+========================================  ======  ==================================  =====
+spec_valid, spec_ready, spec_sop,         west    centred at mid-height               35
+spec_data
+rec_valid, rec_ready, rec_data            east    centred at mid-height               82
+pclk, presetn, apb_*                      north   east of u_look3                     83
+clk_core, rst_core_n, scan_*              south   east of u_look1                     20
+========================================  ======  ==================================  =====
+
+12.4 Routing and power grid
+---------------------------
+
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry no signal.
+
+The grid has Metal1 rails along the rows, Metal5 straps running west to east
+over the whole core and across the Metal4 supply pins of the macros, and
+TopMetal1 straps running south to north. The TopMetal1 straps are the supply
+pins of the block (VDD and VSS), and TopMetal2 is left to the chip. Static IR
+drop must stay within 2.5% on each rail at this level, with the supply fed
+where the TopMetal2 straps of the chip cross the TopMetal1 straps of the block
+(SVE Engine Integration Notes, section 3). The chip holds the rest of its
+drop budget above this level.
+
+
+13 Timing
+=========
+
+13.1 Clocks and corners
+-----------------------
+
+Timing holds in both modes at the slow corner (1.08 V, 125 C) and at the fast
+corner (1.32 V, -40 C for the standard cells, -55 C for the SRAM model), with
+extracted parasitics and 5% OCV. Both clocks have 0.25 ns of setup uncertainty
+and 0.05 ns of hold uncertainty in both modes.
+
+13.2 Port budgets
+-----------------
+
+Each interface has a budget outside the block, counted from the mean clock
+arrival. The time left inside is the period less the budget and the setup
+uncertainty, as listed below. Each port is driven by sg13g2_buf_4 and loaded
+with 10 fF.
+
+=================  =====  ====================  =============  ==========================================
+Ports              Mode   Budget, in and out    Time left      Design inside
+=================  =====  ====================  =============  ==========================================
+spec_*             func   5.4 ns                2.68 ns        one flop at each pin, spec_ready from a
+                                                               flop, skid buffer
+rec_*              func   3.3 ns                4.78 ns        rec_valid and rec_data from flops,
+                                                               rec_ready only into flops
+apb_*              func   10 ns                 9.75 ns        read data registered at the setup edge,
+                                                               outputs from flops
+scan_*             func   30% (2.50 ns)         5.58 ns        static in functional mode
+all ports          shift  30% (15 ns)           34.75 ns       scan_in into the first flop of a chain
+=================  =====  ====================  =============  ==========================================
+
+13.3 Stage balance
+------------------
+
+The arithmetic stages of the look former, the peak search and the estimator
+are sized to 4.3 to 4.8 ns of logic at the slow corner. Short steps (rounding,
+saturation, a divide iteration) are merged into their neighbours. The stage registers carry
+their stage in their names (ifft_s<n>, twiddle_s<n>, intensity_s<n>,
+doppler_s<n>, peak_s<n> and lsq_s<n>), so that a script can group them. The
+worst setup slack of each stage must lie within 1.2 ns of the others. The
+sizing keeps 0.7 ns of that rule for clock skew and wire differences between
+the west and east units. The script is run on the trial placement and again on
+the routed design.
+
+The broadcast registers of the correlator (reference pixel, pass index and
+masks) are cloned by location after placement, and the clones pass
+equivalence. Trial placement must reach a worst slack of -0.42 ns (5% of the
+period) or better at the slow corner, with scan flops, clock gates, OCV and
+uncertainty.
+
+13.4 Exceptions
+---------------
+
+clk_core and pclk are asynchronous groups. The paths between them, and the
+paths from the reset pins, is held to a maximum delay of 8.333 ns (one clk_core
+period). This keeps the snapshot data and each synchronizer input settled
+within one period of its launch, well before the acknowledge or the second
+synchronizer stage samples it. No other exception is used.
