@@ -193,8 +193,9 @@ after rst_core_n falls                             written has no effect, and a 
                                                    used by the core after its reset.
 Counter clear and counter increment in the same    The clear wins and the counter is zero.
 clk_core cycle
-CTRL.ENABLE cleared inside a chip                  The chip completes and gives its record. spec_ready goes low at
-                                                   the next chip boundary and stays low while ENABLE is 0.
+CTRL.ENABLE cleared inside a chip                  The chip completes and gives its record. At most two words of
+                                                   the next chip are taken, then spec_ready stays low while ENABLE
+                                                   is 0 and the chip starts when it returns to 1.
 CTRL.ENABLE changed while a header is offered      ENABLE reaches the core within three clk_core cycles of the
 between chips                                      writing edge. A header offered in that time is taken or held,
                                                    order free.

@@ -381,9 +381,12 @@ before rounding. The range offsets reach the status registers only.
 -----------------------------
 
 spec_ready comes from a flop and stays high from the header of a chip to its
-last sample. It is low while the core is in reset, and between chips while
-CTRL.ENABLE is 0 or while no look bank or context entry is free for the next
-chip.
+last sample. It is low while the core is in reset. Between chips, while
+CTRL.ENABLE is 0 or no look bank or context entry is free, the next chip is
+not started. Up to two words of it can still be taken into the input buffer
+before spec_ready falls, because spec_ready is registered and the port has no
+logic ahead of its flops. Those words are held and the chip starts once it
+can.
 
 The record port holds two records, in its output register and one skid slot,
 and grants one credit per slot. The correlator takes a credit when it starts a
