@@ -53,7 +53,10 @@ record, so a later header cannot alter an earlier chip.
 
 The correlator contains LAG_UNITS lag units, planned as 21 and allowed from 14
 to 28 after trial synthesis. The count sets the pass count
-P = ceil(49 / LAG_UNITS), which scales the cycle figures of section 6.
+P = ceil(49 / LAG_UNITS), which scales the cycle figures of section 6. Trial
+synthesis at 21 units gave 53,425 logic cells (buffers and ties aside) against
+the estimate of about 30,000, and each lag unit adds about 730. The count was
+therefore set to 14, the nearest to the estimate, which gives P = 4.
 
 
 2 Word formats
@@ -276,10 +279,10 @@ and unsigned in 26 bits, because its largest value is
 4.2 Passes
 ----------
 
-Each pair takes P passes of 1,024 cycles, three at 21 lag units. In pass p,
+Each pair takes P passes of 1,024 cycles, four at 14 lag units. In pass p,
 lag unit u computes lag l = u + p LAG_UNITS and idles when l is 49 or more. At
-21 units, pass 0 covers lags 0 to 20, pass 1 lags 21 to 41 and pass 2 lags 42
-to 48, with 14 units idle.
+14 units, passes 0 to 2 cover lags 0 to 41 and pass 3 covers lags 42 to 48,
+with 7 units idle.
 
 A chip is correlated pair by pair (k = 0, 1, 2) with passes 0 to P - 1 within
 each pair, and chips are correlated in arrival order. Passes run back to back
@@ -411,45 +414,46 @@ The record latency is the count of clk_core rising edges from the edge that
 accepts the last sample of a chip to the first edge at which rec_valid is
 high, with the engine otherwise idle and rec_ready high. Each step has a fixed
 count, so the record latency is a constant. It must not exceed 9,600 cycles at
-21 lag units, because the refocus stage books its memory window from it.
+21 lag units (12,800 at 14, section 6.4), because the refocus stage books its
+memory window from it.
 
 The chip interval is the spacing of records in steady state under
 back-to-back input with rec_ready high. It must not exceed 9,300 cycles at 21
-lag units. The correlator sets it, because a chip needs 3P x 1,024 cycles
-there and only 4,100 at the spectrum port, which is held off for the rest of
-each interval. The gap between chips in the correlator must therefore stay
-under 84 cycles at 21 units.
+lag units (12,400 at 14, section 6.4). The correlator sets it, because a chip
+needs 3P x 1,024 cycles there and only 4,100 at the spectrum port, which is
+held off for the rest of each interval. The gap between chips in the
+correlator must therefore stay under 84 cycles at 21 units.
 
-6.3 Planned cycle figures
--------------------------
+6.3 Measured cycle figures
+--------------------------
 
-The cycle figures are planned as listed below, at 21 lag units. The measured
-constants will replace the planned ones once the testbench has measured the
-design.
+The engine is built with 14 lag units (section 1.1), so a pair takes P = 4
+passes and the limits of section 6.4 for P = 4 apply. The figures below were
+measured by the testbench on the RTL. The record latency was the same in
+every run that sent a chip into an idle engine.
 
-=====================================================  =========  ======
-Figure                                                 Planned    Limit
-=====================================================  =========  ======
-Pixel latency constant L0                              24         39
-Largest pixel latency, L0 + 9 at a = 3                 33         48
-Record latency, last sample to last pixel written      24
-Record latency, start and read pipeline                5
-Record latency, window lead                            51
-Record latency, nine passes (3P x 1,024)               9,216
-Record latency, lag-unit pipeline and last hand-off    24
-Record latency, neighbour reads, fits and quality      40
-Record latency, line fit, scaling and record register  15
-Record latency, total                                  9,375      9,600
-Chip interval                                          9,216      9,300
-=====================================================  =========  ======
+==================================================  ========  ======
+Figure                                              Measured  Limit
+==================================================  ========  ======
+Pixel latency constant L0                           27        39
+Largest pixel latency, L0 + 9 at a = 3              36        48
+Record latency, last sample to last pixel written   27
+Record latency, last pixel written to last surface  12,381
+result, including start, window lead of 51 cycles,
+12 passes of 1,024 cycles and the last fit
+Record latency, surface result to rec_valid         6
+Record latency, total                               12,414    12,800
+Chip interval                                       12,288    12,400
+==================================================  ========  ======
 
-L0 is made of the 15 cycles of the delay structure and about 9 register
-stages for the twiddle multiply, the squares, the shift with rounding and
-saturation, and the write register. The last pixel of a chip is pixel 15 of
-look 3 in range bin 63. Its latency is L0, since bitrev4(15) = 15, and all
-other pixels of that look is written earlier, so the first step of the record
-latency is L0. The chip interval is planned with no gap between chips, since
-the next chip's looks are written long before the correlator needs them.
+L0 is made of the 15 cycles of the delay structure and 12 register stages:
+the port and sample registers, four butterfly and two twiddle stages, three
+intensity stages and the write register. The last pixel of a chip is pixel 15
+of look 3 in range bin 63. Its latency is L0, since bitrev4(15) = 15, and all
+other pixels of that look are written earlier, so the first step of the
+record latency is L0. There is no gap between chips in the correlator,
+because the window stream of the next chip starts during the last pass of the
+current one, so the chip interval is exactly 3P x 1,024 cycles.
 
 6.4 Scaling with the lag-unit count
 -----------------------------------

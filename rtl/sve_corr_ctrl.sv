@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module sve_corr_ctrl #(
-  parameter int LAG_UNITS = 21
+  parameter int LAG_UNITS = 14
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module sve_corr_results #(
-  parameter  int LAG_UNITS     = 21,
+  parameter  int LAG_UNITS     = 14,
   localparam int WINDOW_LENGTH = 103
 ) (
   input  logic                         clk,

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module sve_lag_unit #(
-  parameter  int LAG_UNITS     = 21,
+  parameter  int LAG_UNITS     = 14,
   parameter  int UNIT          = 0,
   localparam int WINDOW_LENGTH = 103
 ) (

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module sve_top #(
-  parameter int LAG_UNITS = 21
+  parameter int LAG_UNITS = 14
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

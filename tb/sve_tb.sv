@@ -8,15 +8,15 @@ module sve_tb;
   // Design constants
   // ===========================================================================
 
-  // Fixed latencies of the design at 21 lag units, as stated in the
-  // specification. They stay at 0 until the RTL sets them, and a run that
-  // measures a latency fails while its constant is 0.
+  // Fixed latencies and limits at 14 lag units (four passes a pair), as
+  // stated in the specification. A run that measures a latency fails while
+  // its constant is 0.
   localparam int PIXEL_LATENCY_BASE   = 27;
-  localparam int RECORD_LATENCY       = 9342;
+  localparam int RECORD_LATENCY       = 12414;
 
   localparam int PIXEL_LATENCY_LIMIT  = 48;
-  localparam int RECORD_LATENCY_LIMIT = 9600;
-  localparam int CHIP_INTERVAL_LIMIT  = 9300;
+  localparam int RECORD_LATENCY_LIMIT = 12800;
+  localparam int CHIP_INTERVAL_LIMIT  = 12400;
 
   localparam logic [31:0] ID_VALUE    = 32'h5356_4501;
 
@@ -48,8 +48,9 @@ module sve_tb;
   localparam int SETTLE_PCLK       = 40;
   localparam int APB_WAIT_LIMIT    = 40;
   localparam int RECORD_WAIT_LIMIT = 40000;
-  localparam int BACKPRESSURE_HOLD = 48000;
-  localparam int STALL_MIN         = 20000;
+  localparam int CHIP_CYCLES       = 12288;
+  localparam int BACKPRESSURE_HOLD = 4 * CHIP_CYCLES + 12000;
+  localparam int STALL_MIN         = 2 * CHIP_CYCLES;
   localparam int IDLE_GAP          = 3000;
   localparam int ERROR_LIMIT       = 30;
 
@@ -1059,7 +1060,7 @@ module sve_tb;
   task automatic run_workload();
     int cases [4];
     longint interval = 0;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 7 * CHIP_CYCLES;
     cases[0] = load_case("ship_a");
     cases[1] = load_case("ship_b");
     cases[2] = load_case("ship_c");
@@ -1089,7 +1090,7 @@ module sve_tb;
   // One chip into an idle engine
   task automatic run_latency();
     int ship;
-    watchdog_cycles = 20000;
+    watchdog_cycles = 3 * CHIP_CYCLES;
     ship = load_case("ship_a");
     power_on();
     core_wait(20);
@@ -1106,7 +1107,7 @@ module sve_tb;
     int serial;
     int first;
     int second;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 5 * CHIP_CYCLES;
     first  = load_case("ship_c");
     second = load_case("ship_d");
     power_on();
@@ -1122,7 +1123,7 @@ module sve_tb;
   // rec_ready low under back-to-back input
   task automatic run_backpressure();
     int cases [5];
-    watchdog_cycles = 110000;
+    watchdog_cycles = 12 * CHIP_CYCLES;
     cases[0] = load_case("ship_a");
     cases[1] = load_case("ship_b");
     cases[2] = load_case("ship_c");
@@ -1158,7 +1159,7 @@ module sve_tb;
   task automatic run_first_transfer();
     int cases [4];
     int serial;
-    watchdog_cycles = 70000;
+    watchdog_cycles = 8 * CHIP_CYCLES;
     cases[0] = load_case("full_scale");
     cases[1] = load_case("edge_peak");
     cases[2] = load_case("flat_peak");
@@ -1213,7 +1214,7 @@ module sve_tb;
   // Zero, saturated and tied data
   task automatic run_corner();
     int cases [3];
-    watchdog_cycles = 45000;
+    watchdog_cycles = 5 * CHIP_CYCLES;
     cases[0] = load_case("zero_chip");
     cases[1] = load_case("sat_velocity");
     cases[2] = load_case("tie_peak");
@@ -1234,7 +1235,7 @@ module sve_tb;
     int full_a;
     int full_b;
     int serial;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 4 * CHIP_CYCLES;
     cut_a  = load_case("ship_d");
     cut_b  = load_case("ship_a");
     full_a = load_case("ship_b");
@@ -1264,7 +1265,7 @@ module sve_tb;
     logic [31:0] data;
     logic [11:0] read_only [8] = '{ADDR_ID, ADDR_STATUS, ADDR_CHIPS, ADDR_RECORDS, ADDR_FRAMING,
                                    ADDR_LAST_ID, ADDR_RANGE01, ADDR_RANGE2};
-    watchdog_cycles = 30000;
+    watchdog_cycles = 4 * CHIP_CYCLES;
     first  = load_case("ship_c");
     second = load_case("ship_a");
     power_on();
@@ -1330,7 +1331,7 @@ module sve_tb;
   task automatic run_clear_resets();
     int ship;
     int serial;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 4 * CHIP_CYCLES;
     ship = load_case("ship_d");
     power_on();
 
@@ -1390,7 +1391,7 @@ module sve_tb;
   task automatic run_resets();
     int cases [6];
     int serial;
-    watchdog_cycles = 90000;
+    watchdog_cycles = 10 * CHIP_CYCLES;
     cases[0] = load_case("ship_a");
     cases[1] = load_case("ship_b");
     cases[2] = load_case("ship_c");
@@ -1459,7 +1460,7 @@ module sve_tb;
     int second;
     int serial;
     logic [31:0] data;
-    watchdog_cycles = 55000;
+    watchdog_cycles = 6 * CHIP_CYCLES;
     first  = load_case("ship_b");
     second = load_case("ship_c");
     power_on();
