@@ -1,0 +1,161 @@
+# -----------------------------------------------------------------------------
+# Makefile  Model, flow, views and sign-off of the SVE engine
+# -----------------------------------------------------------------------------
+
+NUM_CORES ?= 8
+PYTHON    ?= python3
+FLOW_WORK ?= build/flow
+VIEWS     ?= build/views
+SIGNOFF   ?= signoff
+
+SVE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/sve/base
+LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/sve/base
+REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/sve/base
+STAMPS  = $(FLOW_WORK)/stamps
+
+# Port budgets in the SDC use the clock-arrival helper that ships with signoff
+SIGNOFF_SDC_TCL := $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))/../sdc.tcl)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	SVE_RTL="$(SVE_RTL)" \
+	SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL)
+
+OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
+
+.PHONY: all model cases synth floorplan place cts route final views bench \
+	early check-floorplan place-timing picture power-sources ci signoff clean-flow FORCE
+
+all: place
+
+# -----------------------------------------------------------------------------
+# Model and test cases
+# -----------------------------------------------------------------------------
+model:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/write_cases.py
+
+# -----------------------------------------------------------------------------
+# Flow stages
+# -----------------------------------------------------------------------------
+# A stage runs again only when the content of one of its inputs changes. Its
+# key holds a hash of those files and of the key of the stage before it, and
+# is rewritten only when that hash changes.
+
+SYNTH_INPUTS     = $(SVE_RTL) design.json flow/config.mk flow/synth_keep.tcl constraints/*.sdc
+FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/die_size.tcl flow/make_tracks.tcl \
+	flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/keep_outs.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
+CTS_INPUTS       = $(STAMPS)/place.key flow/cts_repair.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts.key
+FINAL_INPUTS     = $(STAMPS)/route.key
+
+define stage_key
+$(STAMPS)/$(1).key: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$($(2)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_key,synth,SYNTH_INPUTS))
+$(eval $(call stage_key,floorplan,FLOORPLAN_INPUTS))
+$(eval $(call stage_key,place,PLACE_INPUTS))
+$(eval $(call stage_key,cts,CTS_INPUTS))
+$(eval $(call stage_key,route,ROUTE_INPUTS))
+$(eval $(call stage_key,final,FINAL_INPUTS))
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@touch $@
+
+# The die follows the cell area that synthesis measured
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key $(STAMPS)/synth.done
+	SYNTH_ODB=$(RESULTS)/1_synth.odb DIE_AREA_FILE=$(FLOW_WORK)/die_area.mk \
+		$(OPENROAD) -log $(FLOW_WORK)/die_size.log flow/die_size.tcl
+	$(ORFS) do-floorplan
+	@touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	@touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
+	$(ORFS) do-cts
+	@touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
+	$(ORFS) do-route
+	@touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+	$(ORFS) do-finish do-gds
+	@touch $@
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Each Liberty view is written in a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output.
+views: $(STAMPS)/final.done
+	mkdir -p $(VIEWS)
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/sve_top_fast.lib $(VIEWS)/sve_fast.lib
+	$(ORFS) do-generate_abstract CORNERS=slow
+	cp $(RESULTS)/sve_top_slow.lib $(VIEWS)/sve_slow.lib
+	cp $(RESULTS)/sve_top.lef $(VIEWS)/sve.lef
+	cp $(RESULTS)/6_final.gds $(VIEWS)/sve.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/sve.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/sve.spef
+	cat constraints/sve_func.sdc constraints/sve_interface.sdc > $(VIEWS)/sve.sdc
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+bench:
+	$(SIGNOFF) run signoff/sve.toml --only lock,design,bench
+
+early: place
+	$(SIGNOFF) run signoff/sve.toml --early $(RESULTS)/3_place.odb
+
+check-floorplan: place
+	openroad -no_splash -python -exit scripts/check_floorplan.py \
+		$(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
+
+place-timing: place
+	PLACED_ODB=$(RESULTS)/3_place.odb SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) REPAIR=1 \
+		$(OPENROAD) -log $(FLOW_WORK)/place_timing.log scripts/place_timing.tcl
+
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PICTURE_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+picture: place
+	echo "read_db $(RESULTS)/3_place.odb; write_def $(FLOW_WORK)/sve_place.def" > $(FLOW_WORK)/write_def.tcl
+	$(OPENROAD) $(FLOW_WORK)/write_def.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_WORK)/sve_place.def \
+		-rd picture=$(FLOW_WORK)/sve_place.png -rd lefs="$(PICTURE_LEFS)"
+
+power-sources: place
+	openroad -no_splash -python -exit scripts/power_sources.py $(RESULTS)/3_place.odb | grep -v ORD-
+
+ci: model bench check-floorplan early
+
+signoff: clean-flow
+	$(MAKE) final views NUM_CORES=$(NUM_CORES)
+	$(SIGNOFF) run signoff/sve.toml
