@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all model cases synth floorplan place cts route final views bench \
+.PHONY: all model cases synth floorplan place cts route final views bench mutants \
 	early check-floorplan place-timing picture power-sources ci signoff clean-flow FORCE
 
 all: place
@@ -46,7 +46,8 @@ cases:
 # -----------------------------------------------------------------------------
 # A stage runs again only when the content of one of its inputs changes. Its
 # key holds a hash of those files and of the key of the stage before it, and
-# is rewritten only when that hash changes.
+# is rewritten only when that hash changes. The stage before is named first,
+# so its key is current when this one is hashed.
 
 SYNTH_INPUTS     = $(SVE_RTL) design.json flow/config.mk flow/synth_keep.tcl constraints/*.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/die_size.tcl flow/make_tracks.tcl \
@@ -82,25 +83,25 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	@touch $@
 
 # The die follows the cell area that synthesis measured
-$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key $(STAMPS)/synth.done
+$(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.key
 	SYNTH_ODB=$(RESULTS)/1_synth.odb DIE_AREA_FILE=$(FLOW_WORK)/die_area.mk \
 		$(OPENROAD) -log $(FLOW_WORK)/die_size.log flow/die_size.tcl
 	$(ORFS) do-floorplan
 	@touch $@
 
-$(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
+$(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.key
 	$(ORFS) do-place
 	@touch $@
 
-$(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.key
 	$(ORFS) do-cts
 	@touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.key $(STAMPS)/cts.done
+$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.key
 	$(ORFS) do-route
 	@touch $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.key $(STAMPS)/route.done
+$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.key
 	$(ORFS) do-finish do-gds
 	@touch $@
 
@@ -128,7 +129,10 @@ views: $(STAMPS)/final.done
 # Checks
 # -----------------------------------------------------------------------------
 bench:
-	$(SIGNOFF) run signoff/sve.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/sve.toml --only lock,design,bench,goals
+
+mutants:
+	$(SIGNOFF) run signoff/sve.toml --only lock,design,bench,mutants,goals --out build/signoff/mutants
 
 early: place
 	$(SIGNOFF) run signoff/sve.toml --early $(RESULTS)/3_place.odb
@@ -154,7 +158,7 @@ picture: place
 power-sources: place
 	openroad -no_splash -python -exit scripts/power_sources.py $(RESULTS)/3_place.odb | grep -v ORD-
 
-ci: model bench check-floorplan early
+ci: model mutants check-floorplan early
 
 signoff: clean-flow
 	$(MAKE) final views NUM_CORES=$(NUM_CORES)
