@@ -27,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all model cases synth floorplan place cts route final views bench mutants \
+.PHONY: all model cases synth floorplan place cts groute route final views bench mutants \
 	early check-floorplan place-timing picture power-sources ci signoff clean-flow FORCE
 
 all: place
@@ -54,7 +54,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/die_size.tcl flow/make_tracks.tcl \
 	flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/keep_outs.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
 CTS_INPUTS       = $(STAMPS)/place.key flow/cts_repair.tcl
-ROUTE_INPUTS     = $(STAMPS)/cts.key
+GROUTE_INPUTS    = $(STAMPS)/cts.key
+ROUTE_INPUTS     = $(STAMPS)/groute.key
 FINAL_INPUTS     = $(STAMPS)/route.key
 
 define stage_key
@@ -68,6 +69,7 @@ $(eval $(call stage_key,synth,SYNTH_INPUTS))
 $(eval $(call stage_key,floorplan,FLOORPLAN_INPUTS))
 $(eval $(call stage_key,place,PLACE_INPUTS))
 $(eval $(call stage_key,cts,CTS_INPUTS))
+$(eval $(call stage_key,groute,GROUTE_INPUTS))
 $(eval $(call stage_key,route,ROUTE_INPUTS))
 $(eval $(call stage_key,final,FINAL_INPUTS))
 
@@ -75,6 +77,7 @@ synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+groute: $(STAMPS)/groute.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
@@ -97,8 +100,13 @@ $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.key
 	$(ORFS) do-cts
 	@touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/cts.done $(STAMPS)/route.key
-	$(ORFS) do-route
+# Global routing is judged on its own before detailed routing starts
+$(STAMPS)/groute.done: $(STAMPS)/cts.done $(STAMPS)/groute.key
+	$(ORFS) do-5_1_grt
+	@touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/groute.done $(STAMPS)/route.key
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.key

@@ -177,7 +177,9 @@ Pause between looks                                No effect on any pixel latenc
 Pause inside a look                                Only the pixels of that look are delayed, each by at most the
                                                    length of the pause (specification, section 6.2).
 spec_sop inside a chip                             The chip is cut and discarded, and the new chip opens at that
-                                                   word (specification, section 7). Frames of an earlier complete
+                                                   word (specification, section 7). No pixel of the cut chip is
+                                                   written after the second clk_core rising edge that follows the
+                                                   edge accepting the new spec_sop. Frames of an earlier complete
                                                    chip still in the pipeline are kept.
 Chip sent without spec_sop                         Its words are dropped up to the next spec_sop, counted as one
                                                    framing error.

@@ -512,9 +512,11 @@ access whose setup phase fell in the slave's reset starts at the first edge
 after that reset and completes with correct data.
 
 The slave is in reset from the fall of presetn until its reset synchronizer
-has released and the reset state of the core has crossed into pclk. An access
-presented when presetn rises completes no later than the eighth pclk rising
-edge after the rise.
+has released, two pclk edges after presetn rises (at once in scan mode). An
+access presented when presetn rises completes no later than the eighth pclk
+rising edge after the rise. Until the reset state of the core has crossed into
+pclk, the slave treats the core as in reset, so a write to CTRL or CLEAR in
+that time completes with apb_pslverr and has no effect.
 
 
 9 Clocks, resets and crossings

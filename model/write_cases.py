@@ -175,6 +175,12 @@ def tie_peak():
     return Case("tie_peak", 0x9D0A, 19, -0x0100, 0x0400, *spectra(scene))
 
 
+def far_peak():
+    # peak at lag (3, 3), the last sum of the surface, runner-up at lag (0, 0)
+    scene = synthetic_scene(1111, {32: delta_row(8, 8000.0), 35: delta_row(11, 11000.0)})
+    return Case("far_peak", 0xBF0C, 19, 0x0200, 0x0100, *spectra(scene))
+
+
 def sat_velocity():
     scene = ship_scene(seed=1010, start=(28.0, 4.0), range_steps=(0.20, 0.25, 0.30),
                        azimuth_steps=(-0.30, 1.00, 2.40), amplitude=6000.0,
@@ -271,6 +277,15 @@ def check_cases(cases):
     assert len(winners) == 2 and p.index == winners[0] == model.lag_index(-1, 0)
     assert winners[1] == model.lag_index(1, 0)
 
+    # Peak on the last lag alone, and the best earlier sum off both edges, so
+    # a fit that started from the running maximum before the last sum differs.
+    far = named["far_peak"]
+    surface = far.result.surfaces[0]
+    p = far.result.peaks[0]
+    assert lags(p) == (model.LAG_REACH, model.LAG_REACH) and surface[:-1].max() < p.value
+    assert all(abs(lag) < model.LAG_REACH for lag in model.lag_of(int(np.argmax(surface[:-1]))))
+    assert (p.range_offset, p.azimuth_offset) == (768, 768)
+
     # both velocities clipped, with opposite signs
     fast = named["sat_velocity"]
     assert (fast.result.along, fast.result.cross) == (model.WORD16_MAX, model.WORD16_MIN)
@@ -316,7 +331,8 @@ def summary(cases):
 
 def build_cases():
     cases = ship_cases()
-    cases += [zero_chip(), zero_look0(), full_scale(), edge_peak(), flat_peak(), tie_peak(), sat_velocity()]
+    cases += [zero_chip(), zero_look0(), full_scale(), edge_peak(), flat_peak(), tie_peak(), far_peak(),
+              sat_velocity()]
     return cases
 
 

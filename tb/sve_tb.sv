@@ -18,6 +18,10 @@ module sve_tb;
   localparam int RECORD_LATENCY_LIMIT = 12800;
   localparam int CHIP_INTERVAL_LIMIT  = 12400;
 
+  // Cut chips and reset synchronizers
+  localparam int CUT_WRITE_ALLOWANCE  = 2;
+  localparam int RESET_SYNC_EDGES     = 2;
+
   localparam logic [31:0] ID_VALUE    = 32'h5356_4501;
 
   localparam logic [11:0] ADDR_ID      = 12'h000;
@@ -147,6 +151,7 @@ module sve_tb;
   int          chip_case    [MAX_CHIPS];
   int          chip_bank    [MAX_CHIPS];
   longint      chip_commit_edge [MAX_CHIPS];
+  longint      chip_cut_edge [MAX_CHIPS];
   bit          chip_idle    [MAX_CHIPS];
   int          chip_pixels  [MAX_CHIPS];
   int          chip_sums    [MAX_CHIPS];
@@ -177,6 +182,7 @@ module sve_tb;
   longint      paused_pixels    = 0;
   int          pixel_latency_max = -1;
   int          pixel_base_seen   = -1;
+  int          cut_write_lag_max = -1;
 
   // Record port model
   int          record_queue  [$];
@@ -455,7 +461,8 @@ module sve_tb;
     // Start of chip
     if (sop) begin
       if (open_serial >= 0) begin
-        chip_state[open_serial] = CUT;
+        chip_state[open_serial]    = CUT;
+        chip_cut_edge[open_serial] = core_edge;
         framing_expected++;
       end
       if (serial < 0 || chip_state[serial] != FREE) begin
@@ -622,7 +629,14 @@ module sve_tb;
     pixel_owner[look][entry.address][lane] = serial;
 
     case (chip_state[serial])
-      CUT:  return;
+      CUT: begin
+        if (edge_of(entry.stamp) - chip_cut_edge[serial] > cut_write_lag_max)
+          cut_write_lag_max = int'(edge_of(entry.stamp) - chip_cut_edge[serial]);
+        if (edge_of(entry.stamp) > chip_cut_edge[serial] + CUT_WRITE_ALLOWANCE)
+          fail($sformatf("look %0d pixel (%0d, %0d) of cut chip %0d written %0d cycles after the cut", look, range,
+                         pixel, serial, edge_of(entry.stamp) - chip_cut_edge[serial]));
+        return;
+      end
       LOST: begin
         fail($sformatf("look %0d pixel (%0d, %0d) written for chip %0d after its reset", look, range, pixel, serial));
         return;
@@ -765,6 +779,20 @@ module sve_tb;
     safe_instant();
     presetn        = 1'b1;
     apb_aligned_at = $realtime;
+  endtask
+
+  // Counts the clk_core edges from the release to the first edge that leaves
+  // spec_ready high.
+  task automatic release_core_reset(output int edges);
+    safe_instant();
+    rst_core_n = 1'b1;
+    edges      = 0;
+    do begin
+      @(posedge clk_core);
+      #1ns;
+      edges++;
+    end while (!spec_ready && edges < 20);
+    core_aligned_at = $realtime;
   endtask
 
   task automatic pulse_both_resets(realtime length);
@@ -1159,19 +1187,55 @@ module sve_tb;
   task automatic run_first_transfer();
     int cases [4];
     int serial;
+    int scan_edges;
+    int pulse_edges;
+    int functional_edges;
     watchdog_cycles = 8 * CHIP_CYCLES;
     cases[0] = load_case("full_scale");
     cases[1] = load_case("edge_peak");
     cases[2] = load_case("flat_peak");
     cases[3] = load_case("zero_look0");
 
-    // Both resets
+    // Scan mode, both resets straight from their pins. The slave leaves
+    // reset with presetn, so a read presented at the release has no wait state.
     power_on(1'b1);
+    scan_mode = 1'b1;
+    release_core_reset(scan_edges);
+    safe_instant();
+    presetn        = 1'b1;
+    apb_aligned_at = $realtime;
+    check_read(ADDR_ID, ID_VALUE);
+
+    // Scan mode, core reset pulse inside a chip
+    send_chip(cases[0], serial, HEADER_WORDS + 300);
+    assert_core_reset();
+    #1ns;
+    if (spec_ready)
+      fail("spec_ready stayed high after rst_core_n fell in scan mode");
+    #(RESET_MIN);
+    release_core_reset(pulse_edges);
+
+    // Back to functional mode under both resets
+    safe_instant();
+    rst_core_n = 1'b0;
+    presetn    = 1'b0;
+    core_reset_asserted();
+    #(RESET_MIN);
+    scan_mode = 1'b0;
+    #(RESET_MIN);
+
+    // Both resets
     fork
       send_full(cases[0]);
       begin
+        release_core_reset(functional_edges);
+        note($sformatf("spec_ready high %0d and %0d edges after releases in scan mode, %0d in functional mode",
+                       scan_edges, pulse_edges, functional_edges));
+        if (scan_edges != functional_edges - RESET_SYNC_EDGES || pulse_edges != functional_edges - RESET_SYNC_EDGES)
+          fail("scan mode did not take the core reset straight from its pin");
+      end
+      begin
         safe_instant();
-        rst_core_n     = 1'b1;
         presetn        = 1'b1;
         apb_aligned_at = $realtime;
         check_read(ADDR_ID, ID_VALUE, '1, 1'b1);
@@ -1211,19 +1275,20 @@ module sve_tb;
     check_counters("after the first transfers");
   endtask
 
-  // Zero, saturated and tied data
+  // Zero, saturated and tied data, peak on the last lag
   task automatic run_corner();
-    int cases [3];
-    watchdog_cycles = 5 * CHIP_CYCLES;
+    int cases [4];
+    watchdog_cycles = 6 * CHIP_CYCLES;
     cases[0] = load_case("zero_chip");
     cases[1] = load_case("sat_velocity");
     cases[2] = load_case("tie_peak");
+    cases[3] = load_case("far_peak");
     power_on();
     fork
-      for (int i = 0; i < 3; i++)
+      for (int i = 0; i < 4; i++)
         send_full(cases[i]);
     join_none
-    wait_records(3);
+    wait_records(4);
     check_counters("after the corner chips");
     check_last_record();
   endtask
@@ -1235,6 +1300,9 @@ module sve_tb;
     int full_a;
     int full_b;
     int serial;
+    int look_ends     [6] = '{5, 6, 7, 8, 10, 13};
+    int extra_samples [6] = '{0, 0, 1, 3, 0, 6};
+    int pauses        [6] = '{0, 3, 0, 0, 6, 0};
     watchdog_cycles = 4 * CHIP_CYCLES;
     cut_a  = load_case("ship_d");
     cut_b  = load_case("ship_a");
@@ -1248,13 +1316,22 @@ module sve_tb;
     send_chip(cut_b, serial, 2);
     send_chip(cut_a, serial, HEADER_WORDS + 200);
     send_chip(cut_b, serial, HEADER_WORDS);
+
+    // Cuts at the end of a look, the first stage still draining it
+    foreach (look_ends[i]) begin
+      send_chip(i % 2 ? cut_b : cut_a, serial, HEADER_WORDS + 16 * look_ends[i] + extra_samples[i]);
+      if (pauses[i] > 0)
+        core_wait(pauses[i]);
+    end
+
     send_full(full_b);
     send_stray(3);
-    if (framing_expected != 6)
-      fail($sformatf("bench: %0d framing errors generated, 6 intended", framing_expected));
+    if (framing_expected != 6 + $size(look_ends))
+      fail($sformatf("bench: %0d framing errors generated, %0d intended", framing_expected, 6 + $size(look_ends)));
     check_counters("after the cut chips");
     wait_records(2);
     check_counters("after the records");
+    note($sformatf("last pixel write of a cut chip %0d cycles after its cut", cut_write_lag_max));
   endtask
 
   // Register map, enable and clear
