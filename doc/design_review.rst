@@ -46,12 +46,12 @@ R4   After reset the input unit was idle, so its   medium    Port registers, ski
      fault.                                                  flops on the free clock. Only the     simulation
                                                              three datapaths are gated.
 
-R5   A chip whose look 0 shifted to zero gave an   medium    A zero peak gives a contrast of zero  bench run corner_data
-     all-zero surface with a contrast of 0/0 and             and offsets of zero, in the
-     a peak at index 0. The offset of -3 pixels              specification and the model.
-     moved both velocities.
+R5   A chip whose look 0 shifted to zero gave an   medium    A zero peak gives a contrast of zero  bench runs corner
+     all-zero surface with a contrast of 0/0 and             and offsets of zero, in the           (zero_chip) and
+     a peak at index 0. The offset of -3 pixels              specification and the model.          first_transfer
+     moved both velocities.                                                                        (zero_look0)
 
-R6   After a clear, presetn alone reset the        medium    Level request and acknowledge, each   bench runs clear_reset
+R6   After a clear, presetn alone reset the        medium    Level request and acknowledge, each   bench runs clear_resets
      toggle and the core saw a false clear.                  side ignoring the other until both    and resets
      rst_core_n alone reset the receiver and a               reset states have crossed. Writes to
      clear fired after release. A clear written              clk_core controls are refused with

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run 01: Trial synthesis at 21 lag units
-=====================================
+=======================================
 
 The full engine was synthesized at the planned 21 lag units with the flow's
 settings of commit ee10a2b (hierarchical synthesis, lag units kept). The

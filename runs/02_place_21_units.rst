@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run 02: Trial placement at 21 lag units
-======================================
+=======================================
 
 The first placement of the full engine, at 21 lag units with scan flops,
 clock gates, OCV and uncertainty in, from the flow of commit d885000. It was

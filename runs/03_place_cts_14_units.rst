@@ -1,6 +1,6 @@
-===============================================
+================================================
 Run 03: Placement and clock tree at 14 lag units
-===============================================
+================================================
 
 The engine at 14 lag units (commit 070a9df for the clock hook, RTL of commit
 e66c842), through synthesis, floorplan, placement and clock tree synthesis.
