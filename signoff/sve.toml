@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 include = "signoff/sve.limits.toml"
 design  = "design.json"
+patience = 3                   # about 50,000 cells and five macros
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/sve/base/1_2_yosys.v"
@@ -71,492 +72,483 @@ reason = "status snapshot held stable from the request until the synchronized ac
 # TopMetal1 straps. Written by 'make power-sources'; rerun it when the die changes.
 [power]
 sources.VDD = [
-    ["TopMetal1", 66.300, 37.500],
-    ["TopMetal1", 66.300, 187.500],
-    ["TopMetal1", 66.300, 337.500],
-    ["TopMetal1", 66.300, 487.500],
-    ["TopMetal1", 66.300, 637.500],
-    ["TopMetal1", 66.300, 787.500],
-    ["TopMetal1", 66.300, 937.500],
-    ["TopMetal1", 66.300, 1087.500],
-    ["TopMetal1", 66.300, 1237.500],
-    ["TopMetal1", 141.900, 37.500],
-    ["TopMetal1", 141.900, 187.500],
-    ["TopMetal1", 141.900, 337.500],
-    ["TopMetal1", 141.900, 487.500],
-    ["TopMetal1", 141.900, 637.500],
-    ["TopMetal1", 141.900, 787.500],
-    ["TopMetal1", 141.900, 937.500],
-    ["TopMetal1", 141.900, 1087.500],
-    ["TopMetal1", 141.900, 1237.500],
-    ["TopMetal1", 217.500, 37.500],
-    ["TopMetal1", 217.500, 187.500],
-    ["TopMetal1", 217.500, 337.500],
-    ["TopMetal1", 217.500, 487.500],
-    ["TopMetal1", 217.500, 637.500],
-    ["TopMetal1", 217.500, 787.500],
-    ["TopMetal1", 217.500, 937.500],
-    ["TopMetal1", 217.500, 1087.500],
-    ["TopMetal1", 217.500, 1237.500],
-    ["TopMetal1", 293.100, 37.500],
-    ["TopMetal1", 293.100, 187.500],
-    ["TopMetal1", 293.100, 337.500],
-    ["TopMetal1", 293.100, 487.500],
-    ["TopMetal1", 293.100, 637.500],
-    ["TopMetal1", 293.100, 787.500],
-    ["TopMetal1", 293.100, 937.500],
-    ["TopMetal1", 293.100, 1087.500],
-    ["TopMetal1", 293.100, 1237.500],
-    ["TopMetal1", 368.700, 37.500],
-    ["TopMetal1", 368.700, 187.500],
-    ["TopMetal1", 368.700, 337.500],
-    ["TopMetal1", 368.700, 487.500],
-    ["TopMetal1", 368.700, 637.500],
-    ["TopMetal1", 368.700, 787.500],
-    ["TopMetal1", 368.700, 937.500],
-    ["TopMetal1", 368.700, 1087.500],
-    ["TopMetal1", 368.700, 1237.500],
-    ["TopMetal1", 444.300, 37.500],
-    ["TopMetal1", 444.300, 187.500],
-    ["TopMetal1", 444.300, 337.500],
-    ["TopMetal1", 444.300, 487.500],
-    ["TopMetal1", 444.300, 637.500],
-    ["TopMetal1", 444.300, 787.500],
-    ["TopMetal1", 444.300, 937.500],
-    ["TopMetal1", 444.300, 1087.500],
-    ["TopMetal1", 444.300, 1237.500],
-    ["TopMetal1", 519.900, 37.500],
-    ["TopMetal1", 519.900, 187.500],
-    ["TopMetal1", 519.900, 337.500],
-    ["TopMetal1", 519.900, 487.500],
-    ["TopMetal1", 519.900, 637.500],
-    ["TopMetal1", 519.900, 787.500],
-    ["TopMetal1", 519.900, 937.500],
-    ["TopMetal1", 519.900, 1087.500],
-    ["TopMetal1", 519.900, 1237.500],
-    ["TopMetal1", 595.500, 37.500],
-    ["TopMetal1", 595.500, 187.500],
-    ["TopMetal1", 595.500, 337.500],
-    ["TopMetal1", 595.500, 487.500],
-    ["TopMetal1", 595.500, 637.500],
-    ["TopMetal1", 595.500, 787.500],
-    ["TopMetal1", 595.500, 937.500],
-    ["TopMetal1", 595.500, 1087.500],
-    ["TopMetal1", 595.500, 1237.500],
-    ["TopMetal1", 671.100, 37.500],
-    ["TopMetal1", 671.100, 187.500],
-    ["TopMetal1", 671.100, 337.500],
-    ["TopMetal1", 671.100, 487.500],
-    ["TopMetal1", 671.100, 637.500],
-    ["TopMetal1", 671.100, 787.500],
-    ["TopMetal1", 671.100, 937.500],
-    ["TopMetal1", 671.100, 1087.500],
-    ["TopMetal1", 671.100, 1237.500],
-    ["TopMetal1", 746.700, 37.500],
-    ["TopMetal1", 746.700, 187.500],
-    ["TopMetal1", 746.700, 337.500],
-    ["TopMetal1", 746.700, 487.500],
-    ["TopMetal1", 746.700, 637.500],
-    ["TopMetal1", 746.700, 787.500],
-    ["TopMetal1", 746.700, 937.500],
-    ["TopMetal1", 746.700, 1087.500],
-    ["TopMetal1", 746.700, 1237.500],
-    ["TopMetal1", 822.300, 37.500],
-    ["TopMetal1", 822.300, 187.500],
-    ["TopMetal1", 822.300, 337.500],
-    ["TopMetal1", 822.300, 487.500],
-    ["TopMetal1", 822.300, 637.500],
-    ["TopMetal1", 822.300, 787.500],
-    ["TopMetal1", 822.300, 937.500],
-    ["TopMetal1", 822.300, 1087.500],
-    ["TopMetal1", 822.300, 1237.500],
-    ["TopMetal1", 897.900, 37.500],
-    ["TopMetal1", 897.900, 187.500],
-    ["TopMetal1", 897.900, 337.500],
-    ["TopMetal1", 897.900, 487.500],
-    ["TopMetal1", 897.900, 637.500],
-    ["TopMetal1", 897.900, 787.500],
-    ["TopMetal1", 897.900, 937.500],
-    ["TopMetal1", 897.900, 1087.500],
-    ["TopMetal1", 897.900, 1237.500],
-    ["TopMetal1", 973.500, 37.500],
-    ["TopMetal1", 973.500, 187.500],
-    ["TopMetal1", 973.500, 337.500],
-    ["TopMetal1", 973.500, 487.500],
-    ["TopMetal1", 973.500, 637.500],
-    ["TopMetal1", 973.500, 787.500],
-    ["TopMetal1", 973.500, 937.500],
-    ["TopMetal1", 973.500, 1087.500],
-    ["TopMetal1", 973.500, 1237.500],
-    ["TopMetal1", 1049.100, 37.500],
-    ["TopMetal1", 1049.100, 187.500],
-    ["TopMetal1", 1049.100, 337.500],
-    ["TopMetal1", 1049.100, 487.500],
-    ["TopMetal1", 1049.100, 637.500],
-    ["TopMetal1", 1049.100, 787.500],
-    ["TopMetal1", 1049.100, 937.500],
-    ["TopMetal1", 1049.100, 1087.500],
-    ["TopMetal1", 1049.100, 1237.500],
-    ["TopMetal1", 1124.700, 37.500],
-    ["TopMetal1", 1124.700, 187.500],
-    ["TopMetal1", 1124.700, 337.500],
-    ["TopMetal1", 1124.700, 487.500],
-    ["TopMetal1", 1124.700, 637.500],
-    ["TopMetal1", 1124.700, 787.500],
-    ["TopMetal1", 1124.700, 937.500],
-    ["TopMetal1", 1124.700, 1087.500],
-    ["TopMetal1", 1124.700, 1237.500],
-    ["TopMetal1", 1200.300, 37.500],
-    ["TopMetal1", 1200.300, 187.500],
-    ["TopMetal1", 1200.300, 337.500],
-    ["TopMetal1", 1200.300, 487.500],
-    ["TopMetal1", 1200.300, 637.500],
-    ["TopMetal1", 1200.300, 787.500],
-    ["TopMetal1", 1200.300, 937.500],
-    ["TopMetal1", 1200.300, 1087.500],
-    ["TopMetal1", 1200.300, 1237.500],
-    ["TopMetal1", 1275.900, 37.500],
-    ["TopMetal1", 1275.900, 187.500],
-    ["TopMetal1", 1275.900, 337.500],
-    ["TopMetal1", 1275.900, 487.500],
-    ["TopMetal1", 1275.900, 637.500],
-    ["TopMetal1", 1275.900, 787.500],
-    ["TopMetal1", 1275.900, 937.500],
-    ["TopMetal1", 1275.900, 1087.500],
-    ["TopMetal1", 1275.900, 1237.500],
-    ["TopMetal1", 1351.500, 37.500],
-    ["TopMetal1", 1351.500, 187.500],
-    ["TopMetal1", 1351.500, 337.500],
-    ["TopMetal1", 1351.500, 487.500],
-    ["TopMetal1", 1351.500, 637.500],
-    ["TopMetal1", 1351.500, 787.500],
-    ["TopMetal1", 1351.500, 937.500],
-    ["TopMetal1", 1351.500, 1087.500],
-    ["TopMetal1", 1351.500, 1237.500],
-    ["TopMetal1", 1427.100, 37.500],
-    ["TopMetal1", 1427.100, 187.500],
-    ["TopMetal1", 1427.100, 337.500],
-    ["TopMetal1", 1427.100, 487.500],
-    ["TopMetal1", 1427.100, 637.500],
-    ["TopMetal1", 1427.100, 787.500],
-    ["TopMetal1", 1427.100, 937.500],
-    ["TopMetal1", 1427.100, 1087.500],
-    ["TopMetal1", 1427.100, 1237.500],
-    ["TopMetal1", 1502.700, 37.500],
-    ["TopMetal1", 1502.700, 187.500],
-    ["TopMetal1", 1502.700, 337.500],
-    ["TopMetal1", 1502.700, 487.500],
-    ["TopMetal1", 1502.700, 637.500],
-    ["TopMetal1", 1502.700, 787.500],
-    ["TopMetal1", 1502.700, 937.500],
-    ["TopMetal1", 1502.700, 1087.500],
-    ["TopMetal1", 1502.700, 1237.500],
-    ["TopMetal1", 1578.300, 37.500],
-    ["TopMetal1", 1578.300, 187.500],
-    ["TopMetal1", 1578.300, 337.500],
-    ["TopMetal1", 1578.300, 487.500],
-    ["TopMetal1", 1578.300, 637.500],
-    ["TopMetal1", 1578.300, 787.500],
-    ["TopMetal1", 1578.300, 937.500],
-    ["TopMetal1", 1578.300, 1087.500],
-    ["TopMetal1", 1578.300, 1237.500],
-    ["TopMetal1", 1653.900, 37.500],
-    ["TopMetal1", 1653.900, 187.500],
-    ["TopMetal1", 1653.900, 337.500],
-    ["TopMetal1", 1653.900, 487.500],
-    ["TopMetal1", 1653.900, 637.500],
-    ["TopMetal1", 1653.900, 787.500],
-    ["TopMetal1", 1653.900, 937.500],
-    ["TopMetal1", 1653.900, 1087.500],
-    ["TopMetal1", 1653.900, 1237.500],
-    ["TopMetal1", 1729.500, 37.500],
-    ["TopMetal1", 1729.500, 187.500],
-    ["TopMetal1", 1729.500, 337.500],
-    ["TopMetal1", 1729.500, 487.500],
-    ["TopMetal1", 1729.500, 637.500],
-    ["TopMetal1", 1729.500, 787.500],
-    ["TopMetal1", 1729.500, 937.500],
-    ["TopMetal1", 1729.500, 1087.500],
-    ["TopMetal1", 1729.500, 1237.500],
-    ["TopMetal1", 1805.100, 37.500],
-    ["TopMetal1", 1805.100, 187.500],
-    ["TopMetal1", 1805.100, 337.500],
-    ["TopMetal1", 1805.100, 487.500],
-    ["TopMetal1", 1805.100, 637.500],
-    ["TopMetal1", 1805.100, 787.500],
-    ["TopMetal1", 1805.100, 937.500],
-    ["TopMetal1", 1805.100, 1087.500],
-    ["TopMetal1", 1805.100, 1237.500],
-    ["TopMetal1", 1880.700, 37.500],
-    ["TopMetal1", 1880.700, 187.500],
-    ["TopMetal1", 1880.700, 337.500],
-    ["TopMetal1", 1880.700, 487.500],
-    ["TopMetal1", 1880.700, 637.500],
-    ["TopMetal1", 1880.700, 787.500],
-    ["TopMetal1", 1880.700, 937.500],
-    ["TopMetal1", 1880.700, 1087.500],
-    ["TopMetal1", 1880.700, 1237.500],
-    ["TopMetal1", 1956.300, 37.500],
-    ["TopMetal1", 1956.300, 187.500],
-    ["TopMetal1", 1956.300, 337.500],
-    ["TopMetal1", 1956.300, 487.500],
-    ["TopMetal1", 1956.300, 637.500],
-    ["TopMetal1", 1956.300, 787.500],
-    ["TopMetal1", 1956.300, 937.500],
-    ["TopMetal1", 1956.300, 1087.500],
-    ["TopMetal1", 1956.300, 1237.500],
-    ["TopMetal1", 2031.900, 37.500],
-    ["TopMetal1", 2031.900, 187.500],
-    ["TopMetal1", 2031.900, 337.500],
-    ["TopMetal1", 2031.900, 487.500],
-    ["TopMetal1", 2031.900, 637.500],
-    ["TopMetal1", 2031.900, 787.500],
-    ["TopMetal1", 2031.900, 937.500],
-    ["TopMetal1", 2031.900, 1087.500],
-    ["TopMetal1", 2031.900, 1237.500]
+    ["TopMetal1", 66.780, 37.500],
+    ["TopMetal1", 66.780, 187.500],
+    ["TopMetal1", 66.780, 337.500],
+    ["TopMetal1", 66.780, 487.500],
+    ["TopMetal1", 66.780, 637.500],
+    ["TopMetal1", 66.780, 787.500],
+    ["TopMetal1", 66.780, 937.500],
+    ["TopMetal1", 66.780, 1087.500],
+    ["TopMetal1", 66.780, 1237.500],
+    ["TopMetal1", 142.380, 37.500],
+    ["TopMetal1", 142.380, 187.500],
+    ["TopMetal1", 142.380, 337.500],
+    ["TopMetal1", 142.380, 487.500],
+    ["TopMetal1", 142.380, 637.500],
+    ["TopMetal1", 142.380, 787.500],
+    ["TopMetal1", 142.380, 937.500],
+    ["TopMetal1", 142.380, 1087.500],
+    ["TopMetal1", 142.380, 1237.500],
+    ["TopMetal1", 217.980, 37.500],
+    ["TopMetal1", 217.980, 187.500],
+    ["TopMetal1", 217.980, 337.500],
+    ["TopMetal1", 217.980, 487.500],
+    ["TopMetal1", 217.980, 637.500],
+    ["TopMetal1", 217.980, 787.500],
+    ["TopMetal1", 217.980, 937.500],
+    ["TopMetal1", 217.980, 1087.500],
+    ["TopMetal1", 217.980, 1237.500],
+    ["TopMetal1", 293.580, 37.500],
+    ["TopMetal1", 293.580, 187.500],
+    ["TopMetal1", 293.580, 337.500],
+    ["TopMetal1", 293.580, 487.500],
+    ["TopMetal1", 293.580, 637.500],
+    ["TopMetal1", 293.580, 787.500],
+    ["TopMetal1", 293.580, 937.500],
+    ["TopMetal1", 293.580, 1087.500],
+    ["TopMetal1", 293.580, 1237.500],
+    ["TopMetal1", 369.180, 37.500],
+    ["TopMetal1", 369.180, 187.500],
+    ["TopMetal1", 369.180, 337.500],
+    ["TopMetal1", 369.180, 487.500],
+    ["TopMetal1", 369.180, 637.500],
+    ["TopMetal1", 369.180, 787.500],
+    ["TopMetal1", 369.180, 937.500],
+    ["TopMetal1", 369.180, 1087.500],
+    ["TopMetal1", 369.180, 1237.500],
+    ["TopMetal1", 444.780, 37.500],
+    ["TopMetal1", 444.780, 187.500],
+    ["TopMetal1", 444.780, 337.500],
+    ["TopMetal1", 444.780, 487.500],
+    ["TopMetal1", 444.780, 637.500],
+    ["TopMetal1", 444.780, 787.500],
+    ["TopMetal1", 444.780, 937.500],
+    ["TopMetal1", 444.780, 1087.500],
+    ["TopMetal1", 444.780, 1237.500],
+    ["TopMetal1", 520.380, 37.500],
+    ["TopMetal1", 520.380, 187.500],
+    ["TopMetal1", 520.380, 337.500],
+    ["TopMetal1", 520.380, 487.500],
+    ["TopMetal1", 520.380, 637.500],
+    ["TopMetal1", 520.380, 787.500],
+    ["TopMetal1", 520.380, 937.500],
+    ["TopMetal1", 520.380, 1087.500],
+    ["TopMetal1", 520.380, 1237.500],
+    ["TopMetal1", 595.980, 37.500],
+    ["TopMetal1", 595.980, 187.500],
+    ["TopMetal1", 595.980, 337.500],
+    ["TopMetal1", 595.980, 487.500],
+    ["TopMetal1", 595.980, 637.500],
+    ["TopMetal1", 595.980, 787.500],
+    ["TopMetal1", 595.980, 937.500],
+    ["TopMetal1", 595.980, 1087.500],
+    ["TopMetal1", 595.980, 1237.500],
+    ["TopMetal1", 671.580, 37.500],
+    ["TopMetal1", 671.580, 187.500],
+    ["TopMetal1", 671.580, 337.500],
+    ["TopMetal1", 671.580, 487.500],
+    ["TopMetal1", 671.580, 637.500],
+    ["TopMetal1", 671.580, 787.500],
+    ["TopMetal1", 671.580, 937.500],
+    ["TopMetal1", 671.580, 1087.500],
+    ["TopMetal1", 671.580, 1237.500],
+    ["TopMetal1", 747.180, 37.500],
+    ["TopMetal1", 747.180, 187.500],
+    ["TopMetal1", 747.180, 337.500],
+    ["TopMetal1", 747.180, 487.500],
+    ["TopMetal1", 747.180, 637.500],
+    ["TopMetal1", 747.180, 787.500],
+    ["TopMetal1", 747.180, 937.500],
+    ["TopMetal1", 747.180, 1087.500],
+    ["TopMetal1", 747.180, 1237.500],
+    ["TopMetal1", 822.780, 37.500],
+    ["TopMetal1", 822.780, 187.500],
+    ["TopMetal1", 822.780, 337.500],
+    ["TopMetal1", 822.780, 487.500],
+    ["TopMetal1", 822.780, 637.500],
+    ["TopMetal1", 822.780, 787.500],
+    ["TopMetal1", 822.780, 937.500],
+    ["TopMetal1", 822.780, 1087.500],
+    ["TopMetal1", 822.780, 1237.500],
+    ["TopMetal1", 898.380, 37.500],
+    ["TopMetal1", 898.380, 187.500],
+    ["TopMetal1", 898.380, 337.500],
+    ["TopMetal1", 898.380, 487.500],
+    ["TopMetal1", 898.380, 637.500],
+    ["TopMetal1", 898.380, 787.500],
+    ["TopMetal1", 898.380, 937.500],
+    ["TopMetal1", 898.380, 1087.500],
+    ["TopMetal1", 898.380, 1237.500],
+    ["TopMetal1", 973.980, 37.500],
+    ["TopMetal1", 973.980, 187.500],
+    ["TopMetal1", 973.980, 337.500],
+    ["TopMetal1", 973.980, 487.500],
+    ["TopMetal1", 973.980, 637.500],
+    ["TopMetal1", 973.980, 787.500],
+    ["TopMetal1", 973.980, 937.500],
+    ["TopMetal1", 973.980, 1087.500],
+    ["TopMetal1", 973.980, 1237.500],
+    ["TopMetal1", 1049.580, 37.500],
+    ["TopMetal1", 1049.580, 187.500],
+    ["TopMetal1", 1049.580, 337.500],
+    ["TopMetal1", 1049.580, 487.500],
+    ["TopMetal1", 1049.580, 637.500],
+    ["TopMetal1", 1049.580, 787.500],
+    ["TopMetal1", 1049.580, 937.500],
+    ["TopMetal1", 1049.580, 1087.500],
+    ["TopMetal1", 1049.580, 1237.500],
+    ["TopMetal1", 1125.180, 37.500],
+    ["TopMetal1", 1125.180, 187.500],
+    ["TopMetal1", 1125.180, 337.500],
+    ["TopMetal1", 1125.180, 487.500],
+    ["TopMetal1", 1125.180, 637.500],
+    ["TopMetal1", 1125.180, 787.500],
+    ["TopMetal1", 1125.180, 937.500],
+    ["TopMetal1", 1125.180, 1087.500],
+    ["TopMetal1", 1125.180, 1237.500],
+    ["TopMetal1", 1200.780, 37.500],
+    ["TopMetal1", 1200.780, 187.500],
+    ["TopMetal1", 1200.780, 337.500],
+    ["TopMetal1", 1200.780, 487.500],
+    ["TopMetal1", 1200.780, 637.500],
+    ["TopMetal1", 1200.780, 787.500],
+    ["TopMetal1", 1200.780, 937.500],
+    ["TopMetal1", 1200.780, 1087.500],
+    ["TopMetal1", 1200.780, 1237.500],
+    ["TopMetal1", 1276.380, 37.500],
+    ["TopMetal1", 1276.380, 187.500],
+    ["TopMetal1", 1276.380, 337.500],
+    ["TopMetal1", 1276.380, 487.500],
+    ["TopMetal1", 1276.380, 637.500],
+    ["TopMetal1", 1276.380, 787.500],
+    ["TopMetal1", 1276.380, 937.500],
+    ["TopMetal1", 1276.380, 1087.500],
+    ["TopMetal1", 1276.380, 1237.500],
+    ["TopMetal1", 1351.980, 37.500],
+    ["TopMetal1", 1351.980, 187.500],
+    ["TopMetal1", 1351.980, 337.500],
+    ["TopMetal1", 1351.980, 487.500],
+    ["TopMetal1", 1351.980, 637.500],
+    ["TopMetal1", 1351.980, 787.500],
+    ["TopMetal1", 1351.980, 937.500],
+    ["TopMetal1", 1351.980, 1087.500],
+    ["TopMetal1", 1351.980, 1237.500],
+    ["TopMetal1", 1427.580, 37.500],
+    ["TopMetal1", 1427.580, 187.500],
+    ["TopMetal1", 1427.580, 337.500],
+    ["TopMetal1", 1427.580, 487.500],
+    ["TopMetal1", 1427.580, 637.500],
+    ["TopMetal1", 1427.580, 787.500],
+    ["TopMetal1", 1427.580, 937.500],
+    ["TopMetal1", 1427.580, 1087.500],
+    ["TopMetal1", 1427.580, 1237.500],
+    ["TopMetal1", 1503.180, 37.500],
+    ["TopMetal1", 1503.180, 187.500],
+    ["TopMetal1", 1503.180, 337.500],
+    ["TopMetal1", 1503.180, 487.500],
+    ["TopMetal1", 1503.180, 637.500],
+    ["TopMetal1", 1503.180, 787.500],
+    ["TopMetal1", 1503.180, 937.500],
+    ["TopMetal1", 1503.180, 1087.500],
+    ["TopMetal1", 1503.180, 1237.500],
+    ["TopMetal1", 1578.780, 37.500],
+    ["TopMetal1", 1578.780, 187.500],
+    ["TopMetal1", 1578.780, 337.500],
+    ["TopMetal1", 1578.780, 487.500],
+    ["TopMetal1", 1578.780, 637.500],
+    ["TopMetal1", 1578.780, 787.500],
+    ["TopMetal1", 1578.780, 937.500],
+    ["TopMetal1", 1578.780, 1087.500],
+    ["TopMetal1", 1578.780, 1237.500],
+    ["TopMetal1", 1654.380, 37.500],
+    ["TopMetal1", 1654.380, 187.500],
+    ["TopMetal1", 1654.380, 337.500],
+    ["TopMetal1", 1654.380, 487.500],
+    ["TopMetal1", 1654.380, 637.500],
+    ["TopMetal1", 1654.380, 787.500],
+    ["TopMetal1", 1654.380, 937.500],
+    ["TopMetal1", 1654.380, 1087.500],
+    ["TopMetal1", 1654.380, 1237.500],
+    ["TopMetal1", 1729.980, 37.500],
+    ["TopMetal1", 1729.980, 187.500],
+    ["TopMetal1", 1729.980, 337.500],
+    ["TopMetal1", 1729.980, 487.500],
+    ["TopMetal1", 1729.980, 637.500],
+    ["TopMetal1", 1729.980, 787.500],
+    ["TopMetal1", 1729.980, 937.500],
+    ["TopMetal1", 1729.980, 1087.500],
+    ["TopMetal1", 1729.980, 1237.500],
+    ["TopMetal1", 1805.580, 37.500],
+    ["TopMetal1", 1805.580, 187.500],
+    ["TopMetal1", 1805.580, 337.500],
+    ["TopMetal1", 1805.580, 487.500],
+    ["TopMetal1", 1805.580, 637.500],
+    ["TopMetal1", 1805.580, 787.500],
+    ["TopMetal1", 1805.580, 937.500],
+    ["TopMetal1", 1805.580, 1087.500],
+    ["TopMetal1", 1805.580, 1237.500],
+    ["TopMetal1", 1881.180, 37.500],
+    ["TopMetal1", 1881.180, 187.500],
+    ["TopMetal1", 1881.180, 337.500],
+    ["TopMetal1", 1881.180, 487.500],
+    ["TopMetal1", 1881.180, 637.500],
+    ["TopMetal1", 1881.180, 787.500],
+    ["TopMetal1", 1881.180, 937.500],
+    ["TopMetal1", 1881.180, 1087.500],
+    ["TopMetal1", 1881.180, 1237.500],
+    ["TopMetal1", 1956.780, 37.500],
+    ["TopMetal1", 1956.780, 187.500],
+    ["TopMetal1", 1956.780, 337.500],
+    ["TopMetal1", 1956.780, 487.500],
+    ["TopMetal1", 1956.780, 637.500],
+    ["TopMetal1", 1956.780, 787.500],
+    ["TopMetal1", 1956.780, 937.500],
+    ["TopMetal1", 1956.780, 1087.500],
+    ["TopMetal1", 1956.780, 1237.500]
 ]
 sources.VSS = [
-    ["TopMetal1", 28.500, 112.500],
-    ["TopMetal1", 28.500, 262.500],
-    ["TopMetal1", 28.500, 412.500],
-    ["TopMetal1", 28.500, 562.500],
-    ["TopMetal1", 28.500, 712.500],
-    ["TopMetal1", 28.500, 862.500],
-    ["TopMetal1", 28.500, 1012.500],
-    ["TopMetal1", 28.500, 1162.500],
-    ["TopMetal1", 28.500, 1312.500],
-    ["TopMetal1", 104.100, 112.500],
-    ["TopMetal1", 104.100, 262.500],
-    ["TopMetal1", 104.100, 412.500],
-    ["TopMetal1", 104.100, 562.500],
-    ["TopMetal1", 104.100, 712.500],
-    ["TopMetal1", 104.100, 862.500],
-    ["TopMetal1", 104.100, 1012.500],
-    ["TopMetal1", 104.100, 1162.500],
-    ["TopMetal1", 104.100, 1312.500],
-    ["TopMetal1", 179.700, 112.500],
-    ["TopMetal1", 179.700, 262.500],
-    ["TopMetal1", 179.700, 412.500],
-    ["TopMetal1", 179.700, 562.500],
-    ["TopMetal1", 179.700, 712.500],
-    ["TopMetal1", 179.700, 862.500],
-    ["TopMetal1", 179.700, 1012.500],
-    ["TopMetal1", 179.700, 1162.500],
-    ["TopMetal1", 179.700, 1312.500],
-    ["TopMetal1", 255.300, 112.500],
-    ["TopMetal1", 255.300, 262.500],
-    ["TopMetal1", 255.300, 412.500],
-    ["TopMetal1", 255.300, 562.500],
-    ["TopMetal1", 255.300, 712.500],
-    ["TopMetal1", 255.300, 862.500],
-    ["TopMetal1", 255.300, 1012.500],
-    ["TopMetal1", 255.300, 1162.500],
-    ["TopMetal1", 255.300, 1312.500],
-    ["TopMetal1", 330.900, 112.500],
-    ["TopMetal1", 330.900, 262.500],
-    ["TopMetal1", 330.900, 412.500],
-    ["TopMetal1", 330.900, 562.500],
-    ["TopMetal1", 330.900, 712.500],
-    ["TopMetal1", 330.900, 862.500],
-    ["TopMetal1", 330.900, 1012.500],
-    ["TopMetal1", 330.900, 1162.500],
-    ["TopMetal1", 330.900, 1312.500],
-    ["TopMetal1", 406.500, 112.500],
-    ["TopMetal1", 406.500, 262.500],
-    ["TopMetal1", 406.500, 412.500],
-    ["TopMetal1", 406.500, 562.500],
-    ["TopMetal1", 406.500, 712.500],
-    ["TopMetal1", 406.500, 862.500],
-    ["TopMetal1", 406.500, 1012.500],
-    ["TopMetal1", 406.500, 1162.500],
-    ["TopMetal1", 406.500, 1312.500],
-    ["TopMetal1", 482.100, 112.500],
-    ["TopMetal1", 482.100, 262.500],
-    ["TopMetal1", 482.100, 412.500],
-    ["TopMetal1", 482.100, 562.500],
-    ["TopMetal1", 482.100, 712.500],
-    ["TopMetal1", 482.100, 862.500],
-    ["TopMetal1", 482.100, 1012.500],
-    ["TopMetal1", 482.100, 1162.500],
-    ["TopMetal1", 482.100, 1312.500],
-    ["TopMetal1", 557.700, 112.500],
-    ["TopMetal1", 557.700, 262.500],
-    ["TopMetal1", 557.700, 412.500],
-    ["TopMetal1", 557.700, 562.500],
-    ["TopMetal1", 557.700, 712.500],
-    ["TopMetal1", 557.700, 862.500],
-    ["TopMetal1", 557.700, 1012.500],
-    ["TopMetal1", 557.700, 1162.500],
-    ["TopMetal1", 557.700, 1312.500],
-    ["TopMetal1", 633.300, 112.500],
-    ["TopMetal1", 633.300, 262.500],
-    ["TopMetal1", 633.300, 412.500],
-    ["TopMetal1", 633.300, 562.500],
-    ["TopMetal1", 633.300, 712.500],
-    ["TopMetal1", 633.300, 862.500],
-    ["TopMetal1", 633.300, 1012.500],
-    ["TopMetal1", 633.300, 1162.500],
-    ["TopMetal1", 633.300, 1312.500],
-    ["TopMetal1", 708.900, 112.500],
-    ["TopMetal1", 708.900, 262.500],
-    ["TopMetal1", 708.900, 412.500],
-    ["TopMetal1", 708.900, 562.500],
-    ["TopMetal1", 708.900, 712.500],
-    ["TopMetal1", 708.900, 862.500],
-    ["TopMetal1", 708.900, 1012.500],
-    ["TopMetal1", 708.900, 1162.500],
-    ["TopMetal1", 708.900, 1312.500],
-    ["TopMetal1", 784.500, 112.500],
-    ["TopMetal1", 784.500, 262.500],
-    ["TopMetal1", 784.500, 412.500],
-    ["TopMetal1", 784.500, 562.500],
-    ["TopMetal1", 784.500, 712.500],
-    ["TopMetal1", 784.500, 862.500],
-    ["TopMetal1", 784.500, 1012.500],
-    ["TopMetal1", 784.500, 1162.500],
-    ["TopMetal1", 784.500, 1312.500],
-    ["TopMetal1", 860.100, 112.500],
-    ["TopMetal1", 860.100, 262.500],
-    ["TopMetal1", 860.100, 412.500],
-    ["TopMetal1", 860.100, 562.500],
-    ["TopMetal1", 860.100, 712.500],
-    ["TopMetal1", 860.100, 862.500],
-    ["TopMetal1", 860.100, 1012.500],
-    ["TopMetal1", 860.100, 1162.500],
-    ["TopMetal1", 860.100, 1312.500],
-    ["TopMetal1", 935.700, 112.500],
-    ["TopMetal1", 935.700, 262.500],
-    ["TopMetal1", 935.700, 412.500],
-    ["TopMetal1", 935.700, 562.500],
-    ["TopMetal1", 935.700, 712.500],
-    ["TopMetal1", 935.700, 862.500],
-    ["TopMetal1", 935.700, 1012.500],
-    ["TopMetal1", 935.700, 1162.500],
-    ["TopMetal1", 935.700, 1312.500],
-    ["TopMetal1", 1011.300, 112.500],
-    ["TopMetal1", 1011.300, 262.500],
-    ["TopMetal1", 1011.300, 412.500],
-    ["TopMetal1", 1011.300, 562.500],
-    ["TopMetal1", 1011.300, 712.500],
-    ["TopMetal1", 1011.300, 862.500],
-    ["TopMetal1", 1011.300, 1012.500],
-    ["TopMetal1", 1011.300, 1162.500],
-    ["TopMetal1", 1011.300, 1312.500],
-    ["TopMetal1", 1086.900, 112.500],
-    ["TopMetal1", 1086.900, 262.500],
-    ["TopMetal1", 1086.900, 412.500],
-    ["TopMetal1", 1086.900, 562.500],
-    ["TopMetal1", 1086.900, 712.500],
-    ["TopMetal1", 1086.900, 862.500],
-    ["TopMetal1", 1086.900, 1012.500],
-    ["TopMetal1", 1086.900, 1162.500],
-    ["TopMetal1", 1086.900, 1312.500],
-    ["TopMetal1", 1162.500, 112.500],
-    ["TopMetal1", 1162.500, 262.500],
-    ["TopMetal1", 1162.500, 412.500],
-    ["TopMetal1", 1162.500, 562.500],
-    ["TopMetal1", 1162.500, 712.500],
-    ["TopMetal1", 1162.500, 862.500],
-    ["TopMetal1", 1162.500, 1012.500],
-    ["TopMetal1", 1162.500, 1162.500],
-    ["TopMetal1", 1162.500, 1312.500],
-    ["TopMetal1", 1238.100, 112.500],
-    ["TopMetal1", 1238.100, 262.500],
-    ["TopMetal1", 1238.100, 412.500],
-    ["TopMetal1", 1238.100, 562.500],
-    ["TopMetal1", 1238.100, 712.500],
-    ["TopMetal1", 1238.100, 862.500],
-    ["TopMetal1", 1238.100, 1012.500],
-    ["TopMetal1", 1238.100, 1162.500],
-    ["TopMetal1", 1238.100, 1312.500],
-    ["TopMetal1", 1313.700, 112.500],
-    ["TopMetal1", 1313.700, 262.500],
-    ["TopMetal1", 1313.700, 412.500],
-    ["TopMetal1", 1313.700, 562.500],
-    ["TopMetal1", 1313.700, 712.500],
-    ["TopMetal1", 1313.700, 862.500],
-    ["TopMetal1", 1313.700, 1012.500],
-    ["TopMetal1", 1313.700, 1162.500],
-    ["TopMetal1", 1313.700, 1312.500],
-    ["TopMetal1", 1389.300, 112.500],
-    ["TopMetal1", 1389.300, 262.500],
-    ["TopMetal1", 1389.300, 412.500],
-    ["TopMetal1", 1389.300, 562.500],
-    ["TopMetal1", 1389.300, 712.500],
-    ["TopMetal1", 1389.300, 862.500],
-    ["TopMetal1", 1389.300, 1012.500],
-    ["TopMetal1", 1389.300, 1162.500],
-    ["TopMetal1", 1389.300, 1312.500],
-    ["TopMetal1", 1464.900, 112.500],
-    ["TopMetal1", 1464.900, 262.500],
-    ["TopMetal1", 1464.900, 412.500],
-    ["TopMetal1", 1464.900, 562.500],
-    ["TopMetal1", 1464.900, 712.500],
-    ["TopMetal1", 1464.900, 862.500],
-    ["TopMetal1", 1464.900, 1012.500],
-    ["TopMetal1", 1464.900, 1162.500],
-    ["TopMetal1", 1464.900, 1312.500],
-    ["TopMetal1", 1540.500, 112.500],
-    ["TopMetal1", 1540.500, 262.500],
-    ["TopMetal1", 1540.500, 412.500],
-    ["TopMetal1", 1540.500, 562.500],
-    ["TopMetal1", 1540.500, 712.500],
-    ["TopMetal1", 1540.500, 862.500],
-    ["TopMetal1", 1540.500, 1012.500],
-    ["TopMetal1", 1540.500, 1162.500],
-    ["TopMetal1", 1540.500, 1312.500],
-    ["TopMetal1", 1616.100, 112.500],
-    ["TopMetal1", 1616.100, 262.500],
-    ["TopMetal1", 1616.100, 412.500],
-    ["TopMetal1", 1616.100, 562.500],
-    ["TopMetal1", 1616.100, 712.500],
-    ["TopMetal1", 1616.100, 862.500],
-    ["TopMetal1", 1616.100, 1012.500],
-    ["TopMetal1", 1616.100, 1162.500],
-    ["TopMetal1", 1616.100, 1312.500],
-    ["TopMetal1", 1691.700, 112.500],
-    ["TopMetal1", 1691.700, 262.500],
-    ["TopMetal1", 1691.700, 412.500],
-    ["TopMetal1", 1691.700, 562.500],
-    ["TopMetal1", 1691.700, 712.500],
-    ["TopMetal1", 1691.700, 862.500],
-    ["TopMetal1", 1691.700, 1012.500],
-    ["TopMetal1", 1691.700, 1162.500],
-    ["TopMetal1", 1691.700, 1312.500],
-    ["TopMetal1", 1767.300, 112.500],
-    ["TopMetal1", 1767.300, 262.500],
-    ["TopMetal1", 1767.300, 412.500],
-    ["TopMetal1", 1767.300, 562.500],
-    ["TopMetal1", 1767.300, 712.500],
-    ["TopMetal1", 1767.300, 862.500],
-    ["TopMetal1", 1767.300, 1012.500],
-    ["TopMetal1", 1767.300, 1162.500],
-    ["TopMetal1", 1767.300, 1312.500],
-    ["TopMetal1", 1842.900, 112.500],
-    ["TopMetal1", 1842.900, 262.500],
-    ["TopMetal1", 1842.900, 412.500],
-    ["TopMetal1", 1842.900, 562.500],
-    ["TopMetal1", 1842.900, 712.500],
-    ["TopMetal1", 1842.900, 862.500],
-    ["TopMetal1", 1842.900, 1012.500],
-    ["TopMetal1", 1842.900, 1162.500],
-    ["TopMetal1", 1842.900, 1312.500],
-    ["TopMetal1", 1918.500, 112.500],
-    ["TopMetal1", 1918.500, 262.500],
-    ["TopMetal1", 1918.500, 412.500],
-    ["TopMetal1", 1918.500, 562.500],
-    ["TopMetal1", 1918.500, 712.500],
-    ["TopMetal1", 1918.500, 862.500],
-    ["TopMetal1", 1918.500, 1012.500],
-    ["TopMetal1", 1918.500, 1162.500],
-    ["TopMetal1", 1918.500, 1312.500],
-    ["TopMetal1", 1994.100, 112.500],
-    ["TopMetal1", 1994.100, 262.500],
-    ["TopMetal1", 1994.100, 412.500],
-    ["TopMetal1", 1994.100, 562.500],
-    ["TopMetal1", 1994.100, 712.500],
-    ["TopMetal1", 1994.100, 862.500],
-    ["TopMetal1", 1994.100, 1012.500],
-    ["TopMetal1", 1994.100, 1162.500],
-    ["TopMetal1", 1994.100, 1312.500]
+    ["TopMetal1", 28.980, 112.500],
+    ["TopMetal1", 28.980, 262.500],
+    ["TopMetal1", 28.980, 412.500],
+    ["TopMetal1", 28.980, 562.500],
+    ["TopMetal1", 28.980, 712.500],
+    ["TopMetal1", 28.980, 862.500],
+    ["TopMetal1", 28.980, 1012.500],
+    ["TopMetal1", 28.980, 1162.500],
+    ["TopMetal1", 28.980, 1312.500],
+    ["TopMetal1", 104.580, 112.500],
+    ["TopMetal1", 104.580, 262.500],
+    ["TopMetal1", 104.580, 412.500],
+    ["TopMetal1", 104.580, 562.500],
+    ["TopMetal1", 104.580, 712.500],
+    ["TopMetal1", 104.580, 862.500],
+    ["TopMetal1", 104.580, 1012.500],
+    ["TopMetal1", 104.580, 1162.500],
+    ["TopMetal1", 104.580, 1312.500],
+    ["TopMetal1", 180.180, 112.500],
+    ["TopMetal1", 180.180, 262.500],
+    ["TopMetal1", 180.180, 412.500],
+    ["TopMetal1", 180.180, 562.500],
+    ["TopMetal1", 180.180, 712.500],
+    ["TopMetal1", 180.180, 862.500],
+    ["TopMetal1", 180.180, 1012.500],
+    ["TopMetal1", 180.180, 1162.500],
+    ["TopMetal1", 180.180, 1312.500],
+    ["TopMetal1", 255.780, 112.500],
+    ["TopMetal1", 255.780, 262.500],
+    ["TopMetal1", 255.780, 412.500],
+    ["TopMetal1", 255.780, 562.500],
+    ["TopMetal1", 255.780, 712.500],
+    ["TopMetal1", 255.780, 862.500],
+    ["TopMetal1", 255.780, 1012.500],
+    ["TopMetal1", 255.780, 1162.500],
+    ["TopMetal1", 255.780, 1312.500],
+    ["TopMetal1", 331.380, 112.500],
+    ["TopMetal1", 331.380, 262.500],
+    ["TopMetal1", 331.380, 412.500],
+    ["TopMetal1", 331.380, 562.500],
+    ["TopMetal1", 331.380, 712.500],
+    ["TopMetal1", 331.380, 862.500],
+    ["TopMetal1", 331.380, 1012.500],
+    ["TopMetal1", 331.380, 1162.500],
+    ["TopMetal1", 331.380, 1312.500],
+    ["TopMetal1", 406.980, 112.500],
+    ["TopMetal1", 406.980, 262.500],
+    ["TopMetal1", 406.980, 412.500],
+    ["TopMetal1", 406.980, 562.500],
+    ["TopMetal1", 406.980, 712.500],
+    ["TopMetal1", 406.980, 862.500],
+    ["TopMetal1", 406.980, 1012.500],
+    ["TopMetal1", 406.980, 1162.500],
+    ["TopMetal1", 406.980, 1312.500],
+    ["TopMetal1", 482.580, 112.500],
+    ["TopMetal1", 482.580, 262.500],
+    ["TopMetal1", 482.580, 412.500],
+    ["TopMetal1", 482.580, 562.500],
+    ["TopMetal1", 482.580, 712.500],
+    ["TopMetal1", 482.580, 862.500],
+    ["TopMetal1", 482.580, 1012.500],
+    ["TopMetal1", 482.580, 1162.500],
+    ["TopMetal1", 482.580, 1312.500],
+    ["TopMetal1", 558.180, 112.500],
+    ["TopMetal1", 558.180, 262.500],
+    ["TopMetal1", 558.180, 412.500],
+    ["TopMetal1", 558.180, 562.500],
+    ["TopMetal1", 558.180, 712.500],
+    ["TopMetal1", 558.180, 862.500],
+    ["TopMetal1", 558.180, 1012.500],
+    ["TopMetal1", 558.180, 1162.500],
+    ["TopMetal1", 558.180, 1312.500],
+    ["TopMetal1", 633.780, 112.500],
+    ["TopMetal1", 633.780, 262.500],
+    ["TopMetal1", 633.780, 412.500],
+    ["TopMetal1", 633.780, 562.500],
+    ["TopMetal1", 633.780, 712.500],
+    ["TopMetal1", 633.780, 862.500],
+    ["TopMetal1", 633.780, 1012.500],
+    ["TopMetal1", 633.780, 1162.500],
+    ["TopMetal1", 633.780, 1312.500],
+    ["TopMetal1", 709.380, 112.500],
+    ["TopMetal1", 709.380, 262.500],
+    ["TopMetal1", 709.380, 412.500],
+    ["TopMetal1", 709.380, 562.500],
+    ["TopMetal1", 709.380, 712.500],
+    ["TopMetal1", 709.380, 862.500],
+    ["TopMetal1", 709.380, 1012.500],
+    ["TopMetal1", 709.380, 1162.500],
+    ["TopMetal1", 709.380, 1312.500],
+    ["TopMetal1", 784.980, 112.500],
+    ["TopMetal1", 784.980, 262.500],
+    ["TopMetal1", 784.980, 412.500],
+    ["TopMetal1", 784.980, 562.500],
+    ["TopMetal1", 784.980, 712.500],
+    ["TopMetal1", 784.980, 862.500],
+    ["TopMetal1", 784.980, 1012.500],
+    ["TopMetal1", 784.980, 1162.500],
+    ["TopMetal1", 784.980, 1312.500],
+    ["TopMetal1", 860.580, 112.500],
+    ["TopMetal1", 860.580, 262.500],
+    ["TopMetal1", 860.580, 412.500],
+    ["TopMetal1", 860.580, 562.500],
+    ["TopMetal1", 860.580, 712.500],
+    ["TopMetal1", 860.580, 862.500],
+    ["TopMetal1", 860.580, 1012.500],
+    ["TopMetal1", 860.580, 1162.500],
+    ["TopMetal1", 860.580, 1312.500],
+    ["TopMetal1", 936.180, 112.500],
+    ["TopMetal1", 936.180, 262.500],
+    ["TopMetal1", 936.180, 412.500],
+    ["TopMetal1", 936.180, 562.500],
+    ["TopMetal1", 936.180, 712.500],
+    ["TopMetal1", 936.180, 862.500],
+    ["TopMetal1", 936.180, 1012.500],
+    ["TopMetal1", 936.180, 1162.500],
+    ["TopMetal1", 936.180, 1312.500],
+    ["TopMetal1", 1011.780, 112.500],
+    ["TopMetal1", 1011.780, 262.500],
+    ["TopMetal1", 1011.780, 412.500],
+    ["TopMetal1", 1011.780, 562.500],
+    ["TopMetal1", 1011.780, 712.500],
+    ["TopMetal1", 1011.780, 862.500],
+    ["TopMetal1", 1011.780, 1012.500],
+    ["TopMetal1", 1011.780, 1162.500],
+    ["TopMetal1", 1011.780, 1312.500],
+    ["TopMetal1", 1087.380, 112.500],
+    ["TopMetal1", 1087.380, 262.500],
+    ["TopMetal1", 1087.380, 412.500],
+    ["TopMetal1", 1087.380, 562.500],
+    ["TopMetal1", 1087.380, 712.500],
+    ["TopMetal1", 1087.380, 862.500],
+    ["TopMetal1", 1087.380, 1012.500],
+    ["TopMetal1", 1087.380, 1162.500],
+    ["TopMetal1", 1087.380, 1312.500],
+    ["TopMetal1", 1162.980, 112.500],
+    ["TopMetal1", 1162.980, 262.500],
+    ["TopMetal1", 1162.980, 412.500],
+    ["TopMetal1", 1162.980, 562.500],
+    ["TopMetal1", 1162.980, 712.500],
+    ["TopMetal1", 1162.980, 862.500],
+    ["TopMetal1", 1162.980, 1012.500],
+    ["TopMetal1", 1162.980, 1162.500],
+    ["TopMetal1", 1162.980, 1312.500],
+    ["TopMetal1", 1238.580, 112.500],
+    ["TopMetal1", 1238.580, 262.500],
+    ["TopMetal1", 1238.580, 412.500],
+    ["TopMetal1", 1238.580, 562.500],
+    ["TopMetal1", 1238.580, 712.500],
+    ["TopMetal1", 1238.580, 862.500],
+    ["TopMetal1", 1238.580, 1012.500],
+    ["TopMetal1", 1238.580, 1162.500],
+    ["TopMetal1", 1238.580, 1312.500],
+    ["TopMetal1", 1314.180, 112.500],
+    ["TopMetal1", 1314.180, 262.500],
+    ["TopMetal1", 1314.180, 412.500],
+    ["TopMetal1", 1314.180, 562.500],
+    ["TopMetal1", 1314.180, 712.500],
+    ["TopMetal1", 1314.180, 862.500],
+    ["TopMetal1", 1314.180, 1012.500],
+    ["TopMetal1", 1314.180, 1162.500],
+    ["TopMetal1", 1314.180, 1312.500],
+    ["TopMetal1", 1389.780, 112.500],
+    ["TopMetal1", 1389.780, 262.500],
+    ["TopMetal1", 1389.780, 412.500],
+    ["TopMetal1", 1389.780, 562.500],
+    ["TopMetal1", 1389.780, 712.500],
+    ["TopMetal1", 1389.780, 862.500],
+    ["TopMetal1", 1389.780, 1012.500],
+    ["TopMetal1", 1389.780, 1162.500],
+    ["TopMetal1", 1389.780, 1312.500],
+    ["TopMetal1", 1465.380, 112.500],
+    ["TopMetal1", 1465.380, 262.500],
+    ["TopMetal1", 1465.380, 412.500],
+    ["TopMetal1", 1465.380, 562.500],
+    ["TopMetal1", 1465.380, 712.500],
+    ["TopMetal1", 1465.380, 862.500],
+    ["TopMetal1", 1465.380, 1012.500],
+    ["TopMetal1", 1465.380, 1162.500],
+    ["TopMetal1", 1465.380, 1312.500],
+    ["TopMetal1", 1540.980, 112.500],
+    ["TopMetal1", 1540.980, 262.500],
+    ["TopMetal1", 1540.980, 412.500],
+    ["TopMetal1", 1540.980, 562.500],
+    ["TopMetal1", 1540.980, 712.500],
+    ["TopMetal1", 1540.980, 862.500],
+    ["TopMetal1", 1540.980, 1012.500],
+    ["TopMetal1", 1540.980, 1162.500],
+    ["TopMetal1", 1540.980, 1312.500],
+    ["TopMetal1", 1616.580, 112.500],
+    ["TopMetal1", 1616.580, 262.500],
+    ["TopMetal1", 1616.580, 412.500],
+    ["TopMetal1", 1616.580, 562.500],
+    ["TopMetal1", 1616.580, 712.500],
+    ["TopMetal1", 1616.580, 862.500],
+    ["TopMetal1", 1616.580, 1012.500],
+    ["TopMetal1", 1616.580, 1162.500],
+    ["TopMetal1", 1616.580, 1312.500],
+    ["TopMetal1", 1692.180, 112.500],
+    ["TopMetal1", 1692.180, 262.500],
+    ["TopMetal1", 1692.180, 412.500],
+    ["TopMetal1", 1692.180, 562.500],
+    ["TopMetal1", 1692.180, 712.500],
+    ["TopMetal1", 1692.180, 862.500],
+    ["TopMetal1", 1692.180, 1012.500],
+    ["TopMetal1", 1692.180, 1162.500],
+    ["TopMetal1", 1692.180, 1312.500],
+    ["TopMetal1", 1767.780, 112.500],
+    ["TopMetal1", 1767.780, 262.500],
+    ["TopMetal1", 1767.780, 412.500],
+    ["TopMetal1", 1767.780, 562.500],
+    ["TopMetal1", 1767.780, 712.500],
+    ["TopMetal1", 1767.780, 862.500],
+    ["TopMetal1", 1767.780, 1012.500],
+    ["TopMetal1", 1767.780, 1162.500],
+    ["TopMetal1", 1767.780, 1312.500],
+    ["TopMetal1", 1843.380, 112.500],
+    ["TopMetal1", 1843.380, 262.500],
+    ["TopMetal1", 1843.380, 412.500],
+    ["TopMetal1", 1843.380, 562.500],
+    ["TopMetal1", 1843.380, 712.500],
+    ["TopMetal1", 1843.380, 862.500],
+    ["TopMetal1", 1843.380, 1012.500],
+    ["TopMetal1", 1843.380, 1162.500],
+    ["TopMetal1", 1843.380, 1312.500],
+    ["TopMetal1", 1918.980, 112.500],
+    ["TopMetal1", 1918.980, 262.500],
+    ["TopMetal1", 1918.980, 412.500],
+    ["TopMetal1", 1918.980, 562.500],
+    ["TopMetal1", 1918.980, 712.500],
+    ["TopMetal1", 1918.980, 862.500],
+    ["TopMetal1", 1918.980, 1012.500],
+    ["TopMetal1", 1918.980, 1162.500],
+    ["TopMetal1", 1918.980, 1312.500],
+    ["TopMetal1", 1994.580, 112.500],
+    ["TopMetal1", 1994.580, 262.500],
+    ["TopMetal1", 1994.580, 412.500],
+    ["TopMetal1", 1994.580, 562.500],
+    ["TopMetal1", 1994.580, 712.500],
+    ["TopMetal1", 1994.580, 862.500],
+    ["TopMetal1", 1994.580, 1012.500],
+    ["TopMetal1", 1994.580, 1162.500],
+    ["TopMetal1", 1994.580, 1312.500]
 ]
