@@ -719,16 +719,18 @@ places are listed below.
 Object              Place                                           Orientation  Pins face
 ==================  ==============================================  ===========  =============
 u_look2, u_look3    north row, against the north core edge, from    R0           south
-                    the west core edge, 40 um apart
+                    the west core edge, 5 um apart
 u_look0, u_look1    south row, against the south core edge, from    MX           north
-                    the west core edge, 40 um apart
-u_surf              east end of the middle band, 40 um from the     R0           south
+                    the west core edge, 5 um apart
+u_surf              east part of the middle band, 200 um from the   R0           south
                     east core edge, centred on the band
 ==================  ==============================================  ===========  =============
 
-Each macro has a standard-cell keep-out of 10 um on each side. u_surf keeps a
-channel of at least 40 um all round, and a soft placement blockage covers
-each mouth of the channel between u_surf and the east core edge.
+The look macros keep a standard-cell keep-out of 20 um and u_surf one of
+40 um on each side. The 200 um strip between u_surf and the east core edge
+runs the full height of the core and holds the estimator and the record port
+registers, whose cells take about 140,000 um^2, so that none of their nets
+has to go round the macro.
 
 The units follow the data from west to east. The look former takes the west
 end of the middle band beside the spectrum pins, and the correlator its centre

@@ -80,7 +80,9 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+# Sign-off's extracted hold at the SRAM write pins came out 0.11 ns below the
+# flow's estimate, so repair keeps 0.15 ns in hand.
+export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.0
 export TNS_END_PERCENT        = 100
 

@@ -47,14 +47,16 @@ foreach {pattern x y orient} [list \
 # -----------------------------------------------------------------------------
 # Surface memory
 # -----------------------------------------------------------------------------
+# The strip between u_surf and the east core edge holds the estimator and the
+# record port registers. With the macro against the edge their nets went
+# round its west end, about three times their length.
+set east_strip 200.0
 set middle [expr {($core_bottom + $core_top) / 2.0}]
-set surf_x [expr {$core_right - $sram_width}]
+set surf_x [expr {$core_right - $east_strip - $sram_width}]
 set surf_y [expr {$middle - $sram_height / 2.0}]
 
-# place_macro moves a macro by up to half a track so its pins fall on the
-# grid, so the macro starts 1 um inside the east core edge.
 set inst [find_sram $sram_master {^u_surf[./]}]
-place_macro -macro_name [$inst getName] -location [list [expr {$surf_x - 1.0}] $surf_y] -orientation R0
+place_macro -macro_name [$inst getName] -location [list $surf_x $surf_y] -orientation R0
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {

@@ -25,7 +25,11 @@ The floorplan check (scripts/check_floorplan.py) passed every item, with
 eight chains of 765 to 766 clk_core flops and one of 145 pclk flops. The
 early sign-off run passed lock, sdc, constrained and exceptions in both
 modes. The stage-balance script failed with a spread of 2.82 ns
-(twiddle_s1 at +0.30 ns, intensity_s2 at +3.13 ns).
+(twiddle_s1 at +0.30 ns, intensity_s2 at +3.13 ns). The placed design is
+shown below.
+
+.. image:: images/03_placed.png
+   :width: 600
 
 2 Clock tree
 ============

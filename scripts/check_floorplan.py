@@ -13,6 +13,7 @@ import odb
 UTILIZATION     = 0.52
 UTILIZATION_TOL = 0.02
 SURF_HALO       = 40.0
+EAST_STRIP      = 200.0
 LOOK_HALO       = 20.0
 CHAINS          = 8
 SRAM            = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -96,9 +97,10 @@ def check_macros(block):
           "look rows start at the west core edge, bank 2 and 0 first")
 
     surf = box["u_surf"]
-    check(orient["u_surf"] == "R0" and abs(surf.xMax() - core.xMax()) <= near
+    strip = microns(block, core.xMax() - surf.xMax())
+    check(orient["u_surf"] == "R0" and abs(strip - EAST_STRIP) <= 2.0
           and surf.yMin() > box["u_look0"].yMax() and surf.yMax() < box["u_look2"].yMin(),
-          f"u_surf at the east end of the middle band, R0 ({orient['u_surf']})")
+          f"u_surf in the middle band, {strip:.1f} um from the east core edge (target {EAST_STRIP:.0f}), R0 ({orient['u_surf']})")
 
     channel = min(box["u_look2"].yMin() - surf.yMax(), surf.yMin() - box["u_look0"].yMax())
     check(microns(block, channel) >= SURF_HALO, f"channels round u_surf {microns(block, channel):.1f} um")

@@ -51,7 +51,7 @@ reason = "scan_mode takes every reset straight from its pin, and the tester hold
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ctrl_enable", "apb_running", "clear_request", "snapshot_acknowledge"]
+from   = ["u_apb.ctrl_enable", "apb_running", "clear_request", "snapshot_acknowledge"]
 reason = "levels from the pclk side, each through a two-flop synchronizer into clk_core"
 
 [[crossing]]
@@ -67,6 +67,24 @@ reason = "status snapshot held stable from the request until the synchronized ac
 
 # -----------------------------------------------------------------------------
 # Power
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register has a bit there that can be 1: ID reads 0x53564501 and every other register is at most 28 bits wide"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "an access starts on psel with pready low whatever penable is, so that an access whose setup phase fell in reset still completes"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[31]", "apb_pwdata[30]", "apb_pwdata[29]", "apb_pwdata[28]", "apb_pwdata[27]", "apb_pwdata[26]", "apb_pwdata[25]", "apb_pwdata[24]", "apb_pwdata[23]", "apb_pwdata[22]", "apb_pwdata[21]", "apb_pwdata[20]", "apb_pwdata[19]", "apb_pwdata[18]", "apb_pwdata[17]", "apb_pwdata[16]", "apb_pwdata[15]", "apb_pwdata[14]", "apb_pwdata[13]", "apb_pwdata[12]", "apb_pwdata[11]", "apb_pwdata[10]", "apb_pwdata[9]", "apb_pwdata[8]", "apb_pwdata[7]", "apb_pwdata[6]", "apb_pwdata[5]", "apb_pwdata[4]", "apb_pwdata[3]", "apb_pwdata[2]", "apb_pwdata[1]"]
+reason = "the only writable fields are bit 0 of CTRL and of CLEAR"
+
 # -----------------------------------------------------------------------------
 # Feed points where the chip's TopMetal2 straps, 150 um apart, cross the block's
 # TopMetal1 straps. Written by 'make power-sources'; rerun it when the die changes.

@@ -12,7 +12,7 @@ The block is hardened flat on IHP SG13G2 at 120 MHz, with five two-port
 is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
 chip integrator's notes are in `doc/integration.rst`.
 
-![Placed design: look memories in the north and south rows, the surface memory at the east end of the middle band](doc/images/sve_placed.png)
+![Routed design: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
 
 ## Targets and measured results
 
