@@ -168,6 +168,26 @@ power-sources: place
 
 ci: model mutants check-floorplan early
 
+# The project's own checks follow the sign-off run: scan shift through every
+# chain, the four-state reset check, the stage balance and the floorplan.
 signoff: clean-flow
 	$(MAKE) final views NUM_CORES=$(NUM_CORES)
 	$(SIGNOFF) run signoff/sve.toml
+	$(MAKE) scan-shift reset-xcheck stage-balance check-floorplan NUM_CORES=$(NUM_CORES)
+
+# -----------------------------------------------------------------------------
+# Scan shift and reset X checks
+# -----------------------------------------------------------------------------
+NETLIST ?= $(RESULTS)/6_final.v
+
+.PHONY: scan-shift reset-xcheck stage-balance
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --work build/scan
+
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --work build/reset
+
+stage-balance:
+	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SPEF=$(RESULTS)/6_final.spef SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
+		$(OPENROAD) -log $(FLOW_WORK)/stage_balance.log scripts/stage_balance.tcl
