@@ -805,14 +805,16 @@ all ports          shift  30% (15 ns)           34.75 ns       scan_in into the 
 ------------------
 
 The arithmetic stages of the look former, the peak search and the estimator
-are sized to 4.3 to 4.8 ns of logic at the slow corner. Short steps (rounding,
-saturation, a divide iteration) are merged into their neighbours. The stage registers carry
+are planned at 4.3 to 4.8 ns of logic at the slow corner. Rounding enters the
+butterfly adders as a carry, saturation is decided beside the adder, and the
+squares and twiddle products are split into partial products across two
+stages, so that no stage holds a short step alone. The stage registers carry
 their stage in their names (ifft_s<n>, twiddle_s<n>, intensity_s<n>,
-doppler_s<n>, peak_s<n> and lsq_s<n>), so that a script can group them. The
-worst setup slack of each stage must lie within 1.2 ns of the others. The
-sizing keeps 0.7 ns of that rule for clock skew and wire differences between
-the west and east units. The script is run on the trial placement and again on
-the routed design.
+doppler_s<n>, peak_s<n>, peak_run, peak_div, peak_cdiv and lsq_s<n>), so that
+a script can group them. The worst setup slack of each stage must lie within
+1.2 ns of the others, which leaves about 0.7 ns for clock skew and wire
+differences between the west and east units. The script is run on the trial
+placement and again on the routed design.
 
 The broadcast registers of the correlator (reference pixel, pass index and
 masks) are cloned by location after placement, and the clones pass

@@ -55,10 +55,18 @@ module sve_doppler (
   logic               rounding;
 
   logic        [20:0] first_step;
+  logic        [20:0] second_after_keep;
+  logic        [20:0] second_after_subtract;
   logic        [20:0] second_step;
 
-  assign first_step  = divide_step(doppler_s2_remainder, doppler_s2_quotient[15], doppler_s1_denominator);
-  assign second_step = divide_step(first_step[19:0], doppler_s2_quotient[14], doppler_s1_denominator);
+  // The second step is formed for both outcomes of the first, so its
+  // subtract does not wait behind the first step's select.
+  assign first_step            = divide_step(doppler_s2_remainder, doppler_s2_quotient[15], doppler_s1_denominator);
+  assign second_after_keep     = divide_step({doppler_s2_remainder[18:0], doppler_s2_quotient[15]},
+                                             doppler_s2_quotient[14], doppler_s1_denominator);
+  assign second_after_subtract = divide_step(20'({doppler_s2_remainder, doppler_s2_quotient[15]} - 21'(doppler_s1_denominator)),
+                                             doppler_s2_quotient[14], doppler_s1_denominator);
+  assign second_step           = first_step[20] ? second_after_subtract : second_after_keep;
 
   // ---------------------------------------------------------------------------
   // Stage 3, round half to even, remove the offset
@@ -67,12 +75,12 @@ module sve_doppler (
   logic signed [15:0] doppler_s3_centroid;
   logic        [20:0] twice_remainder;
   logic               round_up;
-  logic        [16:0] rounded;
+  logic        [16:0] centred;
 
   assign twice_remainder = {doppler_s2_remainder, 1'b0};
   assign round_up        = (twice_remainder > 21'(doppler_s1_denominator))
                          || (twice_remainder == 21'(doppler_s1_denominator) && doppler_s2_quotient[0]);
-  assign rounded         = 17'(doppler_s2_quotient) + 17'(round_up);
+  assign centred         = 17'(doppler_s2_quotient) - CENTRE + 17'(round_up);
 
   // ---------------------------------------------------------------------------
   // Registers
@@ -107,7 +115,7 @@ module sve_doppler (
       doppler_s2_quotient  <= {doppler_s2_quotient[13:0], first_step[20], second_step[20]};
     end
     if (rounding) begin
-      doppler_s3_centroid <= (doppler_s1_denominator == 20'd0) ? 16'sd0 : 16'(rounded - CENTRE);
+      doppler_s3_centroid <= (doppler_s1_denominator == 20'd0) ? 16'sd0 : 16'(centred);
     end
   end
 

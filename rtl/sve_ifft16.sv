@@ -44,17 +44,33 @@ module sve_ifft16 (
   localparam logic signed [17:0] MAX18 = 18'sd131071;
   localparam logic signed [17:0] MIN18 = -18'sd131072;
 
-  // Halve with round half to even. Only the positive end can overflow.
-  function automatic logic signed [17:0] halve(input logic signed [18:0] value);
-    logic signed [17:0] floor_half;
-    logic               round_up;
-    floor_half = value[18:1];
-    round_up   = value[0] & value[1] & (floor_half != MAX18);
-    return floor_half + 18'(round_up);
+  // H(augend + addend + carry) in one adder. A negated operand comes in
+  // inverted with the carry set. The carry out of bit 0 and the rounding
+  // increment both enter at bit 1, so the increment needs no second carry
+  // chain. Only 131071 + 131071 + 1 rounds past the top. That case is found
+  // from the inputs beside the adder and replaces its result.
+  function automatic logic signed [17:0] halve_sum(input logic signed [17:0] augend,
+                                                   input logic signed [17:0] addend,
+                                                   input logic               carry);
+    logic        low_sum;
+    logic        low_carry;
+    logic        half_bit;
+    logic        clamp;
+    logic        round_up;
+    logic [1:0]  increment;
+    logic [17:0] total;
+    low_sum   = augend[0] ^ addend[0] ^ carry;
+    low_carry = (augend[0] & addend[0]) | (carry & (augend[0] ^ addend[0]));
+    half_bit  = augend[1] ^ addend[1] ^ low_carry;
+    clamp     = carry & (augend == MAX18) & (addend == MAX18);
+    round_up  = low_sum & half_bit;
+    increment = 2'(low_carry) + 2'(round_up);
+    total     = {augend[17], augend[17:1]} + {addend[17], addend[17:1]} + 18'(increment);
+    return clamp ? MAX18 : total;
   endfunction
 
   // Twiddle W = exp(+j 2 pi e / 16), e = i * (h + 2g), taken apart into the
-  // magnitudes of its Q2.14 cosine and sine and the signs of the two sums
+  // magnitudes of its Q2.14 cosine and sine and the sign of each product
   typedef enum logic [2:0] {
     ZERO,
     M6270,
@@ -66,10 +82,10 @@ module sve_ifft16 (
   typedef struct packed {
     magnitude_t cosine;
     magnitude_t sine;
-    logic       re_negate;
-    logic       re_subtract;
-    logic       im_negate;
-    logic       im_subtract;
+    logic       re_cosine_negate;
+    logic       im_sine_negate;
+    logic       re_sine_negate;
+    logic       im_cosine_negate;
   } twiddle_t;
 
   function automatic twiddle_t twiddle(input logic [3:0] index);
@@ -77,49 +93,66 @@ module sve_ifft16 (
       4'd9:          return '{M15137, M6270,  1'b0, 1'b1, 1'b0, 1'b0};
       4'd5, 4'd10:   return '{M11585, M11585, 1'b0, 1'b1, 1'b0, 1'b0};
       4'd11, 4'd13:  return '{M6270,  M15137, 1'b0, 1'b1, 1'b0, 1'b0};
-      4'd6:          return '{ZERO,   M16384, 1'b1, 1'b0, 1'b0, 1'b0};
-      4'd7, 4'd14:   return '{M11585, M11585, 1'b1, 1'b0, 1'b0, 1'b1};
-      4'd15:         return '{M15137, M6270,  1'b1, 1'b1, 1'b1, 1'b0};
+      4'd6:          return '{ZERO,   M16384, 1'b1, 1'b1, 1'b0, 1'b0};
+      4'd7, 4'd14:   return '{M11585, M11585, 1'b1, 1'b1, 1'b0, 1'b1};
+      4'd15:         return '{M15137, M6270,  1'b1, 1'b0, 1'b1, 1'b1};
       default:       return '{M16384, ZERO,   1'b0, 1'b0, 1'b0, 1'b0};
     endcase
   endfunction
 
-  // Product by one twiddle magnitude as a sum of signed powers of two
-  function automatic logic signed [32:0] scale_by(input logic signed [17:0] value,
-                                                  input magnitude_t       magnitude);
+  // Product by one twiddle magnitude as a sum of signed powers of two, split
+  // into the upper terms and the lower terms
+  function automatic logic signed [32:0] scale_upper(input logic signed [17:0] value,
+                                                     input magnitude_t       magnitude);
     logic signed [32:0] operand;
     operand = 33'(value);
     case (magnitude)
       M16384:  return operand <<< 14;
-      M15137:  return (operand <<< 14) - (operand <<< 10) - (operand <<< 8) + (operand <<< 5) + operand;
-      M11585:  return (operand <<< 13) + (operand <<< 12) - (operand <<< 10) + (operand <<< 8) + (operand <<< 6) + operand;
-      M6270:   return (operand <<< 13) - (operand <<< 11) + (operand <<< 7) - (operand <<< 1);
+      M15137:  return (operand <<< 14) - (operand <<< 10) - (operand <<< 8);
+      M11585:  return (operand <<< 13) + (operand <<< 12) - (operand <<< 10);
+      M6270:   return (operand <<< 13) - (operand <<< 11);
       default: return '0;
     endcase
   endfunction
 
-  // Join two products, then round half to even at bit 14 and saturate. The
-  // sign is applied after rounding, which is exact because rounding half to
-  // even is symmetric, and it shares the rounding increment.
-  function automatic logic signed [17:0] join_twiddle(input logic signed [32:0] first,
-                                                      input logic signed [32:0] second,
-                                                      input logic               subtract,
-                                                      input logic               negate);
+  function automatic logic signed [26:0] scale_lower(input logic signed [17:0] value,
+                                                     input magnitude_t       magnitude);
+    logic signed [26:0] operand;
+    operand = 27'(value);
+    case (magnitude)
+      M15137:  return (operand <<< 5) + operand;
+      M11585:  return (operand <<< 8) + (operand <<< 6) + operand;
+      M6270:   return (operand <<< 7) - (operand <<< 1);
+      default: return '0;
+    endcase
+  endfunction
+
+  // Sum of two signed products, then round half to even at bit 14. The parts
+  // of a negated product arrive inverted, and their two ones go into the
+  // constant with the rounding half. A tie leaves zeros below bit 14 and an
+  // odd result, so clearing bit 0 then rounds it to even. The result is
+  // saturated as stage 3 takes it.
+  function automatic logic signed [19:0] join_twiddle(input logic signed [32:0] first_upper,
+                                                      input logic signed [26:0] first_lower,
+                                                      input logic               first_negate,
+                                                      input logic signed [32:0] second_upper,
+                                                      input logic signed [26:0] second_lower,
+                                                      input logic               second_negate);
+    logic signed [33:0] constant;
     logic signed [33:0] total;
-    logic signed [19:0] quotient;
-    logic               round_up;
-    logic signed [20:0] rounded;
-    total    = subtract ? 34'(first) - 34'(second) : 34'(first) + 34'(second);
-    quotient = total[33:14];
-    round_up = total[13] & ((|total[12:0]) | quotient[0]);
-    rounded  = 21'(signed'(quotient ^ {20{negate}})) + 21'(round_up ^ negate);
-    if (rounded > 21'(MAX18)) begin
-      return MAX18;
+    logic signed [19:0] rounded;
+    constant   = 34'sd8192 + 34'({first_negate, 1'b0}) + 34'({second_negate, 1'b0});
+    total      = 34'(first_upper) + 34'(first_lower) + 34'(second_upper) + 34'(second_lower) + constant;
+    rounded    = total[33:14];
+    rounded[0] = rounded[0] & (total[13:0] != 14'd0);
+    return rounded;
+  endfunction
+
+  function automatic logic signed [17:0] saturate(input logic signed [19:0] value);
+    if (value[19:17] != {3{value[19]}}) begin
+      return value[19] ? MIN18 : MAX18;
     end
-    if (rounded < 21'(MIN18)) begin
-      return MIN18;
-    end
-    return rounded[17:0];
+    return value[17:0];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -144,15 +177,19 @@ module sve_ifft16 (
   logic signed [17:0] ifft_s1_re;
   logic signed [17:0] ifft_s1_im;
   logic        [3:0]  ifft_s1_index;
+  logic        [3:0]  ifft_s1_select;
   frame_t             ifft_s1_frame;
   logic signed [17:0] ifft_s1_store_re [8];
   logic signed [17:0] ifft_s1_store_im [8];
   logic               s1_draining;
   logic        [2:0]  s1_drain_pointer;
   frame_t             s1_drain_frame;
+  logic        [7:0]  s1_read_select;
 
   logic               s1_butterfly;
   logic               s1_drain_live;
+  logic signed [17:0] s1_pick_re [8];
+  logic signed [17:0] s1_pick_im [8];
   logic signed [17:0] s1_u_re;
   logic signed [17:0] s1_u_im;
   logic signed [17:0] s1_sum_re;
@@ -162,20 +199,38 @@ module sve_ifft16 (
 
   assign s1_butterfly     = input_live & sample_bin[3];
   assign s1_drain_live    = s1_draining & ~(flush & (s1_drain_frame.bank == flush_bank));
-  assign s1_u_re          = ifft_s1_store_re[sample_bin[2:0]];
-  assign s1_u_im          = ifft_s1_store_im[sample_bin[2:0]];
-  assign s1_sum_re        = halve(19'(s1_u_re) + 19'(input_re));
-  assign s1_sum_im        = halve(19'(s1_u_im) + 19'(input_im));
-  assign s1_difference_re = halve(19'(s1_u_re) - 19'(input_re));
-  assign s1_difference_im = halve(19'(s1_u_im) - 19'(input_im));
+  assign s1_sum_re        = halve_sum(s1_u_re, input_re, 1'b0);
+  assign s1_sum_im        = halve_sum(s1_u_im, input_im, 1'b0);
+  assign s1_difference_re = halve_sum(s1_u_re, ~input_re, 1'b1);
+  assign s1_difference_im = halve_sum(s1_u_im, ~input_im, 1'b1);
+
+  // The word to pair with the next sample is selected one sample ahead, from
+  // a one-hot register, so the read mux does not wait for the bin decode.
+  // Bins of a look arrive in order, and a cut chip restarts at bin 0.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      s1_pick_re[i] = ifft_s1_store_re[i] & {18{s1_read_select[i]}};
+      s1_pick_im[i] = ifft_s1_store_im[i] & {18{s1_read_select[i]}};
+    end
+  end
+
+  // The picks are joined as a balanced tree, so that no chain is built
+  assign s1_u_re = ((s1_pick_re[0] | s1_pick_re[1]) | (s1_pick_re[2] | s1_pick_re[3]))
+                 | ((s1_pick_re[4] | s1_pick_re[5]) | (s1_pick_re[6] | s1_pick_re[7]));
+  assign s1_u_im = ((s1_pick_im[0] | s1_pick_im[1]) | (s1_pick_im[2] | s1_pick_im[3]))
+                 | ((s1_pick_im[4] | s1_pick_im[5]) | (s1_pick_im[6] | s1_pick_im[7]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ifft_s1_valid    <= 1'b0;
       s1_draining      <= 1'b0;
       s1_drain_pointer <= '0;
+      s1_read_select   <= 8'd1;
     end else begin
       ifft_s1_valid <= s1_butterfly | s1_drain_live;
+      if (input_live) begin
+        s1_read_select <= 8'd1 << (sample_bin[2:0] + 3'd1);
+      end
       if (s1_butterfly && sample_bin[2:0] == 3'd7) begin
         s1_draining      <= 1'b1;
         s1_drain_pointer <= '0;
@@ -197,13 +252,15 @@ module sve_ifft16 (
       ifft_s1_re     <= s1_sum_re;
       ifft_s1_im     <= s1_sum_im;
       ifft_s1_index  <= {1'b0, sample_bin[2:0]};
+      ifft_s1_select <= 4'd1 << sample_bin[1:0];
       ifft_s1_frame  <= input_frame;
       s1_drain_frame <= input_frame;
     end else if (s1_draining) begin
-      ifft_s1_re    <= ifft_s1_store_re[s1_drain_pointer];
-      ifft_s1_im    <= ifft_s1_store_im[s1_drain_pointer];
-      ifft_s1_index <= {1'b1, s1_drain_pointer};
-      ifft_s1_frame <= s1_drain_frame;
+      ifft_s1_re     <= s1_drain_pointer[2] ? ~ifft_s1_store_im[s1_drain_pointer] : ifft_s1_store_re[s1_drain_pointer];
+      ifft_s1_im     <= s1_drain_pointer[2] ? ifft_s1_store_re[s1_drain_pointer] : ifft_s1_store_im[s1_drain_pointer];
+      ifft_s1_index  <= {1'b1, s1_drain_pointer};
+      ifft_s1_select <= 4'd1 << s1_drain_pointer[1:0];
+      ifft_s1_frame  <= s1_drain_frame;
     end
   end
 
@@ -215,6 +272,7 @@ module sve_ifft16 (
   logic signed [17:0] ifft_s2_re;
   logic signed [17:0] ifft_s2_im;
   logic        [3:0]  ifft_s2_index;
+  twiddle_t           ifft_s2_twiddle;
   frame_t             ifft_s2_frame;
   logic signed [17:0] ifft_s2_store_re [4];
   logic signed [17:0] ifft_s2_store_im [4];
@@ -227,10 +285,10 @@ module sve_ifft16 (
   logic               s2_butterfly;
   logic               s2_rotate;
   logic               s2_drain_live;
+  logic signed [17:0] s2_pick_re [4];
+  logic signed [17:0] s2_pick_im [4];
   logic signed [17:0] s2_u_re;
   logic signed [17:0] s2_u_im;
-  logic signed [18:0] s2_v_re;
-  logic signed [18:0] s2_v_im;
   logic signed [17:0] s2_sum_re;
   logic signed [17:0] s2_sum_im;
   logic signed [17:0] s2_difference_re;
@@ -240,16 +298,24 @@ module sve_ifft16 (
   assign s2_butterfly  = s2_in_live & ifft_s1_index[2];
   assign s2_rotate     = ifft_s1_index[3];
   assign s2_drain_live = s2_draining & ~(flush & (s2_drain_frame.bank == flush_bank));
-  assign s2_u_re       = ifft_s2_store_re[ifft_s1_index[1:0]];
-  assign s2_u_im       = ifft_s2_store_im[ifft_s1_index[1:0]];
 
-  // j * v is (-im, re), formed in 19 bits so that -(-131072) stays exact
-  assign s2_v_re          = s2_rotate ? -19'(ifft_s1_im) : 19'(ifft_s1_re);
-  assign s2_v_im          = s2_rotate ? 19'(ifft_s1_re) : 19'(ifft_s1_im);
-  assign s2_sum_re        = halve(19'(s2_u_re) + s2_v_re);
-  assign s2_sum_im        = halve(19'(s2_u_im) + s2_v_im);
-  assign s2_difference_re = halve(19'(s2_u_re) - s2_v_re);
-  assign s2_difference_im = halve(19'(s2_u_im) - s2_v_im);
+  // The read select comes one-hot from stage 1 beside the index
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      s2_pick_re[i] = ifft_s2_store_re[i] & {18{ifft_s1_select[i]}};
+      s2_pick_im[i] = ifft_s2_store_im[i] & {18{ifft_s1_select[i]}};
+    end
+  end
+
+  assign s2_u_re = (s2_pick_re[0] | s2_pick_re[1]) | (s2_pick_re[2] | s2_pick_re[3]);
+  assign s2_u_im = (s2_pick_im[0] | s2_pick_im[1]) | (s2_pick_im[2] | s2_pick_im[3]);
+
+  // j v is (-im, re). Stage 1 drains every v that is rotated here as (~im, re),
+  // so only the carry of the negation is left.
+  assign s2_sum_re        = halve_sum(s2_u_re, ifft_s1_re, s2_rotate);
+  assign s2_sum_im        = halve_sum(s2_u_im, ifft_s1_im, 1'b0);
+  assign s2_difference_re = halve_sum(s2_u_re, ~ifft_s1_re, ~s2_rotate);
+  assign s2_difference_im = halve_sum(s2_u_im, ~ifft_s1_im, 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,17 +342,19 @@ module sve_ifft16 (
       ifft_s2_store_im[ifft_s1_index[1:0]] <= ifft_s1_index[2] ? s2_difference_im : ifft_s1_im;
     end
     if (s2_butterfly) begin
-      ifft_s2_re     <= s2_sum_re;
-      ifft_s2_im     <= s2_sum_im;
-      ifft_s2_index  <= {ifft_s1_index[3], 1'b0, ifft_s1_index[1:0]};
-      ifft_s2_frame  <= ifft_s1_frame;
-      s2_drain_upper <= ifft_s1_index[3];
-      s2_drain_frame <= ifft_s1_frame;
+      ifft_s2_re      <= s2_sum_re;
+      ifft_s2_im      <= s2_sum_im;
+      ifft_s2_index   <= {ifft_s1_index[3], 1'b0, ifft_s1_index[1:0]};
+      ifft_s2_twiddle <= twiddle({ifft_s1_index[3], 1'b0, ifft_s1_index[1:0]});
+      ifft_s2_frame   <= ifft_s1_frame;
+      s2_drain_upper  <= ifft_s1_index[3];
+      s2_drain_frame  <= ifft_s1_frame;
     end else if (s2_draining) begin
-      ifft_s2_re    <= ifft_s2_store_re[s2_drain_pointer];
-      ifft_s2_im    <= ifft_s2_store_im[s2_drain_pointer];
-      ifft_s2_index <= {s2_drain_upper, 1'b1, s2_drain_pointer};
-      ifft_s2_frame <= s2_drain_frame;
+      ifft_s2_re      <= ifft_s2_store_re[s2_drain_pointer];
+      ifft_s2_im      <= ifft_s2_store_im[s2_drain_pointer];
+      ifft_s2_index   <= {s2_drain_upper, 1'b1, s2_drain_pointer};
+      ifft_s2_twiddle <= twiddle({s2_drain_upper, 1'b1, s2_drain_pointer});
+      ifft_s2_frame   <= s2_drain_frame;
     end
   end
 
@@ -295,30 +363,32 @@ module sve_ifft16 (
   // ---------------------------------------------------------------------------
 
   logic               twiddle_s1_valid;
-  logic signed [32:0] twiddle_s1_re_cosine;
-  logic signed [32:0] twiddle_s1_im_sine;
-  logic signed [32:0] twiddle_s1_re_sine;
-  logic signed [32:0] twiddle_s1_im_cosine;
-  logic               twiddle_s1_re_negate;
-  logic               twiddle_s1_re_subtract;
-  logic               twiddle_s1_im_negate;
-  logic               twiddle_s1_im_subtract;
+  logic signed [32:0] twiddle_s1_re_cosine_upper;
+  logic signed [26:0] twiddle_s1_re_cosine_lower;
+  logic signed [32:0] twiddle_s1_im_sine_upper;
+  logic signed [26:0] twiddle_s1_im_sine_lower;
+  logic signed [32:0] twiddle_s1_re_sine_upper;
+  logic signed [26:0] twiddle_s1_re_sine_lower;
+  logic signed [32:0] twiddle_s1_im_cosine_upper;
+  logic signed [26:0] twiddle_s1_im_cosine_lower;
+  logic               twiddle_s1_re_cosine_negate;
+  logic               twiddle_s1_im_sine_negate;
+  logic               twiddle_s1_re_sine_negate;
+  logic               twiddle_s1_im_cosine_negate;
   logic        [3:0]  twiddle_s1_index;
   frame_t             twiddle_s1_frame;
 
   logic               twiddle_s2_valid;
-  logic signed [17:0] twiddle_s2_re;
-  logic signed [17:0] twiddle_s2_im;
+  logic signed [19:0] twiddle_s2_re;
+  logic signed [19:0] twiddle_s2_im;
   logic        [3:0]  twiddle_s2_index;
   frame_t             twiddle_s2_frame;
 
   logic               tw1_live;
-  twiddle_t           tw1_factor;
   logic               tw2_live;
 
-  assign tw1_live   = ifft_s2_valid & ~(flush & (ifft_s2_frame.bank == flush_bank));
-  assign tw1_factor = twiddle(ifft_s2_index);
-  assign tw2_live   = twiddle_s1_valid & ~(flush & (twiddle_s1_frame.bank == flush_bank));
+  assign tw1_live = ifft_s2_valid & ~(flush & (ifft_s2_frame.bank == flush_bank));
+  assign tw2_live = twiddle_s1_valid & ~(flush & (twiddle_s1_frame.bank == flush_bank));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -332,22 +402,30 @@ module sve_ifft16 (
 
   always_ff @(posedge clk) begin
     if (ifft_s2_valid) begin
-      twiddle_s1_re_cosine <= scale_by(ifft_s2_re, tw1_factor.cosine);
-      twiddle_s1_im_sine   <= scale_by(ifft_s2_im, tw1_factor.sine);
-      twiddle_s1_re_sine   <= scale_by(ifft_s2_re, tw1_factor.sine);
-      twiddle_s1_im_cosine <= scale_by(ifft_s2_im, tw1_factor.cosine);
-      twiddle_s1_re_negate   <= tw1_factor.re_negate;
-      twiddle_s1_re_subtract <= tw1_factor.re_subtract;
-      twiddle_s1_im_negate   <= tw1_factor.im_negate;
-      twiddle_s1_im_subtract <= tw1_factor.im_subtract;
-      twiddle_s1_index     <= ifft_s2_index;
-      twiddle_s1_frame     <= ifft_s2_frame;
+      twiddle_s1_re_cosine_upper  <= scale_upper(ifft_s2_re, ifft_s2_twiddle.cosine) ^ {33{ifft_s2_twiddle.re_cosine_negate}};
+      twiddle_s1_re_cosine_lower  <= scale_lower(ifft_s2_re, ifft_s2_twiddle.cosine) ^ {27{ifft_s2_twiddle.re_cosine_negate}};
+      twiddle_s1_im_sine_upper    <= scale_upper(ifft_s2_im, ifft_s2_twiddle.sine) ^ {33{ifft_s2_twiddle.im_sine_negate}};
+      twiddle_s1_im_sine_lower    <= scale_lower(ifft_s2_im, ifft_s2_twiddle.sine) ^ {27{ifft_s2_twiddle.im_sine_negate}};
+      twiddle_s1_re_sine_upper    <= scale_upper(ifft_s2_re, ifft_s2_twiddle.sine) ^ {33{ifft_s2_twiddle.re_sine_negate}};
+      twiddle_s1_re_sine_lower    <= scale_lower(ifft_s2_re, ifft_s2_twiddle.sine) ^ {27{ifft_s2_twiddle.re_sine_negate}};
+      twiddle_s1_im_cosine_upper  <= scale_upper(ifft_s2_im, ifft_s2_twiddle.cosine) ^ {33{ifft_s2_twiddle.im_cosine_negate}};
+      twiddle_s1_im_cosine_lower  <= scale_lower(ifft_s2_im, ifft_s2_twiddle.cosine) ^ {27{ifft_s2_twiddle.im_cosine_negate}};
+      twiddle_s1_re_cosine_negate <= ifft_s2_twiddle.re_cosine_negate;
+      twiddle_s1_im_sine_negate   <= ifft_s2_twiddle.im_sine_negate;
+      twiddle_s1_re_sine_negate   <= ifft_s2_twiddle.re_sine_negate;
+      twiddle_s1_im_cosine_negate <= ifft_s2_twiddle.im_cosine_negate;
+      twiddle_s1_index            <= ifft_s2_index;
+      twiddle_s1_frame            <= ifft_s2_frame;
     end
     if (twiddle_s1_valid) begin
-      twiddle_s2_re    <= join_twiddle(twiddle_s1_re_cosine, twiddle_s1_im_sine,
-                                       twiddle_s1_re_subtract, twiddle_s1_re_negate);
-      twiddle_s2_im    <= join_twiddle(twiddle_s1_re_sine, twiddle_s1_im_cosine,
-                                       twiddle_s1_im_subtract, twiddle_s1_im_negate);
+      twiddle_s2_re    <= join_twiddle(twiddle_s1_re_cosine_upper, twiddle_s1_re_cosine_lower,
+                                       twiddle_s1_re_cosine_negate,
+                                       twiddle_s1_im_sine_upper, twiddle_s1_im_sine_lower,
+                                       twiddle_s1_im_sine_negate);
+      twiddle_s2_im    <= join_twiddle(twiddle_s1_re_sine_upper, twiddle_s1_re_sine_lower,
+                                       twiddle_s1_re_sine_negate,
+                                       twiddle_s1_im_cosine_upper, twiddle_s1_im_cosine_lower,
+                                       twiddle_s1_im_cosine_negate);
       twiddle_s2_index <= twiddle_s1_index;
       twiddle_s2_frame <= twiddle_s1_frame;
     end
@@ -372,6 +450,8 @@ module sve_ifft16 (
   logic               s3_in_live;
   logic               s3_butterfly;
   logic               s3_drain_live;
+  logic signed [17:0] s3_v_re;
+  logic signed [17:0] s3_v_im;
   logic signed [17:0] s3_u_re;
   logic signed [17:0] s3_u_im;
   logic signed [17:0] s3_sum_re;
@@ -382,12 +462,14 @@ module sve_ifft16 (
   assign s3_in_live       = twiddle_s2_valid & ~(flush & (twiddle_s2_frame.bank == flush_bank));
   assign s3_butterfly     = s3_in_live & twiddle_s2_index[1];
   assign s3_drain_live    = s3_draining & ~(flush & (s3_drain_frame.bank == flush_bank));
+  assign s3_v_re          = saturate(twiddle_s2_re);
+  assign s3_v_im          = saturate(twiddle_s2_im);
   assign s3_u_re          = ifft_s3_store_re[twiddle_s2_index[0]];
   assign s3_u_im          = ifft_s3_store_im[twiddle_s2_index[0]];
-  assign s3_sum_re        = halve(19'(s3_u_re) + 19'(twiddle_s2_re));
-  assign s3_sum_im        = halve(19'(s3_u_im) + 19'(twiddle_s2_im));
-  assign s3_difference_re = halve(19'(s3_u_re) - 19'(twiddle_s2_re));
-  assign s3_difference_im = halve(19'(s3_u_im) - 19'(twiddle_s2_im));
+  assign s3_sum_re        = halve_sum(s3_u_re, s3_v_re, 1'b0);
+  assign s3_sum_im        = halve_sum(s3_u_im, s3_v_im, 1'b0);
+  assign s3_difference_re = halve_sum(s3_u_re, ~s3_v_re, 1'b1);
+  assign s3_difference_im = halve_sum(s3_u_im, ~s3_v_im, 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -410,8 +492,8 @@ module sve_ifft16 (
 
   always_ff @(posedge clk) begin
     if (s3_in_live) begin
-      ifft_s3_store_re[twiddle_s2_index[0]] <= twiddle_s2_index[1] ? s3_difference_re : twiddle_s2_re;
-      ifft_s3_store_im[twiddle_s2_index[0]] <= twiddle_s2_index[1] ? s3_difference_im : twiddle_s2_im;
+      ifft_s3_store_re[twiddle_s2_index[0]] <= twiddle_s2_index[1] ? s3_difference_re : s3_v_re;
+      ifft_s3_store_im[twiddle_s2_index[0]] <= twiddle_s2_index[1] ? s3_difference_im : s3_v_im;
     end
     if (s3_butterfly) begin
       ifft_s3_re     <= s3_sum_re;
@@ -447,8 +529,8 @@ module sve_ifft16 (
   logic               s4_butterfly;
   logic               s4_rotate;
   logic               s4_drain_live;
-  logic signed [18:0] s4_v_re;
-  logic signed [18:0] s4_v_im;
+  logic signed [17:0] s4_v_re;
+  logic signed [17:0] s4_v_im;
   logic signed [17:0] s4_sum_re;
   logic signed [17:0] s4_sum_im;
   logic signed [17:0] s4_difference_re;
@@ -458,12 +540,12 @@ module sve_ifft16 (
   assign s4_butterfly     = s4_in_live & ifft_s3_index[0];
   assign s4_rotate        = ifft_s3_index[1];
   assign s4_drain_live    = s4_draining & ~(flush & (s4_drain_frame.bank == flush_bank));
-  assign s4_v_re          = s4_rotate ? -19'(ifft_s3_im) : 19'(ifft_s3_re);
-  assign s4_v_im          = s4_rotate ? 19'(ifft_s3_re) : 19'(ifft_s3_im);
-  assign s4_sum_re        = halve(19'(ifft_s4_store_re) + s4_v_re);
-  assign s4_sum_im        = halve(19'(ifft_s4_store_im) + s4_v_im);
-  assign s4_difference_re = halve(19'(ifft_s4_store_re) - s4_v_re);
-  assign s4_difference_im = halve(19'(ifft_s4_store_im) - s4_v_im);
+  assign s4_v_re          = s4_rotate ? ~ifft_s3_im : ifft_s3_re;
+  assign s4_v_im          = s4_rotate ? ifft_s3_re : ifft_s3_im;
+  assign s4_sum_re        = halve_sum(ifft_s4_store_re, s4_v_re, s4_rotate);
+  assign s4_sum_im        = halve_sum(ifft_s4_store_im, s4_v_im, 1'b0);
+  assign s4_difference_re = halve_sum(ifft_s4_store_re, ~s4_v_re, ~s4_rotate);
+  assign s4_difference_im = halve_sum(ifft_s4_store_im, ~s4_v_im, 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -518,6 +600,7 @@ module sve_ifft16 (
   // A sum and a drained difference never meet on one output register
   always_ff @(posedge clk) begin
     assert (!(s1_butterfly && s1_drain_live));
+    assert (!s1_butterfly || s1_read_select == 8'd1 << sample_bin[2:0]);
     assert (!(s2_butterfly && s2_drain_live));
     assert (!(s3_butterfly && s3_drain_live));
     assert (!(s4_butterfly && s4_drain_live));

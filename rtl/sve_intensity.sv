@@ -39,32 +39,40 @@ module sve_intensity (
   // Stage 1, partial squares
   // ---------------------------------------------------------------------------
 
-  // Each component is split at bit 9: x^2 = xu^2 2^18 + xu xl 2^10 + xl^2,
-  // with xu signed and xl unsigned. Like terms of I and Q are summed here.
+  // Each component is split into a signed top and unsigned middle and bottom
+  // of six bits each, x = t 2^12 + m 2^6 + b, so that
+  // x^2 = t^2 2^24 + t m 2^19 + t b 2^13 + m^2 2^12 + m b 2^7 + b^2.
   logic               intensity_s1_valid;
-  logic        [17:0] intensity_s1_upper;
-  logic signed [18:0] intensity_s1_cross;
-  logic        [18:0] intensity_s1_lower;
+  logic signed [12:0] intensity_s1_re_top_top;
+  logic signed [12:0] intensity_s1_re_top_middle;
+  logic signed [12:0] intensity_s1_re_top_bottom;
+  logic signed [12:0] intensity_s1_re_middle_middle;
+  logic signed [12:0] intensity_s1_re_middle_bottom;
+  logic signed [12:0] intensity_s1_re_bottom_bottom;
+  logic signed [12:0] intensity_s1_im_top_top;
+  logic signed [12:0] intensity_s1_im_top_middle;
+  logic signed [12:0] intensity_s1_im_top_bottom;
+  logic signed [12:0] intensity_s1_im_middle_middle;
+  logic signed [12:0] intensity_s1_im_middle_bottom;
+  logic signed [12:0] intensity_s1_im_bottom_bottom;
   logic        [4:0]  intensity_s1_shift;
   place_t             intensity_s1_place;
 
   logic               s1_live;
-  logic signed [8:0]  s1_re_upper;
-  logic signed [9:0]  s1_re_lower;
-  logic signed [8:0]  s1_im_upper;
-  logic signed [9:0]  s1_im_lower;
-  logic signed [17:0] s1_re_upper_square;
-  logic signed [17:0] s1_im_upper_square;
-  logic signed [19:0] s1_cross;
+  logic signed [5:0]  s1_re_top;
+  logic signed [6:0]  s1_re_middle;
+  logic signed [6:0]  s1_re_bottom;
+  logic signed [5:0]  s1_im_top;
+  logic signed [6:0]  s1_im_middle;
+  logic signed [6:0]  s1_im_bottom;
 
-  assign s1_live            = pixel_valid & ~(flush & (pixel_bank == flush_bank));
-  assign s1_re_upper        = pixel_re[17:9];
-  assign s1_re_lower        = {1'b0, pixel_re[8:0]};
-  assign s1_im_upper        = pixel_im[17:9];
-  assign s1_im_lower        = {1'b0, pixel_im[8:0]};
-  assign s1_re_upper_square = 18'(s1_re_upper * s1_re_upper);
-  assign s1_im_upper_square = 18'(s1_im_upper * s1_im_upper);
-  assign s1_cross           = 20'(s1_re_upper * s1_re_lower) + 20'(s1_im_upper * s1_im_lower);
+  assign s1_live      = pixel_valid & ~(flush & (pixel_bank == flush_bank));
+  assign s1_re_top    = pixel_re[17:12];
+  assign s1_re_middle = {1'b0, pixel_re[11:6]};
+  assign s1_re_bottom = {1'b0, pixel_re[5:0]};
+  assign s1_im_top    = pixel_im[17:12];
+  assign s1_im_middle = {1'b0, pixel_im[11:6]};
+  assign s1_im_bottom = {1'b0, pixel_im[5:0]};
 
   // ---------------------------------------------------------------------------
   // Stage 2, power
@@ -79,9 +87,18 @@ module sve_intensity (
   logic        [35:0] s2_power;
 
   assign s2_live  = intensity_s1_valid & ~(flush & (intensity_s1_place.bank == flush_bank));
-  assign s2_power = (36'(intensity_s1_upper) << 18)
-                  + 36'(37'(intensity_s1_cross) <<< 10)
-                  + 36'(intensity_s1_lower);
+  assign s2_power = 36'(37'(intensity_s1_re_top_top) <<< 24)
+                  + 36'(37'(intensity_s1_im_top_top) <<< 24)
+                  + 36'(37'(intensity_s1_re_top_middle) <<< 19)
+                  + 36'(37'(intensity_s1_im_top_middle) <<< 19)
+                  + 36'(37'(intensity_s1_re_top_bottom) <<< 13)
+                  + 36'(37'(intensity_s1_im_top_bottom) <<< 13)
+                  + 36'(37'(intensity_s1_re_middle_middle) <<< 12)
+                  + 36'(37'(intensity_s1_im_middle_middle) <<< 12)
+                  + 36'(37'(intensity_s1_re_middle_bottom) <<< 7)
+                  + 36'(37'(intensity_s1_im_middle_bottom) <<< 7)
+                  + 36'(intensity_s1_re_bottom_bottom)
+                  + 36'(intensity_s1_im_bottom_bottom);
 
   // ---------------------------------------------------------------------------
   // Stage 3, shift, round half to even, saturate
@@ -127,9 +144,18 @@ module sve_intensity (
 
   always_ff @(posedge clk) begin
     if (pixel_valid) begin
-      intensity_s1_upper <= 18'(s1_re_upper_square) + 18'(s1_im_upper_square);
-      intensity_s1_cross <= 19'(s1_cross);
-      intensity_s1_lower <= 19'(s1_re_lower * s1_re_lower) + 19'(s1_im_lower * s1_im_lower);
+      intensity_s1_re_top_top       <= s1_re_top * s1_re_top;
+      intensity_s1_re_top_middle    <= s1_re_top * s1_re_middle;
+      intensity_s1_re_top_bottom    <= s1_re_top * s1_re_bottom;
+      intensity_s1_re_middle_middle <= s1_re_middle * s1_re_middle;
+      intensity_s1_re_middle_bottom <= s1_re_middle * s1_re_bottom;
+      intensity_s1_re_bottom_bottom <= s1_re_bottom * s1_re_bottom;
+      intensity_s1_im_top_top       <= s1_im_top * s1_im_top;
+      intensity_s1_im_top_middle    <= s1_im_top * s1_im_middle;
+      intensity_s1_im_top_bottom    <= s1_im_top * s1_im_bottom;
+      intensity_s1_im_middle_middle <= s1_im_middle * s1_im_middle;
+      intensity_s1_im_middle_bottom <= s1_im_middle * s1_im_bottom;
+      intensity_s1_im_bottom_bottom <= s1_im_bottom * s1_im_bottom;
       intensity_s1_shift <= pixel_shift;
       intensity_s1_place <= '{bank: pixel_bank, look: pixel_look, range: pixel_range, index: pixel_index};
     end

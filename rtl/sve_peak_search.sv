@@ -168,7 +168,6 @@ module sve_peak_search (
   logic [2:0]  peak_s1_row;
   logic [2:0]  peak_s1_col;
   logic        peak_s1_zero;
-  logic [27:0] peak_s1_triple;
   logic [31:0] peak_s1_scaled;
   logic [2:0]  lag_row;
 
@@ -190,16 +189,15 @@ module sve_peak_search (
     end
   end
 
-  // Scale by 49 as 16 x 3 + 1 over two steps
+  // Scale by 49 as 32 + 16 + 1
   always_ff @(posedge clk) begin
     if (fit_step == STEP_READ_AZ_MINUS) begin
       peak_s1_row    <= lag_row;
       peak_s1_col    <= 3'(peak_run_lag - 6'd7 * 6'(lag_row));
       peak_s1_zero   <= peak_run_max == 26'd0;
-      peak_s1_triple <= 28'(peak_run_max) + {1'b0, peak_run_max, 1'b0};
     end
     if (fit_step == STEP_SCALE) begin
-      peak_s1_scaled <= {peak_s1_triple, 4'd0} + 32'(peak_run_max);
+      peak_s1_scaled <= 32'({peak_run_max, 5'd0}) + 32'({peak_run_max, 4'd0}) + 32'(peak_run_max);
     end
   end
 

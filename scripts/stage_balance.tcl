@@ -46,6 +46,9 @@ set groups {
     doppler_s3     {u_doppler.doppler_s3_* {u_doppler.centroid\[*}}
     peak_s1        {u_peak.peak_s1_*}
     peak_s2        {u_peak.peak_s2_*}
+    peak_run       {u_peak.peak_run_*}
+    peak_div       {u_peak.peak_div_*}
+    peak_cdiv      {u_peak.peak_cdiv_*}
     lsq_s1         {u_lsq.lsq_s1_*}
     lsq_s2         {u_lsq.lsq_s2_*}
     lsq_s3         {u_lsq.lsq_s3_*}
