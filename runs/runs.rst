@@ -6,18 +6,24 @@ Each row is one run of the flow that decided something. Slack figures are at
 the slow corner in sign-off's functional view, with the parasitics the stage
 had. The records beside this file give the tool lines and the diagnosis.
 
-===  =========================  =============  ========  ========  =========  =========  ===  ===============
-Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC  Cell area (um2)
-===  =========================  =============  ========  ========  =========  =========  ===  ===============
-01   trial synthesis, 21 units  synthesis      -         -         -          -          -    811,519
-02   trial placement, 21 units  placement      +0.04     0         -0.49      15.3% est  -    811,519
-03   placement, 14 units        placement      +0.22     0         -0.53      16.0% est  -    735,768
-03   first clock tree           clock tree     -0.25     -1.26     +0.02      -          -    735,768
-03   SRAMs clocked early        clock tree     +0.18     0         +0.02      -          -    735,768
-04   global routing             global route   +0.18     0         +0.02      0          -    735,768
-===  =========================  =============  ========  ========  =========  =========  ===  ===============
+===  =========================  =============  ========  ========  =========  =========  ========  ===============
+Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Overflow   DRC       Cell area (um2)
+===  =========================  =============  ========  ========  =========  =========  ========  ===============
+01   trial synthesis, 21 units  synthesis      -         -         -          -          -         811,519
+02   trial placement, 21 units  placement      +0.04     0         -0.49      15.3% est  -         811,519
+03   placement, 14 units        placement      +0.22     0         -0.53      16.0% est  -         735,768
+03   first clock tree           clock tree     -0.25     -1.26     +0.02      -          -         735,768
+03   SRAMs clocked early        clock tree     +0.18     0         +0.02      -          -         735,768
+04   global routing             global route   +0.18     0         +0.02      0          -         735,768
+05   u_surf at the east edge    sign-off       -3.004    -108.8    -0.112     0          0 routed  735,768
+06   200 um east strip          sign-off       -0.170    -0.785    -0.024     0          0 routed  735,768
+07   rebalanced stages          placement      -         -         -          -          -         746,134
+===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
 The overflow marked est is the placer's congestion estimate (share of tiles),
 not a routing result. Cell area is the synthesized standard-cell area that
-sized the die.
+sized the die. From run 05 on, slack is sign-off's, on extracted parasitics
+at the worst corner, and DRC is the router's count after detailed routing;
+the DRC decks' count is in each run's record. Run 07 was judged by the
+stage-balance script at placement only.

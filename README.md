@@ -16,28 +16,35 @@ chip integrator's notes are in `doc/integration.rst`.
 
 ## Targets and measured results
 
-The figures below come from the commits and runs named in each row. The
-layout figures are from placement and the clock tree with placement
-parasitics. The design has not been routed in detail yet, so no figure rests
-on extracted parasitics.
+The figures below come from the runs and commits named in each row. The
+layout and sign-off figures are from run 06, a full sign-off run on the
+routed block built from the RTL of commit e66c842 with the flow of commit
+b19cfe8. The RTL at the head of the repository is the rebalanced version of
+run 07 (commit fb874ef), which passes the testbench, mutants and coverage but
+has not yet been routed.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core | 8.333 ns, slow corner, OCV 5% | setup WNS +0.18 ns, TNS 0 after the clock tree | runs/03, 070a9df |
-| Hold | at both corners | +0.02 ns after the clock tree | runs/03, 070a9df |
+| clk_core, setup | 8.333 ns at the slow corner, OCV 5% | -0.170 ns on 7 endpoints (IFFT stage 1), extracted parasitics | runs/06, b19cfe8 |
+| Hold | at every corner | -0.024 ns at the fast corner on 8 spectrum input ports | runs/06, b19cfe8 |
 | Placement slack at 120 MHz | -0.42 ns or better | +0.22 ns, TNS 0 | runs/03, 070a9df |
-| Global routing | no overflow | 0 overflow on Metal2 to Metal5 | runs/04, 8d3c763 |
-| Chip interval | 9,300 cycles at 21 units, 12,400 at 14 | 12,288 | bench workload, 8d3c763 |
-| Record latency | constant, 9,600 at 21 units, 12,800 at 14 | 12,414 in every idle run (spread 0) | bench, 8d3c763 |
-| Pixel latency | 48 cycles | 36 | bench latency, 8d3c763 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations, antennas clean | runs/06, b19cfe8 |
+| LVS, grid, placement, equivalence | clean | pass | runs/06, b19cfe8 |
+| DRC decks | clean | 0 in the decks that finished; the run had not ended at this commit | runs/06, b19cfe8 |
+| Static IR drop | 2.5% per rail | 0.06% on VDD and on VSS | runs/06, b19cfe8 |
+| Power in the workload | | about 50.5 mW | runs/06, b19cfe8 |
+| Slew, capacitance | Liberty limits | 9 capacitance misses (output buffers to record pins, one SRAM read net) | runs/06, b19cfe8 |
+| Chip interval | 9,300 cycles at 21 units, 12,400 at 14 | 12,288 | bench workload, fb874ef |
+| Record latency | constant, 9,600 at 21 units, 12,800 at 14 | 12,414 in every idle run (spread 0) | bench, fb874ef |
+| Pixel latency | 48 cycles | 36 | bench latency, fb874ef |
 | Cells | about 30,000 (at most 90,000) | 48,509 logic cells at 14 units, 53,425 at 21 | runs/01, runs/03 |
 | Starting utilization | 52% | 53.3% at the floorplan | runs/03 |
 | Die | 1.4:1, long side west to east | 2,032.13 x 1,451.52 um | runs/03 |
-| Stage balance | spread 1.2 ns | 2.82 ns (miss) | runs/03 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 8d3c763 |
-| Coverage | 90% of lines and branches | 100% and 100% | 8d3c763 |
-| Static IR drop | 2.5% per rail | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| Stage balance | spread 1.2 ns | 2.92 ns routed (run 06), 1.63 ns at placement after rebalancing (run 07) | runs/06, runs/07 |
+| Scan | eight chains, no clock mixing | 8 chains, 5,504 flops, shift simulation passes on the final netlist | runs/06 |
+| Control outputs after reset | known | four-state check passes | runs/06 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | fb874ef |
+| Coverage | 90% of lines and branches | 99.9% and 99.2% | fb874ef |
 
 ## Status
 
@@ -45,15 +52,18 @@ Closed:
 - the specification, interface, design review and integration notes
 - the bit-exact model with its tests, and the test chips it generates
 - the full RTL at 14 lag units, chosen from trial synthesis
-- the self-checking testbench, passing all eleven runs on RTL with every record compared with the model
+- the self-checking testbench, passing all eleven runs on RTL and on both netlists (gatesim) with every record compared with the model
 - mutants and coverage above their bars
-- the flow through the clock tree and global routing, with the floorplan, pins, power grid and eight scan chains checked by `scripts/check_floorplan.py`, and the early sign-off run passing
+- the flow to GDS with the floorplan, pins, power grid, eight scan chains and the SRAMs clocked 0.7 ns early, and a full sign-off run in both modes in which every check but slack and electrical passed
+- the scan shift simulation, the four-state reset check, the floorplan check and the stage-balance script, each seen to fail on a bad input
 
-Open:
-- The locked cycle goals of 9,300 and 9,600 cycles are stated at 21 lag units. At 14 units a pair takes four passes, so the chip interval is 12,288 and the record latency 12,414 cycles. Both are inside the specification's limits at four passes, and both stand in `signoff/pending`.
-- The stage-balance rule fails at placement: the IFFT stages sit at +0.3 to +1.3 ns and the intensity and peak-search stages at up to +3.1 ns.
-- Detailed routing, the GDS, the full sign-off run in both modes with power, IR drop, DRC and LVS, the hand-off views, the scan shift simulation and the four-state reset simulation have not been run yet.
-- Survivors 9, 93 and 103 of the mutant draw cannot be caught by a short test. The first is a term of the estimator's clock-gate enable that another term already covers. The other two are valid flops without reset, which their own next clock edge clears while reset is held with the clocks running. Survivor 104 changes no output: it updates the peak search's running lag index in cycles whose sum is always zero.
+Open (each stands in `signoff/pending` with its figure):
+- The locked cycle goals of 9,300 and 9,600 cycles are stated at 21 lag units. At 14 units a pair takes four passes, so the chip interval is 12,288 and the record latency 12,414 cycles. Both are inside the specification's limits at four passes.
+- Setup misses by 0.170 ns on 7 endpoints in the IFFT's first stage, hold by 0.024 ns on spectrum input ports at the fast corner, and 9 pins exceed their capacitance limit. These belong to an ECO stage on the routed database of the rebalanced RTL, which has not been written yet.
+- The stage-balance rule fails: 2.92 ns routed, 1.63 ns at placement after rebalancing.
+- The DRC decks of run 06 had not finished when this commit was made.
+- The RTL freeze is not declared, since the rebalanced RTL has not been routed.
+- Survivors of the mutant draw that no short test can catch: a term of the estimator's clock-gate enable that another term already covers (9 or 10 by draw), two valid flops without reset that their own next clock edge clears while reset is held with the clocks running (93 and 103, or 95 and 106), a peak-search update in cycles whose sum is always zero (104 or 107), and the IFFT's 18-bit saturation detect, which no 16-bit input reaches (21).
 
 The design is not signed off.
 
@@ -81,8 +91,9 @@ sign-off run on the placed database. Other targets:
 | `make bench`, `make mutants` | sign-off's bench checks, with mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | flow stages in build/flow, each rerun when its inputs change |
 | `make check-floorplan`, `early`, `place-timing`, `picture` | checks and the placement picture |
+| `make scan-shift`, `reset-xcheck`, `stage-balance` | the project's own checks on the final netlist, the RTL and the routed database |
 | `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC in build/views |
-| `make signoff` | the whole flow from a clean build, then the full sign-off run |
+| `make signoff` | the whole flow from a clean build, the full sign-off run, then the project's own checks |
 
 `NUM_CORES` sets the thread count of every flow stage (default 8). The
 design is one flat block, so flat timing across a hierarchy does not apply.
