@@ -52,16 +52,18 @@ next record carries the ID of the next complete chip.
 3 Supply
 ========
 
-The supply pins of the block (VDD and VSS) are its TopMetal1 straps, which run
-south to north over the whole core. The block leaves TopMetal2 free for the
-chip, whose TopMetal2 straps are expected to run west to east and connect to
-the block where they cross its TopMetal1 straps.
+The supply pins of the block (VDD and VSS) are its TopMetal1 straps, 4 um
+wide at a pitch of 75.6 um, which run south to north over the whole core. The
+block leaves TopMetal2 free for the chip, whose TopMetal2 straps are expected
+to run west to east and connect to the block where they cross its TopMetal1
+straps.
 
 The static IR drop of the block is analysed with the supply fed at those
-crossings, at a TopMetal2 strap pitch of 100 um (planned). The drop of 2.5% on
-each rail at this level is held under that assumption. A wider pitch on the
-chip must be checked again against the block. The drop of the chip grid above
-the block adds to it and comes out of the chip budget.
+crossings, with the chip's TopMetal2 straps of each rail 150 um apart. The
+drop of 2.5% on each rail at this level is held under that assumption, and
+the routed block drops 0.06% on each rail there. A wider pitch on the chip
+must be checked again against the block. The drop of the chip grid above the
+block adds to it and comes out of the chip budget.
 
 
 4 Clocks and resets

@@ -761,8 +761,11 @@ Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry no signal.
 
 The grid has Metal1 rails along the rows, Metal5 straps running west to east
 over the whole core and across the Metal4 supply pins of the macros, and
-TopMetal1 straps running south to north. The TopMetal1 straps are the supply
-pins of the block (VDD and VSS), and TopMetal2 is left to the chip. Static IR
+TopMetal1 straps running south to north. The Metal5 straps are 1.8 um wide
+and repeat every 37.8 um, so that both nets cross every macro's 47 um supply
+band, and the TopMetal1 straps are 4 um wide at a pitch of 75.6 um. The
+TopMetal1 straps are the supply pins of the block (VDD and VSS), and
+TopMetal2 is left to the chip. Static IR
 drop must stay within 2.5% on each rail at this level, with the supply fed
 where the TopMetal2 straps of the chip cross the TopMetal1 straps of the block
 (SVE Engine Integration Notes, section 3). The chip holds the rest of its
