@@ -180,7 +180,7 @@ signoff: clean-flow
 # -----------------------------------------------------------------------------
 NETLIST ?= $(RESULTS)/6_final.v
 
-.PHONY: scan-shift reset-xcheck stage-balance
+.PHONY: scan-shift reset-xcheck stage-balance eco
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --work build/scan
@@ -191,3 +191,15 @@ reset-xcheck:
 stage-balance:
 	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SPEF=$(RESULTS)/6_final.spef SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 		$(OPENROAD) -log $(FLOW_WORK)/stage_balance.log scripts/stage_balance.tcl
+
+# -----------------------------------------------------------------------------
+# ECO on the routed block
+# -----------------------------------------------------------------------------
+# Repairs the last timing and load misses with sign-off's extracted
+# parasitics of the routed database; sign-off must have run first.
+ECO_SPEF_DIR ?= build/signoff/sve/parasitics
+
+eco: $(STAMPS)/final.done
+	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(RESULTS)/7_eco.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) NUM_CORES=$(NUM_CORES) \
+		$(OPENROAD) -log $(FLOW_WORK)/eco.log flow/eco.tcl
