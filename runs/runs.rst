@@ -18,6 +18,7 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 05   u_surf at the east edge    sign-off       -3.004    -108.8    -0.112     0          0 routed  735,768
 06   200 um east strip          sign-off       -0.170    -0.785    -0.024     0          0 routed  735,768
 07   rebalanced stages          placement      -         -         -          -          -         746,134
+08   ECO, first round           ECO round 1    +0.23     0         +0.11      -          -         735,768
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
@@ -26,4 +27,5 @@ not a routing result. Cell area is the synthesized standard-cell area that
 sized the die. From run 05 on, slack is sign-off's, on extracted parasitics
 at the worst corner, and DRC is the router's count after detailed routing;
 the DRC decks' count is in each run's record. Run 07 was judged by the
-stage-balance script at placement only.
+stage-balance script at placement only, and run 08 by the project's own
+extraction at nominal RC, not by sign-off.

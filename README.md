@@ -59,7 +59,7 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - The locked cycle goals of 9,300 and 9,600 cycles are stated at 21 lag units. At 14 units a pair takes four passes, so the chip interval is 12,288 and the record latency 12,414 cycles. Both are inside the specification's limits at four passes.
-- Setup misses by 0.170 ns on 7 endpoints in the IFFT's first stage, hold by 0.024 ns on spectrum input ports at the fast corner, and 9 pins exceed their capacitance limit. These belong to an ECO stage on the routed database of the rebalanced RTL, which has not been written yet.
+- Setup misses by 0.170 ns on 7 endpoints in the IFFT's first stage, hold by 0.024 ns on spectrum input ports at the fast corner, and 9 pins exceed their capacitance limit. A first ECO round (run 08, `make eco`) repaired setup (+0.23 ns) and hold (+0.11 ns) in the project's own extraction, but left 5 capacitance and 2 slew misses, and it has not been through sign-off.
 - The stage-balance rule fails: 2.92 ns routed, 1.63 ns at placement after rebalancing.
 - The DRC decks of run 06 had not finished when this commit was made.
 - The RTL freeze is not declared, since the rebalanced RTL has not been routed.
