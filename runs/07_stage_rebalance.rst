@@ -70,14 +70,34 @@ Spread          2.82       1.628
    spread 1.628 ns, limit 1.2 ns
    STAGE BALANCE FAIL
 
-3 Open
+3 Routed
+========
+
+The rebalanced RTL was then taken through the flow to detailed routing
+(commit fb874ef), which converged to 0 violations. Extracted with the kit's
+RC rules at nominal and timed by the project's own session, not by sign-off,
+it gave the figures below.
+
+.. code-block:: text
+
+   worst slack max 0.35
+   worst slack min 0.01
+   tns max 0.00
+   spread 2.033 ns, limit 1.2 ns
+   STAGE BALANCE FAIL
+
+The routed spread is 2.03 ns, against 2.92 ns for the RTL of run 06. The
+lowest group is ifft_s1 at +1.27 ns and the highest peak_div at +3.31 ns and
+doppler_s1 at +3.13 ns.
+
+4 Open
 ======
 
 The spread is still over the limit. Groups whose RTL was not changed moved by
 up to 1.6 ns between placements, because much of each path is buffering on
 high-fanout nets that placement does not repair, so a figure at placement
-carries that much noise. The rebalanced RTL has not yet been routed or run
-through the full sign-off: the routed figures in run 06 and in the README are
-from the RTL of commit e66c842. One new mutant survives in the IFFT's 18-bit
+carries that much noise. The rebalanced RTL has not yet been run
+through the full sign-off: the sign-off figures in run 06 and in the README
+are from the RTL of commit e66c842. One new mutant survives in the IFFT's 18-bit
 saturation detect (survivor 21), which no legal input reaches, since 16-bit
 samples never grow past about 46,345 in any stage.

@@ -20,8 +20,9 @@ The figures below come from the runs and commits named in each row. The
 layout and sign-off figures are from run 06, a full sign-off run on the
 routed block built from the RTL of commit e66c842 with the flow of commit
 b19cfe8. The RTL at the head of the repository is the rebalanced version of
-run 07 (commit fb874ef), which passes the testbench, mutants and coverage but
-has not yet been routed.
+run 07 (commit fb874ef). It passes the testbench, mutants and coverage and
+routes with no violation, at +0.35 ns setup and +0.01 ns hold in the
+project's own extraction, but it has not been through the full sign-off.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -40,7 +41,7 @@ has not yet been routed.
 | Cells | about 30,000 (at most 90,000) | 48,509 logic cells at 14 units, 53,425 at 21 | runs/01, runs/03 |
 | Starting utilization | 52% | 53.3% at the floorplan | runs/03 |
 | Die | 1.4:1, long side west to east | 2,032.13 x 1,451.52 um | runs/03 |
-| Stage balance | spread 1.2 ns | 2.92 ns routed (run 06), 1.63 ns at placement after rebalancing (run 07) | runs/06, runs/07 |
+| Stage balance | spread 1.2 ns | 2.92 ns routed (run 06); after rebalancing 1.63 ns at placement and 2.03 ns routed (run 07, own extraction) | runs/06, runs/07 |
 | Scan | eight chains, no clock mixing | 8 chains, 5,504 flops, shift simulation passes on the final netlist | runs/06 |
 | Control outputs after reset | known | four-state check passes | runs/06 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | fb874ef |
@@ -60,9 +61,9 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 - The locked cycle goals of 9,300 and 9,600 cycles are stated at 21 lag units. At 14 units a pair takes four passes, so the chip interval is 12,288 and the record latency 12,414 cycles. Both are inside the specification's limits at four passes.
 - Setup misses by 0.170 ns on 7 endpoints in the IFFT's first stage, hold by 0.024 ns on spectrum input ports at the fast corner, and 9 pins exceed their capacitance limit. A first ECO round (run 08, `make eco`) repaired setup (+0.23 ns) and hold (+0.11 ns) in the project's own extraction, but left 5 capacitance and 2 slew misses, and it has not been through sign-off.
-- The stage-balance rule fails: 2.92 ns routed, 1.63 ns at placement after rebalancing.
+- The stage-balance rule fails: 2.92 ns routed before rebalancing, 2.03 ns routed after it (run 07).
 - The DRC decks of run 06 had not finished when this commit was made.
-- The RTL freeze is not declared, since the rebalanced RTL has not been routed.
+- The RTL freeze is not declared, since the rebalanced RTL has not been through the full sign-off.
 - Survivors of the mutant draw that no short test can catch: a term of the estimator's clock-gate enable that another term already covers (9 or 10 by draw), two valid flops without reset that their own next clock edge clears while reset is held with the clocks running (93 and 103, or 95 and 106), a peak-search update in cycles whose sum is always zero (104 or 107), and the IFFT's 18-bit saturation detect, which no 16-bit input reaches (21).
 
 The design is not signed off.
