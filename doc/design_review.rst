@@ -67,9 +67,10 @@ R8   550,000 plus 753,250 um^2 over a core of      low       Core area from the 
                                                              die.                                  database
 
 R9   A_DIN and A_BM need 1.03 ns of hold at the    low       Macro clocks about 0.7 ns early, and  hold reports at the slow
-     slow corner, not 0.85 ns. About 300 write               hold repaired at both corners on the  and fast corners after
-     pins missed hold with the macros clocked 0.5            write pins.                           clock tree synthesis on
-     ns early.                                                                                     A_DIN, A_BM and A_ADDR
+     slow corner, not 0.85 ns. About 300 write               hold repaired at both corners on the  and fast corners on
+     pins missed hold with the macros clocked 0.5            write pins.                           A_DIN, A_BM and A_ADDR
+     ns early.                                                                                     of the routed design
+                                                                                                   (Run 06)
 
 S1   A chip cut by an early spec_sop left a stale  high      The context entry is committed at     bench run framing
      context entry. The next record carried the              the last sample and discarded on an

@@ -54,6 +54,21 @@ scan shift passed through all eight chains of the final netlist (5,504 flops),
 the four-state reset check passed, and the stage balance failed with a spread
 of 2.92 ns.
 
+Hold at the SRAM write pins (data, bit mask and address of port A), timed
+with sign-off's extracted parasitics of this database, is met at both
+corners. The worst endpoints are shown below.
+
+.. code-block:: text
+
+   slow_1p08V_125C                                  Required  Actual  Slack
+   u_surf.u_macro/A_DIN[7]  (RM_IHPSG13_2P_512x32)    2.98    3.09    0.11 (MET)
+   u_look2.u_macro/A_BM[7]  (RM_IHPSG13_2P_512x32)    2.95    3.09    0.14 (MET)
+   u_look0.u_macro/A_BM[7]  (RM_IHPSG13_2P_512x32)    2.96    3.12    0.16 (MET)
+   fast_1p32V_m40C
+   u_surf.u_macro/A_DIN[7]  (RM_IHPSG13_2P_512x32)    1.29    1.34    0.05 (MET)
+   u_look2.u_macro/A_BM[7]  (RM_IHPSG13_2P_512x32)    1.28    1.33    0.05 (MET)
+   u_surf.u_macro/A_DIN[22] (RM_IHPSG13_2P_512x32)    1.31    1.37    0.07 (MET)
+
 3 Diagnosis and next step
 =========================
 
