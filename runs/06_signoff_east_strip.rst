@@ -18,7 +18,7 @@ buffers on the macro branches.
 2 Sign-off
 ==========
 
-These checks passed: design, size, structure, bench, crossings, equiv,
+These checks passed: design, size, structure, bench, crossings, equiv, drc,
 antenna, coverage, placement, parasitics, corners, grid, constrained, clocks,
 exceptions, sdc, macros, gatesim, routing, power, mutants, rtl, ir and lvs.
 The static drop was 0.06% on each rail (0.74 mV on VDD and VSS) against
@@ -77,6 +77,7 @@ run 07 speeds up by about 0.7 ns at placement. The hold misses are input
 ports of the spectrum interface, where the flow adds no delay, and the
 capacitance misses are output buffers placed far from the record pins and one
 SRAM read net. These are left for an ECO stage on the routed database of the
-rebalanced RTL. The DRC decks had found nothing in the decks that had
-finished when this record was written; the verdict of the whole run is in
-runs/signoff.csv if it completed.
+rebalanced RTL. DRC passed after 4,332 s, with density not checked, and the
+run's figures are recorded in runs/signoff.csv. Its verdict was SIGNOFF FAIL
+(25 passed, slack and electrical failed), since the pending list of its
+commit did not yet hold these two misses.

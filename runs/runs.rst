@@ -16,7 +16,7 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 03   SRAMs clocked early        clock tree     +0.18     0         +0.02      -          -         735,768
 04   global routing             global route   +0.18     0         +0.02      0          -         735,768
 05   u_surf at the east edge    sign-off       -3.004    -108.8    -0.112     0          0 routed  735,768
-06   200 um east strip          sign-off       -0.170    -0.785    -0.024     0          0 routed  735,768
+06   200 um east strip          sign-off       -0.170    -0.785    -0.024     0          0 decks   735,768
 07   rebalanced stages          placement      -         -         -          -          -         746,134
 08   ECO, first round           ECO round 1    +0.23     0         +0.11      -          -         735,768
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============

@@ -31,9 +31,9 @@ project's own extraction, but it has not been through the full sign-off.
 | Placement slack at 120 MHz | -0.42 ns or better | +0.22 ns, TNS 0 | runs/03, 070a9df |
 | Routing | no overflow, no violation | 0 overflow, 0 router violations, antennas clean | runs/06, b19cfe8 |
 | LVS, grid, placement, equivalence | clean | pass | runs/06, b19cfe8 |
-| DRC decks | clean | 0 in the decks that finished; the run had not ended at this commit | runs/06, b19cfe8 |
+| DRC decks | clean | pass (density not checked by the run) | runs/06, b19cfe8 |
 | Static IR drop | 2.5% per rail | 0.06% on VDD and on VSS | runs/06, b19cfe8 |
-| Power in the workload | | about 50.5 mW | runs/06, b19cfe8 |
+| Power in the workload | | 50.5 mW | runs/06, b19cfe8 |
 | Slew, capacitance | Liberty limits | 9 capacitance misses (output buffers to record pins, one SRAM read net) | runs/06, b19cfe8 |
 | Chip interval | 9,300 cycles at 21 units, 12,400 at 14 | 12,288 | bench workload, fb874ef |
 | Record latency | constant, 9,600 at 21 units, 12,800 at 14 | 12,414 in every idle run (spread 0) | bench, fb874ef |
@@ -55,14 +55,14 @@ Closed:
 - the full RTL at 14 lag units, chosen from trial synthesis
 - the self-checking testbench, passing all eleven runs on RTL and on both netlists (gatesim) with every record compared with the model
 - mutants and coverage above their bars
-- the flow to GDS with the floorplan, pins, power grid, eight scan chains and the SRAMs clocked 0.7 ns early, and a full sign-off run in both modes in which every check but slack and electrical passed
+- the flow to GDS with the floorplan, pins, power grid, eight scan chains and the SRAMs clocked 0.7 ns early, and a full sign-off run in both modes in which 25 checks passed, DRC and LVS among them, and only slack and electrical failed (runs/signoff.csv holds its figures)
 - the scan shift simulation, the four-state reset check, the floorplan check and the stage-balance script, each seen to fail on a bad input
 
 Open (each stands in `signoff/pending` with its figure):
 - The locked cycle goals of 9,300 and 9,600 cycles are stated at 21 lag units. At 14 units a pair takes four passes, so the chip interval is 12,288 and the record latency 12,414 cycles. Both are inside the specification's limits at four passes.
 - Setup misses by 0.170 ns on 7 endpoints in the IFFT's first stage, hold by 0.024 ns on spectrum input ports at the fast corner, and 9 pins exceed their capacitance limit. A first ECO round (run 08, `make eco`) repaired setup (+0.23 ns) and hold (+0.11 ns) in the project's own extraction, but left 5 capacitance and 2 slew misses, and it has not been through sign-off.
 - The stage-balance rule fails: 2.92 ns routed before rebalancing, 2.03 ns routed after it (run 07).
-- The DRC decks of run 06 had not finished when this commit was made.
+- The sign-off run's DRC does not check density.
 - The RTL freeze is not declared, since the rebalanced RTL has not been through the full sign-off.
 - Survivors of the mutant draw that no short test can catch: a term of the estimator's clock-gate enable that another term already covers (9 or 10 by draw), two valid flops without reset that their own next clock edge clears while reset is held with the clocks running (93 and 103, or 95 and 106), a peak-search update in cycles whose sum is always zero (104 or 107), and the IFFT's 18-bit saturation detect, which no 16-bit input reaches (21).
 
