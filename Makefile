@@ -11,6 +11,9 @@ SIGNOFF   ?= signoff
 SVE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/sve/base
+# The ECO stage writes a flow variant of its own; its 6_final files are the
+# block that sign-off judges and that the views come from.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/sve/eco
 LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/sve/base
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/sve/base
 STAMPS  = $(FLOW_WORK)/stamps
@@ -28,7 +31,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: all model cases synth floorplan place cts groute route final views bench mutants \
-	early check-floorplan place-timing picture power-sources ci signoff clean-flow FORCE
+	eco early check-floorplan place-timing picture routed-picture power-sources ci signoff clean-flow FORCE
 
 all: place
 
@@ -52,11 +55,13 @@ cases:
 SYNTH_INPUTS     = $(SVE_RTL) design.json flow/config.mk flow/synth_keep.tcl constraints/*.sdc
 FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/die_size.tcl flow/make_tracks.tcl \
 	flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/keep_outs.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
+PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl \
+	flow/port_buffers.tcl
 CTS_INPUTS       = $(STAMPS)/place.key flow/cts_repair.tcl
 GROUTE_INPUTS    = $(STAMPS)/cts.key
 ROUTE_INPUTS     = $(STAMPS)/groute.key
 FINAL_INPUTS     = $(STAMPS)/route.key
+ECO_INPUTS       = $(STAMPS)/final.key flow/eco.tcl
 
 define stage_key
 $(STAMPS)/$(1).key: FORCE
@@ -72,6 +77,7 @@ $(eval $(call stage_key,cts,CTS_INPUTS))
 $(eval $(call stage_key,groute,GROUTE_INPUTS))
 $(eval $(call stage_key,route,ROUTE_INPUTS))
 $(eval $(call stage_key,final,FINAL_INPUTS))
+$(eval $(call stage_key,eco,ECO_INPUTS))
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
@@ -80,6 +86,7 @@ cts: $(STAMPS)/cts.done
 groute: $(STAMPS)/groute.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
+eco: $(STAMPS)/eco.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -113,6 +120,21 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.key
 	$(ORFS) do-finish do-gds
 	@touch $@
 
+# ECO on the routed block: the last load, hold and setup repairs, judged on
+# the block's own extraction (or on the parasitics in ECO_SPEF_DIR), then the
+# final report and GDS of the repaired database as the flow variant 'eco'.
+ECO_SPEF_DIR ?=
+
+$(STAMPS)/eco.done: $(STAMPS)/final.done $(STAMPS)/eco.key
+	mkdir -p $(ECO_RESULTS) $(FLOW_WORK)/eco
+	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(ECO_RESULTS)/6_1_fill.odb ECO_WORK=$(FLOW_WORK)/eco \
+		ECO_SPEF_DIR=$(ECO_SPEF_DIR) SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) NUM_CORES=$(NUM_CORES) \
+		$(OPENROAD) -log $(FLOW_WORK)/eco/eco.log flow/eco.tcl
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	@touch $@
+
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
@@ -121,17 +143,20 @@ clean-flow:
 # -----------------------------------------------------------------------------
 # Each Liberty view is written in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output.
-views: $(STAMPS)/final.done
+views: $(STAMPS)/eco.done
 	mkdir -p $(VIEWS)
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/sve_top_fast.lib $(VIEWS)/sve_fast.lib
-	$(ORFS) do-generate_abstract CORNERS=slow
-	cp $(RESULTS)/sve_top_slow.lib $(VIEWS)/sve_slow.lib
-	cp $(RESULTS)/sve_top.lef $(VIEWS)/sve.lef
-	cp $(RESULTS)/6_final.gds $(VIEWS)/sve.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/sve.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/sve.spef
-	cat constraints/sve_func.sdc constraints/sve_interface.sdc > $(VIEWS)/sve.sdc
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
+	cp $(ECO_RESULTS)/sve_top_fast.lib $(VIEWS)/sve_fast.lib
+	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
+	cp $(ECO_RESULTS)/sve_top_slow.lib $(VIEWS)/sve_slow.lib
+	cp $(ECO_RESULTS)/sve_top.lef $(VIEWS)/sve.lef
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/sve.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/sve.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/sve.spef
+	cp constraints/sve_func.sdc constraints/sve_shift.sdc constraints/sve_interface.sdc $(VIEWS)/
+	PIN_ODB=$(ECO_RESULTS)/6_final.odb PIN_CSV=$(VIEWS)/sve_pins.csv \
+		$(OPENROAD) -log $(FLOW_WORK)/pin_order.log scripts/pin_order.tcl
+	cp model/sve_model.py $(VIEWS)/sve_model.py
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -139,8 +164,9 @@ views: $(STAMPS)/final.done
 bench:
 	$(SIGNOFF) run signoff/sve.toml --only lock,design,bench,goals
 
+# From the RTL freeze on, coverage runs with the mutants in CI
 mutants:
-	$(SIGNOFF) run signoff/sve.toml --only lock,design,bench,mutants,goals --out build/signoff/mutants
+	$(SIGNOFF) run signoff/sve.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/mutants
 
 early: place
 	$(SIGNOFF) run signoff/sve.toml --early $(RESULTS)/3_place.odb
@@ -163,6 +189,11 @@ picture: place
 	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_WORK)/sve_place.def \
 		-rd picture=$(FLOW_WORK)/sve_place.png -rd lefs="$(PICTURE_LEFS)"
 
+# The routed block after the ECO stage, as in doc/images/sve_routed.png
+routed-picture: $(STAMPS)/eco.done
+	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_RESULTS)/6_final.def \
+		-rd picture=$(FLOW_WORK)/sve_routed.png -rd lefs="$(PICTURE_LEFS)"
+
 power-sources: place
 	openroad -no_splash -python -exit scripts/power_sources.py $(RESULTS)/3_place.odb | grep -v ORD-
 
@@ -171,16 +202,18 @@ ci: model mutants check-floorplan early
 # The project's own checks follow the sign-off run: scan shift through every
 # chain, the four-state reset check, the stage balance and the floorplan.
 signoff: clean-flow
-	$(MAKE) final views NUM_CORES=$(NUM_CORES)
-	$(SIGNOFF) run signoff/sve.toml
-	$(MAKE) scan-shift reset-xcheck stage-balance check-floorplan NUM_CORES=$(NUM_CORES)
+	$(MAKE) eco views NUM_CORES=$(NUM_CORES)
+	status=0; $(SIGNOFF) run signoff/sve.toml || status=1; \
+	$(MAKE) -k scan-shift reset-xcheck stage-balance clock-report sram-hold check-floorplan \
+		NUM_CORES=$(NUM_CORES) || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
-# Scan shift and reset X checks
+# The project's own checks on the final block
 # -----------------------------------------------------------------------------
-NETLIST ?= $(RESULTS)/6_final.v
+NETLIST ?= $(ECO_RESULTS)/6_final.v
 
-.PHONY: scan-shift reset-xcheck stage-balance eco
+.PHONY: scan-shift reset-xcheck stage-balance clock-report sram-hold
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --work build/scan
@@ -189,17 +222,21 @@ reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --work build/reset
 
 stage-balance:
-	STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SPEF=$(RESULTS)/6_final.spef SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
+	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_SPEF=$(ECO_RESULTS)/6_final.spef SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 		$(OPENROAD) -log $(FLOW_WORK)/stage_balance.log scripts/stage_balance.tcl
 
-# -----------------------------------------------------------------------------
-# ECO on the routed block
-# -----------------------------------------------------------------------------
-# Repairs the last timing and load misses with sign-off's extracted
-# parasitics of the routed database; sign-off must have run first.
-ECO_SPEF_DIR ?= build/signoff/sve/parasitics
+# Insertion delay, skew and SRAM clock lead, one corner a session
+clock-report:
+	status=0; for corner in slow fast; do \
+		CLOCK_CORNER=$$corner CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
+		$(OPENROAD) -log $(FLOW_WORK)/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
+	done; exit $$status
 
-eco: $(STAMPS)/final.done
-	ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(RESULTS)/7_eco.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) NUM_CORES=$(NUM_CORES) \
-		$(OPENROAD) -log $(FLOW_WORK)/eco.log flow/eco.tcl
+# Hold on the SRAM write pins at both corners, for the design review's R9
+sram-hold:
+	for corner in slow fast; do \
+		HOLD_CORNER=$$corner HOLD_ODB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ECO_RESULTS)/6_final.spef \
+		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
+		$(OPENROAD) -log $(FLOW_WORK)/sram_hold_$$corner.log scripts/sram_hold.tcl || exit 1; \
+	done

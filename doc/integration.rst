@@ -61,9 +61,10 @@ straps.
 The static IR drop of the block is analysed with the supply fed at those
 crossings, with the chip's TopMetal2 straps of each rail 150 um apart. The
 drop of 2.5% on each rail at this level is held under that assumption, and
-the routed block drops 0.06% on each rail there. A wider pitch on the chip
-must be checked again against the block. The drop of the chip grid above the
-block adds to it and comes out of the chip budget.
+the routed block drops 0.08% (0.97 mV) on the worse rail there (sign-off
+run 11). A wider pitch on the chip must be checked again against the
+block. The drop of the chip grid above the block adds to it and comes out of
+the chip budget.
 
 
 4 Clocks and resets

@@ -71,6 +71,11 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_checks.tcl
+# Port buffers stand beside their pins before placement repair
+export PRE_RESIZE_TCL                = $(FLOW_DIR)/port_buffers.tcl
+# Sign-off's extracted loads came out above the flow's estimates (run 06: an
+# SRAM read net at 67.7 fF against 64), so load repair keeps 15% in hand.
+export CAP_MARGIN                    = 15
 
 # -----------------------------------------------------------------------------
 # Clock tree and repair

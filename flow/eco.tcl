@@ -1,11 +1,18 @@
 # -----------------------------------------------------------------------------
 # eco.tcl  Last timing and load repairs on the routed block
 # -----------------------------------------------------------------------------
-# Run from the repository root with ECO_IN (routed database), ECO_OUT, and
-# ECO_SPEF_DIR holding sign-off's extracted CORNER.spef files.
+# Run from the repository root with ECO_IN (routed and filled database),
+# ECO_OUT (the repaired database), ECO_WORK (a scratch folder) and NUM_CORES.
+# With ECO_SPEF_DIR set, the parasitics are read from the CORNER.spef files
+# there (such as sign-off's); otherwise the block is extracted here with the
+# kit's RC rules at nominal, and the margins below cover the corners' RC
+# spread, which that extraction leaves out.
+
+set setup_margin 0.10
+set hold_margin  0.10
 
 # -----------------------------------------------------------------------------
-# Views and constraints
+# Views, constraints and parasitics
 # -----------------------------------------------------------------------------
 define_corners slow fast
 foreach corner {slow fast} {
@@ -17,6 +24,7 @@ foreach corner {slow fast} {
     }
 }
 read_db $::env(ECO_IN)
+set_thread_count $::env(NUM_CORES)
 
 set ::env(SCAN_PINS_FREE) 0
 set ::clock_tree_built 1
@@ -24,35 +32,32 @@ source constraints/sve_func.sdc
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-read_spef -corner slow [file join $::env(ECO_SPEF_DIR) slow_1p08V_125C.spef]
-read_spef -corner fast [file join $::env(ECO_SPEF_DIR) fast_1p32V_m40C.spef]
+file mkdir $::env(ECO_WORK)
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    set spef(slow) [file join $::env(ECO_SPEF_DIR) slow_1p08V_125C.spef]
+    set spef(fast) [file join $::env(ECO_SPEF_DIR) fast_1p32V_m40C.spef]
+} else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef [file join $::env(ECO_WORK) before.spef]
+    set spef(slow) [file join $::env(ECO_WORK) before.spef]
+    set spef(fast) $spef(slow)
+}
+read_spef -corner slow $spef(slow)
+read_spef -corner fast $spef(fast)
 
-puts "before the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_capacitance -violators
+proc eco_report {title} {
+    puts "ECO $title"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_capacitance -max_slew -violators
+}
+eco_report "before the repairs"
 
 # -----------------------------------------------------------------------------
 # Repairs
 # -----------------------------------------------------------------------------
-# Each net's pins and their places, to find the nets whose wires must go
-proc net_signature {net} {
-    set signature {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend signature "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
-    }
-    return [lsort $signature]
-}
-
-set pins_before [dict create]
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    dict set pins_before [$net getName] [net_signature $net]
-}
-
 # Same layers and adjustments as the flow's own routing
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
@@ -60,42 +65,245 @@ source flow/fastroute.tcl
 
 # Fill is taken out so that new buffers find room, and put back at the end.
 remove_fillers
-global_route -start_incremental
 
+# Loads first. Hold buffers in front of an SRAM input can break its 0.6 ns
+# slew limit, so loads are repaired once more at the end.
 repair_design
-repair_timing -hold -hold_margin 0.1 -allow_setup_violations
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+# Clock sinks hung on a trunk: the tree builder left a few registers on an
+# upper tree net, hundreds of microns from its buffer, where the clock slew
+# broke sign-off's 150 ps at the typical corner (183 ps on two record
+# registers of the rebalanced RTL's routed block). Each such net gets one
+# clock buffer at the centre of those sinks. The slow corner reads about 1.25
+# times the typical slew, so 0.15 ns here leaves some room.
+set clock_slew_limit 0.15
+set far_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+        dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+}
+set clock_fix 0
+dict for {net pins} $far_sinks {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        set loc [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+        set x [expr {$x + [ord::dbu_to_microns [lindex $loc 0]]}]
+        set y [expr {$y + [ord::dbu_to_microns [lindex $loc 1]]}]
+    }
+    set count [llength $pins]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list [expr {$x / $count}] [expr {$y / $count}]] \
+        -buffer_name eco_clkbuf_$clock_fix -net_name eco_clknet_$clock_fix
+    puts "ECO: clock buffer eco_clkbuf_$clock_fix on $net for $count sinks"
+    incr clock_fix
+}
+
+# SRAM clock lead (R9): the five SRAMs are to be clocked about 0.7 ns ahead of
+# the registers. The clock hook bypasses six delay buffers of each macro's
+# branch, which left the looks 0.50 to 0.53 ns ahead at the slow corner and
+# u_surf, at the east end of the tree, only 0.35 ns. Here more of the delay
+# buffers that drive nothing but macros are bypassed, each worth about
+# 0.1 ns at the slow corner, until every macro leads by 0.65 ns or its branch
+# has no such buffer left. The hold repair below then mends the write pins.
+set lead_target    0.65
+set lead_per_stage 0.10
+set arrivals {}
+foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+}
+set register_mean [expr {[tcl::mathfunc::double [expr [join $arrivals +]]] / [llength $arrivals]}]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc only_macro_loads {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && ![string match delaybuf_* [$inst getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set lead_chosen {}
+foreach macro [get_cells -hierarchical *u_macro] {
+    set pin [get_pins -of_objects $macro -filter "name == A_CLK"]
+    set lead [expr {$register_mean - [get_property $pin arrival_max_rise]}]
+    set wanted [expr {int(ceil(($lead_target - $lead) / $lead_per_stage))}]
+    set found 0
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$found < $wanted} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set buffer [$driver getInst]
+        if {![string match delaybuf_* [$buffer getName]] || ![only_macro_loads $net]} {
+            break
+        }
+        if {[lsearch -exact $lead_chosen $buffer] < 0} {
+            lappend lead_chosen $buffer
+        }
+        incr found
+        set net [[$buffer findITerm A] getNet]
+    }
+    puts [format "ECO: %s leads by %.3f ns, %d of %d delay buffers to bypass" \
+        [get_full_name $macro] $lead $found [expr {max($wanted, 0)}]]
+}
+foreach buffer $lead_chosen {
+    set in_net  [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm X] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+}
+puts "ECO: [llength $lead_chosen] macro delay buffers bypassed"
+
+# Stage balance (R7): the worst setup slacks of the arithmetic stages must lie
+# within 1.2 ns of each other. Stages that lag the best by more than that get
+# extra setup uncertainty at their registers' clock pins for one setup repair,
+# which then speeds them up until their true slack reaches the target.
+source scripts/stage_groups.tcl
+set balance_limit  1.2
+set balance_margin 0.3
+
+proc stage_worst {cells} {
+    set worst ""
+    foreach cell $cells {
+        set pin [get_pins -quiet -of_objects $cell -filter "name == D"]
+        if {$pin eq ""} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc stage_table {title} {
+    puts "ECO stage slacks, $title"
+    set worst_of {}
+    foreach {stage patterns} $::stage_groups {
+        set worst [stage_worst [stage_group_registers $patterns]]
+        puts [format "  %-14s %8.3f" $stage $worst]
+        dict set worst_of $stage $worst
+    }
+    set values [dict values $worst_of]
+    puts [format "  spread %.3f ns" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    return $worst_of
+}
+
+set worst_of [stage_table "before the repairs"]
+set balance_target [expr {[tcl::mathfunc::max {*}[dict values $worst_of]] - $balance_limit + $balance_margin}]
+set clock_pins {}
+foreach {stage patterns} $::stage_groups {
+    if {[dict get $worst_of $stage] < $balance_target} {
+        foreach cell [stage_group_registers $patterns] {
+            lappend clock_pins {*}[get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        }
+        puts "ECO: stage $stage lags, target [format %.3f $balance_target] ns"
+    }
+}
+if {[llength $clock_pins] > 0} {
+    set_clock_uncertainty -setup [expr {0.25 + $balance_target}] $clock_pins
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {[llength $clock_pins] > 0} {
+    unset_clock_uncertainty -setup $clock_pins
+}
+stage_table "after the balancing repair"
+
+# Then hold, and setup once more for any path that the hold buffers slowed
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_design
 
 detailed_placement
 check_placement -verbose
 
-set changed 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_signature $net]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr changed
-    }
-}
-puts "ECO: $changed nets to route again"
-global_route -end_incremental
-
 # -----------------------------------------------------------------------------
 # Routing and fill
 # -----------------------------------------------------------------------------
-set_thread_count $::env(NUM_CORES)
-detailed_route -droute_end_iter 30 -verbose 0
+# The repaired placement is routed again in full. An incremental route of
+# only the changed nets failed here in two ways: the router refused, as
+# non-orthogonal (DRT-1010), wires that it had written itself at SRAM pins
+# and block pins on nets that the ECO did not touch (79 nets in two rounds),
+# and once those were cleared, 4,765 pins of moved and resized cells lay
+# outside their old guides and the nets stayed open (DRT-0206). Global
+# routing takes under a minute, and detailed routing about as long as the
+# flow's own.
+set wires 0
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr wires
+    }
+}
+puts "ECO: $wires signal wires taken out, the block is routed again"
+
+global_route -congestion_iterations 30 -verbose
+set_propagated_clock [all_clocks]
+
+set route_args [list -output_drc [file join $::env(ECO_WORK) route_drc.rpt] -verbose 1]
+detailed_route {*}$route_args
+# Antenna repair as in the flow's own routing stage
+for {set round 1} {$round <= 5} {incr round} {
+    if {![check_antennas]} {
+        break
+    }
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas
+if {![design_is_routed]} {
+    error "eco.tcl: the block has unrouted nets"
+}
+set violations 0
+if {[file exists [file join $::env(ECO_WORK) route_drc.rpt]]} {
+    set report [open [file join $::env(ECO_WORK) route_drc.rpt]]
+    set violations [llength [regexp -all -inline {violation type} [read $report]]]
+    close $report
+}
+puts "ECO: $violations routing violations after detailed routing"
+
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
+check_placement -verbose
 
 write_db $::env(ECO_OUT)
 
-puts "after the ECO, before extraction"
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+# -----------------------------------------------------------------------------
+# Result, extracted again the same way
+# -----------------------------------------------------------------------------
+if {!([info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne "")} {
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef [file join $::env(ECO_WORK) after.spef]
+    read_spef -corner slow [file join $::env(ECO_WORK) after.spef]
+    read_spef -corner fast [file join $::env(ECO_WORK) after.spef]
+    eco_report "after the repairs, extracted at nominal"
+    stage_table "after the repairs, extracted at nominal"
+} else {
+    estimate_parasitics -global_routing
+    eco_report "after the repairs, estimated from global routing"
+}

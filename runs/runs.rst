@@ -19,6 +19,9 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 06   200 um east strip          sign-off       -0.170    -0.785    -0.024     0          0 decks   735,768
 07   rebalanced stages          placement      -         -         -          -          -         746,134
 08   ECO, first round           ECO round 1    +0.23     0         +0.11      -          -         735,768
+09   rebalanced RTL, no ECO     sign-off       +0.302    0         +0.023     0          0 decks   746,134
+10   port buffers, ECO stage    sign-off       +0.225    0         +0.061     0          0 decks   746,134
+11   ECO with SRAM clock lead   sign-off       +0.198    0         +0.062     0          0 decks   746,134
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
@@ -28,4 +31,6 @@ sized the die. From run 05 on, slack is sign-off's, on extracted parasitics
 at the worst corner, and DRC is the router's count after detailed routing;
 the DRC decks' count is in each run's record. Run 07 was judged by the
 stage-balance script at placement only, and run 08 by the project's own
-extraction at nominal RC, not by sign-off.
+extraction at nominal RC, not by sign-off. From run 09 on the RTL is the
+frozen one (commit fb874ef); runs 10 and 11 are the flow with the ECO
+stage, and runs/signoff.csv holds the figures of run 11.

@@ -5,17 +5,17 @@ sve,bench_pixel_latency_cycles,36
 sve,bench_power_end_ns,445012
 sve,bench_power_start_ns,137825
 sve,bench_record_latency_cycles,12414
-sve,cell_area_um2,909397
-sve,core_area_um2,2.87437e+06
-sve,die_area_um2,2.94968e+06
-sve,excepted_endpoints,1708
+sve,cell_area_um2,928991
+sve,core_area_um2,2.88954e+06
+sve,die_area_um2,2.96506e+06
+sve,excepted_endpoints,1726
 sve,exceptions,10
-sve,hold_slack_ns,-0.024438
+sve,hold_slack_ns,0.0617
 sve,max_delays_ns,8.333
 sve,period_ns,8.333
-sve,power_mw,50.498
+sve,power_mw,50.8291
 sve,record_latency_spread_cycles,0
-sve,setup_slack_ns,-0.169513
-sve,synth_cells,58563
-sve,timed_endpoints,24308
-sve,wire_length_um,2.32079e+06
+sve,setup_slack_ns,0.198411
+sve,synth_cells,58965
+sve,timed_endpoints,24953
+sve,wire_length_um,2.33717e+06

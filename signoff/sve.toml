@@ -7,8 +7,9 @@ patience = 3                   # about 50,000 cells and five macros
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/sve/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/sve/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/sve/base/6_final.gds"
+# The block after the ECO stage (flow variant 'eco'), which is what the views hold
+odb   = "build/flow/results/ihp-sg13g2/sve/eco/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/sve/eco/6_final.gds"
 
 [[macro]]
 name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"

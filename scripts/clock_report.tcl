@@ -1,0 +1,104 @@
+# -----------------------------------------------------------------------------
+# clock_report.tcl  Insertion delay, skew and SRAM clock lead of the built tree
+# -----------------------------------------------------------------------------
+# Run from the repository root. CLOCK_ODB names the database with its clock
+# tree, CLOCK_SPEF its parasitics (else placement estimates are used) and
+# CLOCK_CORNER the corner (slow or fast); one corner is loaded per session.
+#
+# For each clock the rising arrival at every register clock pin (the SRAMs
+# left out) is read with the late derate. The insertion delay is their mean,
+# the skew their spread. The bounds come from the SVE Engine Specification:
+# section 13.3 (Stage balance) keeps about 0.7 ns of the 1.2 ns rule for
+# clock skew and wire differences, so the spread of clk_core's register
+# arrivals must stay within 0.7 ns; and section 11 (Memories) clocks the
+# five SRAMs about 0.7 ns ahead of the registers (R9), taken here as a lead
+# of 0.5 to 0.9 ns against the mean register arrival of clk_core. Both
+# figures are stated at the slow corner, so at the fast corner they are
+# reported and not bounded. CLOCK_SKEW_LIMIT, CLOCK_LEAD_MIN and
+# CLOCK_LEAD_MAX override the bounds for a test of the script.
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set skew_limit [env_or CLOCK_SKEW_LIMIT 0.7]
+set lead_min   [env_or CLOCK_LEAD_MIN 0.5]
+set lead_max   [env_or CLOCK_LEAD_MAX 0.9]
+set corner     [env_or CLOCK_CORNER slow]
+
+source scripts/one_corner.tcl
+load_one_corner $corner $::env(CLOCK_ODB) [env_or CLOCK_SPEF ""]
+
+set failed 0
+
+# -----------------------------------------------------------------------------
+# Register arrivals by clock
+# -----------------------------------------------------------------------------
+puts [format "%-10s %-6s %9s %9s %9s %9s %9s" clock corner registers "min (ns)" "mean (ns)" "max (ns)" "skew (ns)"]
+set mean_of [dict create]
+foreach clock {clk_core pclk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+        # The SRAMs count as registers here; they are clocked early on purpose
+        # and are reported below.
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq "" || $arrival eq "INF" || $arrival < -1e9 || $arrival > 1e9} {
+            continue
+        }
+        lappend arrivals $arrival
+    }
+    if {[llength $arrivals] == 0} {
+        puts "$clock: no register clock pin has an arrival"
+        set failed 1
+        continue
+    }
+    set low  [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathfunc::double [expr [join $arrivals +]]] / [llength $arrivals]}]
+    dict set mean_of $clock $mean
+    puts [format "%-10s %-6s %9d %9.3f %9.3f %9.3f %9.3f" $clock $corner [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+    if {$corner eq "slow" && $clock eq "clk_core" && $high - $low > $skew_limit} {
+        puts [format "clk_core skew %.3f ns over %.2f ns" [expr {$high - $low}] $skew_limit]
+        set failed 1
+    }
+}
+
+# -----------------------------------------------------------------------------
+# SRAM clock lead
+# -----------------------------------------------------------------------------
+set macros [get_cells -quiet -hierarchical *u_macro]
+if {[llength $macros] != 5} {
+    puts "expected five SRAM macros, found [llength $macros]"
+    set failed 1
+}
+if {[dict exists $mean_of clk_core]} {
+    foreach macro $macros {
+        foreach name {A_CLK B_CLK} {
+            set pin [get_pins -of_objects $macro -filter "name == $name"]
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} {
+                puts "[get_full_name $pin]: no arrival"
+                set failed 1
+                continue
+            }
+            set lead [expr {[dict get $mean_of clk_core] - $arrival}]
+            puts [format "%-28s arrival %6.3f ns, lead %6.3f ns" [get_full_name $pin] $arrival $lead]
+            if {$corner eq "slow" && ($lead < $lead_min || $lead > $lead_max)} {
+                puts [format "  lead outside %.2f to %.2f ns" $lead_min $lead_max]
+                set failed 1
+            }
+        }
+    }
+}
+
+if {$failed} {
+    puts "CLOCK REPORT FAIL"
+    exit 1
+}
+puts "CLOCK REPORT PASS"

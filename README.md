@@ -8,65 +8,121 @@ correlation peaks, and emits one 80-bit velocity record per chip for the
 refocus stage. The results are bit-exact against the NumPy model in `model/`.
 
 The block is hardened flat on IHP SG13G2 at 120 MHz, with five two-port
-512 x 32 SRAM macros, 14 lag units and 48,509 logic cells. The specification
-is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, and the
-chip integrator's notes are in `doc/integration.rst`.
+512 x 32 SRAM macros, 14 lag units and 48,759 logic cells. The SVE Engine
+Specification, the SVE Engine Interface (ports and registers), the SVE Engine
+Integration Notes and the SVE Engine Design Review are in `doc/`.
 
-![Routed design: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
-
-## Targets and measured results
-
-The figures below come from the runs and commits named in each row. The
-layout and sign-off figures are from run 06, a full sign-off run on the
-routed block built from the RTL of commit e66c842 with the flow of commit
-b19cfe8. The RTL at the head of the repository is the rebalanced version of
-run 07 (commit fb874ef). It passes the testbench, mutants and coverage and
-routes with no violation, at +0.35 ns setup and +0.01 ns hold in the
-project's own extraction, but it has not been through the full sign-off.
-
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| clk_core, setup | 8.333 ns at the slow corner, OCV 5% | -0.170 ns on 7 endpoints (IFFT stage 1), extracted parasitics | runs/06, b19cfe8 |
-| Hold | at every corner | -0.024 ns at the fast corner on 8 spectrum input ports | runs/06, b19cfe8 |
-| Placement slack at 120 MHz | -0.42 ns or better | +0.22 ns, TNS 0 | runs/03, 070a9df |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations, antennas clean | runs/06, b19cfe8 |
-| LVS, grid, placement, equivalence | clean | pass | runs/06, b19cfe8 |
-| DRC decks | clean | pass (density not checked by the run) | runs/06, b19cfe8 |
-| Static IR drop | 2.5% per rail | 0.06% on VDD and on VSS | runs/06, b19cfe8 |
-| Power in the workload | | 50.5 mW | runs/06, b19cfe8 |
-| Slew, capacitance | Liberty limits | 9 capacitance misses (output buffers to record pins, one SRAM read net) | runs/06, b19cfe8 |
-| Chip interval | 9,300 cycles at 21 units, 12,400 at 14 | 12,288 | bench workload, fb874ef |
-| Record latency | constant, 9,600 at 21 units, 12,800 at 14 | 12,414 in every idle run (spread 0) | bench, fb874ef |
-| Pixel latency | 48 cycles | 36 | bench latency, fb874ef |
-| Cells | about 30,000 (at most 90,000) | 48,509 logic cells at 14 units, 53,425 at 21 | runs/01, runs/03 |
-| Starting utilization | 52% | 53.3% at the floorplan | runs/03 |
-| Die | 1.4:1, long side west to east | 2,032.13 x 1,451.52 um | runs/03 |
-| Stage balance | spread 1.2 ns | 2.92 ns routed (run 06); after rebalancing 1.63 ns at placement and 2.03 ns routed (run 07, own extraction) | runs/06, runs/07 |
-| Scan | eight chains, no clock mixing | 8 chains, 5,504 flops, shift simulation passes on the final netlist | runs/06 |
-| Control outputs after reset | known | four-state check passes | runs/06 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | fb874ef |
-| Coverage | 90% of lines and branches | 99.9% and 99.2% | fb874ef |
+![Routed block after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
 
 ## Status
+
+The frozen RTL, taken through the flow and the ECO stage, passes every
+sign-off check but the two locked cycle goals, which stand on the pending
+list (run 11, the commit that records it). Run 11 itself ended in SIGNOFF
+FAIL only because the older pending rows for the setup, hold and capacitance
+misses of runs 06 and 09 no longer matched anything; this commit drops them.
+A repeat of the whole run with this pending list has not yet finished. The
+project's own checks all pass on the same block.
+
+**RTL freeze.** The RTL is frozen at commit fb874ef (the rebalanced
+arithmetic stages of run 07); no RTL file has changed since. From the freeze
+on, an RTL change needs a reason from a report, a review or a failing test,
+recorded in `runs/`, and coverage runs in CI with the mutants.
 
 Closed:
 - the specification, interface, design review and integration notes
 - the bit-exact model with its tests, and the test chips it generates
-- the full RTL at 14 lag units, chosen from trial synthesis
-- the self-checking testbench, passing all eleven runs on RTL and on both netlists (gatesim) with every record compared with the model
-- mutants and coverage above their bars
-- the flow to GDS with the floorplan, pins, power grid, eight scan chains and the SRAMs clocked 0.7 ns early, and a full sign-off run in both modes in which 25 checks passed, DRC and LVS among them, and only slack and electrical failed (runs/signoff.csv holds its figures)
-- the scan shift simulation, the four-state reset check, the floorplan check and the stage-balance script, each seen to fail on a bad input
+- the full RTL at 14 lag units, chosen from trial synthesis, and its freeze
+- the self-checking testbench, passing all eleven runs on RTL and on both
+  netlists (gatesim) with every record compared with the model
+- mutants and coverage above their bars, coverage in CI
+- the flow to GDS (floorplan, pins, power grid, eight scan chains, SRAMs
+  clocked early, output buffers at their pins) and the ECO stage on the
+  routed block (clock sinks on trunks, stage balance, hold and setup, full
+  re-route), every stage a scripted hook that reruns when its inputs change
+- the full sign-off in both modes (func, shift) at the slow, typical and fast
+  corners on the routed GDS (run 11): timing, slew, capacitance, fanout,
+  clocks, DRC, LVS, antennas, IR drop, power, equivalence, crossings, gate
+  simulation, coverage and mutants all pass; runs/signoff.csv holds its
+  figures
+- the project's own checks on the final block: scan shift through all eight
+  chains, the four-state reset check, the floorplan and scan check, the stage
+  balance (R7) and the clock report (skew, insertion delay, SRAM lead), each
+  seen to fail on a bad input, and the hold report on the SRAM write pins
+  (R9)
+- the hand-off views (`make views`): GDS, LEF, Liberty at the slow and fast
+  corners (one session each), netlist, SPEF, SDC, pin order and model
 
-Open (each stands in `signoff/pending` with its figure):
-- The locked cycle goals of 9,300 and 9,600 cycles are stated at 21 lag units. At 14 units a pair takes four passes, so the chip interval is 12,288 and the record latency 12,414 cycles. Both are inside the specification's limits at four passes.
-- Setup misses by 0.170 ns on 7 endpoints in the IFFT's first stage, hold by 0.024 ns on spectrum input ports at the fast corner, and 9 pins exceed their capacitance limit. A first ECO round (run 08, `make eco`) repaired setup (+0.23 ns) and hold (+0.11 ns) in the project's own extraction, but left 5 capacitance and 2 slew misses, and it has not been through sign-off.
-- The stage-balance rule fails: 2.92 ns routed before rebalancing, 2.03 ns routed after it (run 07).
-- The sign-off run's DRC does not check density.
-- The RTL freeze is not declared, since the rebalanced RTL has not been through the full sign-off.
-- Survivors of the mutant draw that no short test can catch: a term of the estimator's clock-gate enable that another term already covers (9 or 10 by draw), two valid flops without reset that their own next clock edge clears while reset is held with the clocks running (93 and 103, or 95 and 106), a peak-search update in cycles whose sum is always zero (104 or 107), and the IFFT's 18-bit saturation detect, which no 16-bit input reaches (21).
+Open:
+- The two locked cycle goals (in `signoff/pending` with their figures):
+  9,300 and 9,600 cycles hold only at 21 lag units. At the 14 units chosen
+  from trial synthesis a pair takes four passes, so the chip interval is
+  12,288 and the record latency 12,414 cycles, inside the specification's
+  limits at four passes (12,400 and 12,800). The specification allows 14 to
+  28 units, with the cycle figures scaling with the pass count, so these
+  locked limits misstate it at the chosen count.
+- The sign-off run's DRC does not check density: the block has no metal
+  fill, which is left to the chip.
+- Survivors of the mutant draw that no test can catch: a term of the
+  estimator's clock-gate enable that another term already covers (survivor
+  10), two valid flops without reset that their own next clock edge clears
+  while reset is held with the clocks running (95 and 106), a peak-search
+  update in cycles whose sum is always zero (107), and the IFFT's 18-bit
+  saturation detect, which no 16-bit input reaches (21).
 
-The design is not signed off.
+Known weaknesses:
+- The stage balance passes by 0.05 ns (1.152 ns against 1.2), and only after
+  the ECO stage's balancing repair; the routed flow alone gives about 2.0 ns.
+- The look memories lead the registers by 0.50 to 0.53 ns, at the low end of
+  the range taken for "about 0.7 ns"; no delay buffer is left next to them to
+  bypass. Write-pin hold is met with 0.11 ns to spare at the fast corner.
+- The ECO stage judges its repairs on its own extraction at nominal RC, with
+  0.1 ns of setup and hold margin for the corners' RC spread; only the
+  sign-off run that follows judges the result.
+- In the flow's post-clock-tree session, scan_en and the reset trees read
+  up to 0.5 ns of setup miss on their SCE and RESET_B endpoints (budgets of
+  the functional SDC with the scan pins left free); sign-off's modes time
+  them and pass. The flow spends repair time on those paths.
+- The SDC view counts its port budgets from the clock arrival helper that
+  ships with the signoff command; an integrator without it must set the
+  latency of the virtual clocks by hand.
+
+The block is not signed off: at best the verdict is SIGNOFF OPEN, because of
+the two goal rows above.
+
+## Targets and measured results
+
+All figures are from run 11 (sign-off of the routed block after the ECO
+stage, RTL frozen at fb874ef, flow of the commit that records run 11) unless
+the row names another run. Timing is at the slow corner for setup and at
+every corner for hold, with sign-off's extracted parasitics and 5% OCV.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| clk_core, setup | 8.333 ns at the slow corner | +0.198 ns, TNS 0 (shift mode +5.33 ns) | 11 |
+| Hold | at every corner, both modes | +0.062 ns fast, +0.138 ns typical, +0.257 ns slow | 11 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | 11 |
+| Clock-pin slew | 150 ps at the typical corner | no pin over | 11 |
+| Placement slack at 120 MHz | -0.42 ns or better | +0.22 ns, TNS 0 | 03 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations, antennas clean | 10, 11 |
+| DRC decks | clean (density not checked by the run) | 0 markers | 11 |
+| LVS, grid, placement, equivalence, crossings | clean | pass | 11 |
+| Static IR drop | 2.5% per rail | 0.081% (0.97 mV) | 11 |
+| Power in the workload | | 50.8 mW | 11 |
+| Chip interval | 9,300 cycles at 21 units (lock); 12,400 at 14 | 12,288 | 11 (bench) |
+| Record latency | constant; 9,600 at 21 units (lock); 12,800 at 14 | 12,414 in every idle run (spread 0) | 11 (bench) |
+| Pixel latency | 48 cycles | 36 | 11 (bench) |
+| Cells | about 30,000 (at most 90,000) | 48,759 logic cells, 5,661 registers at 14 units (53,425 logic cells at 21) | 11, 01 |
+| Starting utilization | 52% | 51.9% of the core from synthesized area; 53.4% at the floorplan with taps and macros' halos | 11 |
+| Die | 1.4:1, long side west to east | 2,037.42 x 1,455.30 um | 11 |
+| Stage balance (R7) | spread 1.2 ns | 1.152 ns | 11 |
+| Clock skew, clk_core registers | 0.7 ns | 0.367 ns slow, 0.237 ns fast; insertion delay 2.60 ns slow, 1.20 ns fast | 11 |
+| SRAM clock lead (R9) | about 0.7 ns (0.5 to 0.9 taken) at the slow corner | 0.50 to 0.53 ns (looks), 0.66 ns (u_surf) | 11 |
+| SRAM write-pin hold (R9) | met at both corners | +0.235 ns slow, +0.111 ns fast (A_DIN) | 11 |
+| Scan | eight chains, no clock mixing | 8 chains, 5,661 flops, shift simulation passes on the final netlist | 11 |
+| Control outputs after reset | known | four-state check passes | 11 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 85.0% in control | 11 |
+| Coverage | 90% of lines and branches | 99.9% and 99.2% | 11 |
 
 ## Tools
 
@@ -82,19 +138,21 @@ The test command, as CI runs it:
 
     .ci/run
 
-It runs `make ci`: the model tests, the testbench with mutants and goals, the
-flow through placement with the floorplan and scan check, and the early
-sign-off run on the placed database. Other targets:
+It runs `make ci`: the model tests, the testbench with coverage, mutants and
+goals, the flow through placement with the floorplan and scan check, and the
+early sign-off run on the placed database. Other targets:
 
 | Target | Result |
 |---|---|
 | `make model`, `make cases` | model tests, regenerated test chips |
-| `make bench`, `make mutants` | sign-off's bench checks, with mutants |
-| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | flow stages in build/flow, each rerun when its inputs change |
-| `make check-floorplan`, `early`, `place-timing`, `picture` | checks and the placement picture |
-| `make scan-shift`, `reset-xcheck`, `stage-balance` | the project's own checks on the final netlist, the RTL and the routed database |
-| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC in build/views |
-| `make signoff` | the whole flow from a clean build, the full sign-off run, then the project's own checks |
+| `make bench`, `make mutants` | sign-off's bench checks; with coverage and mutants |
+| `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | flow stages in build/flow, each rerun when the content of its inputs changes |
+| `make eco` | the ECO stage on the routed block, with its final report and GDS (flow variant `eco`) |
+| `make check-floorplan`, `early`, `place-timing`, `picture`, `routed-picture` | checks and layout pictures |
+| `make scan-shift`, `reset-xcheck`, `stage-balance`, `clock-report`, `sram-hold` | the project's own checks and reports on the final block |
+| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order and model in build/views |
+| `make signoff` | the whole flow from a clean build, the ECO stage, the views, the full sign-off run, then the project's own checks |
 
-`NUM_CORES` sets the thread count of every flow stage (default 8). The
-design is one flat block, so flat timing across a hierarchy does not apply.
+`NUM_CORES` sets the thread count of every flow stage (default 8); the
+recorded runs used 8. The design is one flat block, so flat timing across a
+hierarchy does not apply.
