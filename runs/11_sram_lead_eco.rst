@@ -52,8 +52,18 @@ passed after 3,611 s (density not checked), and LVS, antennas, IR drop
 (99.9% of lines, 99.2% of branches) and mutants (93.3%, 85.0% in control)
 passed. Power in the workload was 50.8 mW. The two cycle goals stay open.
 
-The same database is being judged again by a whole sign-off run with the
-pending list of this commit (only the two goal rows), without --record.
+The same database was then judged again by a whole sign-off run with the
+pending list without those rows (only the two goal rows), without --record:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed, 4654 s
+   OPEN  goals        2 of 4 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF OPEN sve (not signed off): 28 passed; open: goals; not applicable:
+   lock, frozen, rebuilt, levels, faults
 
 3 The project's own checks
 ==========================

@@ -20,9 +20,10 @@ The frozen RTL, taken through the flow and the ECO stage, passes every
 sign-off check but the two locked cycle goals, which stand on the pending
 list (run 11, the commit that records it). Run 11 itself ended in SIGNOFF
 FAIL only because the older pending rows for the setup, hold and capacitance
-misses of runs 06 and 09 no longer matched anything; this commit drops them.
-A repeat of the whole run with this pending list has not yet finished. The
-project's own checks all pass on the same block.
+misses of runs 06 and 09 no longer matched anything. With those rows dropped,
+a repeat of the whole run on the same block ended in SIGNOFF OPEN: 28
+checks passed, DRC among them, the figures matched runs/signoff.csv, and only
+the goals stayed open. The project's own checks all pass on the same block.
 
 **RTL freeze.** The RTL is frozen at commit fb874ef (the rebalanced
 arithmetic stages of run 07); no RTL file has changed since. From the freeze
@@ -87,8 +88,8 @@ Known weaknesses:
   ships with the signoff command; an integrator without it must set the
   latency of the virtual clocks by hand.
 
-The block is not signed off: at best the verdict is SIGNOFF OPEN, because of
-the two goal rows above.
+The block is not signed off: the verdict is SIGNOFF OPEN, because of the two
+goal rows above.
 
 ## Targets and measured results
 
