@@ -72,14 +72,16 @@ load_ff = 10.0
 top_layer = "Metal5"               # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal1"     # grid on Metal5 and TopMetal1, TopMetal2 left to the chip
 
-# throughput and latency at 21 lag units
+# throughput and latency at the 14 lag units set from trial synthesis: four
+# passes per pair, so the limits at 21 units (three passes: 9,300 and 9,600
+# cycles) scale by 4/3 with the pass count
 [[goal]]
 figure = "bench_chip_interval_cycles"
-max = 9300
+max = 12400
 
 [[goal]]
 figure = "bench_max_record_latency_cycles"
-max = 9600
+max = 12800
 
 [[goal]]
 figure = "record_latency_spread_cycles"
@@ -89,3 +91,9 @@ max = 0
 [[goal]]
 figure = "bench_max_pixel_latency_cycles"
 max = 48
+
+# outline at RTL freeze: 1.4:1, sized for 52% starting utilization from the
+# frozen RTL's synthesized cells and the five macros (2,037.42 x 1,455.30 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2966000
