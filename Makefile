@@ -57,8 +57,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/die_size.tcl flow/make_tracks.tcl \
 	flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/keep_outs.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl \
 	flow/port_buffers.tcl
-CTS_INPUTS       = $(STAMPS)/place.key flow/cts_repair.tcl
-GROUTE_INPUTS    = $(STAMPS)/cts.key
+CTS_INPUTS       = $(STAMPS)/place.key flow/cts_repair.tcl flow/repair_tools.tcl scripts/stage_groups.tcl
+GROUTE_INPUTS    = $(STAMPS)/cts.key flow/grt_prepare.tcl flow/grt_repair.tcl
 ROUTE_INPUTS     = $(STAMPS)/groute.key
 FINAL_INPUTS     = $(STAMPS)/route.key
 ECO_INPUTS       = $(STAMPS)/final.key flow/eco.tcl
@@ -92,10 +92,10 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	@touch $@
 
-# The die follows the cell area that synthesis measured
+# The outline is fixed; the log shows it beside the one that this synthesis
+# would give
 $(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.key
-	SYNTH_ODB=$(RESULTS)/1_synth.odb DIE_AREA_FILE=$(FLOW_WORK)/die_area.mk \
-		$(OPENROAD) -log $(FLOW_WORK)/die_size.log flow/die_size.tcl
+	SYNTH_ODB=$(RESULTS)/1_synth.odb $(OPENROAD) -log $(FLOW_WORK)/die_size.log flow/die_size.tcl
 	$(ORFS) do-floorplan
 	@touch $@
 
@@ -213,6 +213,16 @@ signoff: clean-flow
 # -----------------------------------------------------------------------------
 NETLIST ?= $(ECO_RESULTS)/6_final.v
 
+# The final extraction with the wire capacitance of each corner, scaled as
+# sign-off scales it
+CORNER_SPEF = $(FLOW_WORK)/spef
+$(CORNER_SPEF)/sve_slow.spef $(CORNER_SPEF)/sve_fast.spef: $(STAMPS)/eco.done
+	mkdir -p $(CORNER_SPEF)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(ECO_RESULTS)/6_final.spef > $(CORNER_SPEF)/sve_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(ECO_RESULTS)/6_final.spef > $(CORNER_SPEF)/sve_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF' $(CORNER_SPEF)/sve_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF' $(CORNER_SPEF)/sve_fast.spef
+
 .PHONY: scan-shift reset-xcheck stage-balance clock-report sram-hold
 
 scan-shift:
@@ -221,22 +231,22 @@ scan-shift:
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --work build/reset
 
-stage-balance:
-	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_SPEF=$(ECO_RESULTS)/6_final.spef SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
+stage-balance: $(CORNER_SPEF)/sve_slow.spef
+	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_SPEF=$(CORNER_SPEF)/sve_slow.spef SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 		$(OPENROAD) -log $(FLOW_WORK)/stage_balance.log scripts/stage_balance.tcl
 
 # Insertion delay, skew and SRAM clock lead, one corner a session
-clock-report:
+clock-report: $(CORNER_SPEF)/sve_slow.spef
 	status=0; for corner in slow fast; do \
-		CLOCK_CORNER=$$corner CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef \
+		CLOCK_CORNER=$$corner CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(CORNER_SPEF)/sve_$$corner.spef \
 		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 		$(OPENROAD) -log $(FLOW_WORK)/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
 # Hold on the SRAM write pins at both corners, for the design review's R9
-sram-hold:
+sram-hold: $(CORNER_SPEF)/sve_slow.spef
 	for corner in slow fast; do \
-		HOLD_CORNER=$$corner HOLD_ODB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ECO_RESULTS)/6_final.spef \
+		HOLD_CORNER=$$corner HOLD_ODB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(CORNER_SPEF)/sve_$$corner.spef \
 		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 		$(OPENROAD) -log $(FLOW_WORK)/sram_hold_$$corner.log scripts/sram_hold.tcl || exit 1; \
 	done

@@ -14,13 +14,11 @@ create_clock -name pclk     -period $apb_period  [get_ports pclk]
 # -----------------------------------------------------------------------------
 # Test pins
 # -----------------------------------------------------------------------------
-# The flow sets SCAN_PINS_FREE so that its repair also sees the shift paths.
-if {![info exists ::env(SCAN_PINS_FREE)] || !$::env(SCAN_PINS_FREE)} {
-    # Resets come from the synchronizers, not straight from the pins
-    set_case_analysis 0 [get_ports scan_mode]
-    # Scan flops take D and every clock gate follows its enable
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Resets come from the synchronizers, not straight from the pins
+set_case_analysis 0 [get_ports scan_mode]
+
+# Scan flops take D and every clock gate follows its enable
+set_case_analysis 0 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Port budgets

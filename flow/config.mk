@@ -16,7 +16,7 @@ export DESIGN_NICKNAME = sve
 export VERILOG_FILES   = $(addprefix $(SVE_ROOT)/,$(SVE_RTL))
 export SDC_FILE        = $(SVE_ROOT)/constraints/sve_func.sdc
 export SVE_SDC_FILE    = $(SDC_FILE)
-export SCAN_PINS_FREE  = 1
+export SVE_SHIFT_SDC   = $(SVE_ROOT)/constraints/sve_shift.sdc
 
 SRAM_NAME = RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -49,8 +49,9 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# DIE_AREA and CORE_AREA come from the measured cell area after synthesis
--include $(WORK_HOME)/die_area.mk
+# Outline fixed at RTL freeze (SVE Engine Specification, section 12.1)
+export DIE_AREA  = 0 0 2037.42 1455.30
+export CORE_AREA = 10.08 11.34 2027.04 1443.96
 
 export MAKE_TRACKS         = $(FLOW_DIR)/make_tracks.tcl
 export FASTROUTE_TCL       = $(FLOW_DIR)/fastroute.tcl
@@ -94,5 +95,7 @@ export TNS_END_PERCENT        = 100
 # -----------------------------------------------------------------------------
 # Routing and finish
 # -----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS = 0

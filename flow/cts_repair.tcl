@@ -4,9 +4,9 @@
 
 # The port delays count from the mean clock arrival at the registers, which is
 # known only now, so the project SDC is read again with the tree marked built.
-set ::clock_tree_built 1
-source $::env(SVE_SDC_FILE)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] repair_tools.tcl]
+read_mode $::env(SVE_SDC_FILE)
+apply_corner_rc $::env(PLATFORM_DIR)/setRC.tcl
 
 # -----------------------------------------------------------------------------
 # SRAM clocks ahead of the registers
@@ -17,41 +17,6 @@ set_propagated_clock [all_clocks]
 
 set macro_lead_buffers 6
 set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc only_macro_loads {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[$master getType] ne "BLOCK" && ![string match delaybuf_* [[$iterm getInst] getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-
-proc bypass_buffer {buffer} {
-    set in_net  [[$buffer findITerm A] getNet]
-    set out_net [[$buffer findITerm X] getNet]
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-            $iterm disconnect
-            $iterm connect $in_net
-        }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out_net
-}
 
 # Chains are shared between macros, so the buffers are chosen first and
 # bypassed once.
@@ -86,6 +51,12 @@ puts "SRAM clock lead: $bypassed delay buffers bypassed"
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# -----------------------------------------------------------------------------
+# Stage balance and shift mode
+# -----------------------------------------------------------------------------
+balance_stages 0.45 -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_shift_hold $::env(SVE_SDC_FILE) $::env(SVE_SHIFT_SDC) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

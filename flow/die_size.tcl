@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# die_size.tcl  Die and core from the synthesized cell area
+# die_size.tcl  Outline that the synthesized cell area gives
 # -----------------------------------------------------------------------------
 
 read_db $::env(SYNTH_ODB)
@@ -46,8 +46,10 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Core and die
 # -----------------------------------------------------------------------------
-# The die, core plus margin, is 1.4 times as wide as it is high. The core
-# corners fall on the site grid, three rows in from the die edge.
+# The derivation that fixed the outline at RTL freeze. The die, core plus
+# margin, is 1.4 times as wide as it is high. The core corners fall on the
+# site grid, three rows in from the die edge. The floorplan takes the fixed
+# outline of flow/config.mk, and the log shows both.
 set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {(-0.8 * $row_margin + sqrt(0.64 * $row_margin * $row_margin + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
@@ -65,7 +67,12 @@ puts [format "Core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
     $core_width $core_height $die_width $die_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set out [open $::env(DIE_AREA_FILE) w]
-puts $out "export DIE_AREA  = $die"
-puts $out "export CORE_AREA = $core"
-close $out
+puts "Derived die  $die"
+puts "Derived core $core"
+set config [open flow/config.mk]
+foreach line [split [read $config] "\n"] {
+    if {[regexp {^export\s+(DIE_AREA|CORE_AREA)\s*=\s*(.*)$} $line -> name value]} {
+        puts [format "Fixed %-9s %s" $name $value]
+    }
+}
+close $config

@@ -5,8 +5,8 @@
 # ECO_OUT (the repaired database), ECO_WORK (a scratch folder) and NUM_CORES.
 # With ECO_SPEF_DIR set, the parasitics are read from the CORNER.spef files
 # there (such as sign-off's); otherwise the block is extracted here with the
-# kit's RC rules at nominal, and the margins below cover the corners' RC
-# spread, which that extraction leaves out.
+# kit's RC rules, and the wire capacitance is scaled for each corner as
+# sign-off scales it (slow x1.12, fast x0.88).
 
 set setup_margin 0.10
 set hold_margin  0.10
@@ -26,22 +26,40 @@ foreach corner {slow fast} {
 read_db $::env(ECO_IN)
 set_thread_count $::env(NUM_CORES)
 
-set ::env(SCAN_PINS_FREE) 0
-set ::clock_tree_built 1
-source constraints/sve_func.sdc
-set_propagated_clock [all_clocks]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/repair_tools.tcl
+read_mode constraints/sve_func.sdc
+set set_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $set_rc
+apply_corner_rc $set_rc
 
 file mkdir $::env(ECO_WORK)
+
+# The extraction written once, and a copy for each corner with its wire
+# capacitance unit scaled
+proc corner_spefs {name} {
+    set nominal [file join $::env(ECO_WORK) $name.spef]
+    write_spef $nominal
+    set source [open $nominal]
+    set text [read $source]
+    close $source
+    set files {}
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set path [file join $::env(ECO_WORK) ${name}_$corner.spef]
+        set out [open $path w]
+        puts -nonewline $out [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+        close $out
+        lappend files $corner $path
+    }
+    return $files
+}
+
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     set spef(slow) [file join $::env(ECO_SPEF_DIR) slow_1p08V_125C.spef]
     set spef(fast) [file join $::env(ECO_SPEF_DIR) fast_1p32V_m40C.spef]
 } else {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    write_spef [file join $::env(ECO_WORK) before.spef]
-    set spef(slow) [file join $::env(ECO_WORK) before.spef]
-    set spef(fast) $spef(slow)
+    array set spef [corner_spefs before]
 }
 read_spef -corner slow $spef(slow)
 read_spef -corner fast $spef(fast)
@@ -117,28 +135,6 @@ foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
 }
 set register_mean [expr {[tcl::mathfunc::double [expr [join $arrivals +]]] / [llength $arrivals]}]
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
-proc only_macro_loads {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {![[$inst getMaster] isBlock] && ![string match delaybuf_* [$inst getName]]} {
-            return 0
-        }
-    }
-    return 1
-}
-
 set lead_chosen {}
 foreach macro [get_cells -hierarchical *u_macro] {
     set pin [get_pins -of_objects $macro -filter "name == A_CLK"]
@@ -165,78 +161,19 @@ foreach macro [get_cells -hierarchical *u_macro] {
         [get_full_name $macro] $lead $found [expr {max($wanted, 0)}]]
 }
 foreach buffer $lead_chosen {
-    set in_net  [[$buffer findITerm A] getNet]
-    set out_net [[$buffer findITerm X] getNet]
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-            $iterm disconnect
-            $iterm connect $in_net
-        }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out_net
+    bypass_buffer $buffer
 }
 puts "ECO: [llength $lead_chosen] macro delay buffers bypassed"
 
 # Stage balance (R7): the worst setup slacks of the arithmetic stages must lie
-# within 1.2 ns of each other. Stages that lag the best by more than that get
-# extra setup uncertainty at their registers' clock pins for one setup repair,
-# which then speeds them up until their true slack reaches the target.
-source scripts/stage_groups.tcl
-set balance_limit  1.2
-set balance_margin 0.3
-
-proc stage_worst {cells} {
-    set worst ""
-    foreach cell $cells {
-        set pin [get_pins -quiet -of_objects $cell -filter "name == D"]
-        if {$pin eq ""} {
-            continue
-        }
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack ne "INF" && ($worst eq "" || $slack < $worst)} {
-            set worst $slack
-        }
-    }
-    return $worst
-}
-
-proc stage_table {title} {
-    puts "ECO stage slacks, $title"
-    set worst_of {}
-    foreach {stage patterns} $::stage_groups {
-        set worst [stage_worst [stage_group_registers $patterns]]
-        puts [format "  %-14s %8.3f" $stage $worst]
-        dict set worst_of $stage $worst
-    }
-    set values [dict values $worst_of]
-    puts [format "  spread %.3f ns" [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
-    return $worst_of
-}
-
-set worst_of [stage_table "before the repairs"]
-set balance_target [expr {[tcl::mathfunc::max {*}[dict values $worst_of]] - $balance_limit + $balance_margin}]
-set clock_pins {}
-foreach {stage patterns} $::stage_groups {
-    if {[dict get $worst_of $stage] < $balance_target} {
-        foreach cell [stage_group_registers $patterns] {
-            lappend clock_pins {*}[get_pins -quiet -of_objects $cell -filter "name == CLK"]
-        }
-        puts "ECO: stage $stage lags, target [format %.3f $balance_target] ns"
-    }
-}
-if {[llength $clock_pins] > 0} {
-    set_clock_uncertainty -setup [expr {0.25 + $balance_target}] $clock_pins
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-if {[llength $clock_pins] > 0} {
-    unset_clock_uncertainty -setup $clock_pins
-}
-stage_table "after the balancing repair"
+# within 1.2 ns of each other. The margin also covers the new routes of the
+# repaired cells, which took 0.35 ns from the lagging stage in run 11.
+balance_stages 0.6 -setup_margin $setup_margin -repair_tns 100
 
 # Then hold, and setup once more for any path that the hold buffers slowed
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_shift_hold constraints/sve_func.sdc constraints/sve_shift.sdc -hold_margin $hold_margin
 repair_design
 
 detailed_placement
@@ -298,11 +235,11 @@ write_db $::env(ECO_OUT)
 # -----------------------------------------------------------------------------
 if {!([info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne "")} {
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    write_spef [file join $::env(ECO_WORK) after.spef]
-    read_spef -corner slow [file join $::env(ECO_WORK) after.spef]
-    read_spef -corner fast [file join $::env(ECO_WORK) after.spef]
-    eco_report "after the repairs, extracted at nominal"
-    stage_table "after the repairs, extracted at nominal"
+    array set spef [corner_spefs after]
+    read_spef -corner slow $spef(slow)
+    read_spef -corner fast $spef(fast)
+    eco_report "after the repairs, extracted"
+    stage_table "after the repairs, extracted"
 } else {
     estimate_parasitics -global_routing
     eco_report "after the repairs, estimated from global routing"

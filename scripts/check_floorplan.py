@@ -58,6 +58,17 @@ def macros(block):
 
 
 # -----------------------------------------------------------------------------
+# Fixed outline
+# -----------------------------------------------------------------------------
+def check_outline(block, settings):
+    for name, box in (("DIE_AREA", block.getDieArea()), ("CORE_AREA", block.getCoreArea())):
+        fixed = [float(value) for value in settings.get(name, "").split()]
+        found = [microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+        same = len(fixed) == 4 and all(abs(a - b) < 0.001 for a, b in zip(fixed, found))
+        check(same, f"{name} {' '.join(f'{value:.2f}' for value in found)} (fixed {' '.join(f'{value:.2f}' for value in fixed) or 'not set'})")
+
+
+# -----------------------------------------------------------------------------
 # Utilization at the floorplan
 # -----------------------------------------------------------------------------
 def check_utilization(block):
@@ -266,6 +277,7 @@ def main():
     _, floorplan = load(sys.argv[1])
     _, placed = load(sys.argv[2])
 
+    check_outline(floorplan, flow_settings())
     check_utilization(floorplan)
     found = check_macros(placed)
     if len(found) == 5:

@@ -23,7 +23,6 @@ proc load_one_corner {corner odb spef} {
     }
     read_db $odb
 
-    set ::env(SCAN_PINS_FREE) 0
     set ::clock_tree_built 1
     uplevel #0 source constraints/sve_func.sdc
     set_propagated_clock [all_clocks]

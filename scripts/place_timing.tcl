@@ -15,7 +15,6 @@ foreach corner {slow fast} {
 read_db $::env(PLACED_ODB)
 
 # Sign-off's functional view: test pins held by case analysis
-set ::env(SCAN_PINS_FREE) 0
 source constraints/sve_func.sdc
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement

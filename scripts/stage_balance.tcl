@@ -2,26 +2,19 @@
 # stage_balance.tcl  Worst setup slack of each arithmetic stage
 # -----------------------------------------------------------------------------
 # Run from the repository root: STAGE_ODB names the database, STAGE_SPEF its
-# parasitics if it is routed (else placement estimates are used).
+# slow-corner parasitics if it is routed.
 
 set spread_limit 1.2
 
-define_corners slow
-foreach lib [concat \
-    [glob $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
-    [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib]] {
-    read_liberty -corner slow $lib
-}
-read_db $::env(STAGE_ODB)
-
-set ::env(SCAN_PINS_FREE) 0
-source constraints/sve_func.sdc
-
+# Clocks are propagated through the built tree, and the routed block is read
+# with the slow corner's parasitics, as sign-off times it. Without STAGE_SPEF
+# the placed block is judged on placement estimates with ideal clocks.
+source scripts/one_corner.tcl
 if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
-    read_spef $::env(STAGE_SPEF)
+    load_one_corner slow $::env(STAGE_ODB) $::env(STAGE_SPEF)
 } else {
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-    estimate_parasitics -placement
+    load_one_corner slow $::env(STAGE_ODB) ""
+    unset_propagated_clock [all_clocks]
 }
 
 # -----------------------------------------------------------------------------
