@@ -3,110 +3,306 @@ SVE Engine Integration Notes
 =============================
 
 The SVE engine is delivered as one hard block, sve_top, for the SAR processor
-chip. It sits between the focusing core, which feeds its spectrum port on the
-west edge, and the refocus stage, which takes its records on the east edge. The
-housekeeping processor reaches its registers over APB3 on the north edge. The
-block is specified in the SVE Engine Specification, and its ports and
-registers in the SVE Engine Interface.
+chip. It takes image chips from the focusing core on its spectrum port at the
+west edge and hands one velocity record per chip to the refocus stage on its
+record port at the east edge. The housekeeping processor reaches its
+registers over APB3 at the north edge, and the core clock, core reset and
+scan pins enter at the south edge. The function is given in the SVE Engine
+Specification and the ports and registers in the SVE Engine Interface. The
+number formats of the SVE Engine Specification, section 2, are the interface
+definition towards both neighbours, and the record latency that the refocus
+stage books its memory window from is given in its section 6.2.
+
+Every figure below comes from the routed block of run 11, the block after the
+ECO stage that the hand-off views are written from. Port slacks are timed on
+sign-off's database and extracted parasitics with 5% OCV.
 
 
-1 Views
-=======
+1 Outline
+=========
 
-The views handed over are listed below. The make flow builds all of them from
-a clean checkout.
+The block is a rectangle with its origin at the south-west corner. Its
+outline is listed below (SVE Engine Specification, section 12.1).
 
-===============  ==========================================================
-View             Content
-===============  ==========================================================
-GDS              final layout of the block
-LEF              abstract with pins, supply straps and routing obstructions
-Netlist          Verilog netlist after routing, with the scan chains
-Liberty          timing models at the slow corner (1.08 V, 125 C) and the
-                 fast corner (1.32 V, -40 C)
-SPEF             parasitics extracted from the routed block
-SDC              constraints for each mode, func and shift
-Pin order        pins of each edge in placement order, with layer and
-                 position
-Model            bit-exact NumPy model of the engine, from spectrum words to
-                 records
-===============  ==========================================================
+======================  ===============================================
+Quantity                Value
+======================  ===============================================
+Die                     2,037.42 x 1,455.30 um (2,965,057 um^2)
+Core                    10.08 11.34 2,027.04 1,443.96 um
+Signal routing          Metal1 to Metal5
+Supply pins             TopMetal1
+Left to the chip        TopMetal2
+======================  ===============================================
+
+Two look memories stand along the north core edge and two along the south
+core edge, and the surface memory in the east part of the middle band
+between them. Metal1 to Metal5 are obstructed over the whole die and
+TopMetal1 carries the supply straps, so the chip can route over the block
+only on TopMetal2.
 
 
-2 Neighbouring blocks
-=====================
+2 Pins
+======
 
-The number formats of the SVE Engine Specification, section 2, are the
-interface definition of the block. The focusing core must send the header
-fields and the samples in those formats, including the sample alignment and
-the units of both scales. The refocus stage must read the records with the
-same definitions of the velocities, the centroid shift and the peak quality.
-Both neighbours can use the model to check their side.
+The 220 signal pins sit on the die edge, each 0.20 x 0.72 um, one interface
+to an edge. Their edges, layers and spans in run 11 are listed below.
 
-The refocus stage books its memory window from the record latency, which is a
-constant (SVE Engine Specification, section 6.3). The focusing core must start
-every chip with spec_sop. A chip that it cuts short gives no record, and the
-next record carries the ID of the next complete chip.
+================================  ======  ======  =====  ==================================
+Pins                              Edge    Layer   Count  Span along the edge
+================================  ======  ======  =====  ==================================
+spec_valid, spec_ready,           west    Metal3  35     y = 727.02 to 847.14 um
+spec_sop, spec_data
+rec_valid, rec_ready, rec_data    east    Metal3  82     y = 509.46 to 577.50 um
+pclk, presetn, apb_*              north   Metal2  83     x = 1,427.04 to 2,016.48 um
+clk_core, rst_core_n, scan_*      south   Metal2  20     x = 1,427.04 to 1,947.36 um
+================================  ======  ======  =====  ==================================
+
+The pin placer orders the pins within each span by wire length, so the bits
+of a bus are not in index order. The chip must take the order and positions
+from the pin order view (section 10), which lists every pin with its edge,
+layer and centre. The order can change whenever the block is rebuilt.
 
 
 3 Supply
 ========
 
-The supply pins of the block (VDD and VSS) are its TopMetal1 straps, 4 um
-wide at a pitch of 75.6 um, which run south to north over the whole core. The
-block leaves TopMetal2 free for the chip, whose TopMetal2 straps are expected
-to run west to east and connect to the block where they cross its TopMetal1
-straps.
+The supply pins are the block's TopMetal1 straps, VDD and VSS, which run
+south to north over the core from y = 10.7 to 1,444.6 um. Each strap is 4 um
+wide, and the straps of each net repeat every 75.6 um. The first VSS strap is
+centred at x = 28.98 um and the first VDD strap at x = 66.78 um, so the two
+nets alternate every 37.8 um. The block has 27 VDD and 28 VSS straps. Below
+them, Metal5 straps run west to east and Metal1 rails follow the rows.
 
-The static IR drop of the block is analysed with the supply fed at those
-crossings, with the chip's TopMetal2 straps of each rail 150 um apart. The
-drop of 2.5% on each rail at this level is held under that assumption, and
-the routed block drops 0.08% (0.97 mV) on the worse rail there (sign-off
-run 11). A wider pitch on the chip must be checked again against the
-block. The drop of the chip grid above the block adds to it and comes out of
-the chip budget.
+The chip must run its TopMetal2 supply straps west to east over the block and
+connect them to the block's straps at every crossing. The IR analysis
+assumed one VDD and one VSS strap of the chip every 150 um, VDD at
+y = 37.5 + 150 n um and VSS at y = 112.5 + 150 n um (n = 0 to 8), which gives
+234 VDD and 243 VSS feed points. A chip grid with a wider pitch must be
+analysed again with the block.
+
+The static IR drop limit is 2.5% on each rail (SVE Engine Specification,
+section 12.4), and the drops of the block and of the chip grid above it add.
+The block's share, from the crossings to the worst cell, is listed below
+(run 11, static, with ideal supplies at the feed points).
+
+=====  ========  =======  ========================================
+Rail   Drop      Share    Worst instance
+=====  ========  =======  ========================================
+VSS    0.967 mV  0.081%   clkload102 at (2,002.06, 1,092.71) um
+VDD    0.694 mV  0.058%   hold20561 at (879.08, 582.44) um
+=====  ========  =======  ========================================
+
+The chip grid may therefore drop up to 2.42% on each rail down to the
+crossings. The block draws 50.8 mW in the testbench workload (run 11), of
+which 25.1 mW is in the clock tree.
 
 
-4 Clocks and resets
-===================
+4 Clocks
+========
 
-clk_core must be the clock of the focusing core and of the refocus stage,
-because both ports are synchronous to it. pclk comes from the housekeeping
-processor and is asynchronous to clk_core. Neither clock is divided inside the
-block. Their periods are given in the SVE Engine Specification, section 9.1.
+clk_core must also clock the registers of the focusing core and of the refocus
+stage at the two ports, because both ports are synchronous to it. pclk comes
+from the housekeeping processor and is asynchronous to clk_core. Neither clock
+is divided or generated inside the block. The periods are 8.333 ns and 20 ns
+in functional mode and 50 ns for both in scan shift.
 
-rst_core_n and presetn are active low and can be asserted at any time, alone
-or together, with no order between them. Each must be held for at least its
-minimum length (SVE Engine Specification, section 9.3). The block releases
-each through its own synchronizer.
+The chip's clock tree must balance the block's clock pins against the
+registers outside it. The insertion delay from each clock pin to the block's
+registers in run 11 is listed below, with the SRAMs left out.
+
+=========  ======  =========  ==========  =========  =========
+Clock      Corner  Min (ns)   Mean (ns)   Max (ns)   Skew (ns)
+=========  ======  =========  ==========  =========  =========
+clk_core   slow    2.421      2.603       2.788      0.367
+clk_core   fast    1.094      1.199       1.332      0.237
+pclk       slow    0.522      0.530       0.539      0.017
+pclk       fast    0.222      0.232       0.242      0.019
+=========  ======  =========  ==========  =========  =========
+
+These are late arrivals, with the late derate, on the flow's own extraction
+of the same block. The port budgets of
+section 5 are counted from sign-off's mean register arrival, midway between
+the early and late arrivals, which is 2.532 ns at the slow corner and
+1.117 ns at the fast corner for clk_core, and 0.516 ns and 0.217 ns for pclk
+(run 11). If the chip clocks a neighbour's registers earlier or later than
+that, the difference comes out of the budget of that interface.
+
+The five SRAM macros are clocked ahead of the registers, because their
+write inputs need long hold (SVE Engine Specification, section 11). The lead
+over the mean clk_core register arrival in run 11 is listed below. It is
+internal to the block and needs no action from the chip.
+
+==================  ===============  ===============
+Macros              Slow lead (ns)   Fast lead (ns)
+==================  ===============  ===============
+u_look0 to u_look3  0.505 to 0.532   0.233 to 0.246
+u_surf              0.657            0.310
+==================  ===============  ===============
 
 
 5 Port budgets
 ==============
 
-The port budgets of the SVE Engine Specification, section 13.2, are the time
-that the chip may use outside the block, counted from the mean clock arrival.
-The spectrum budget allows for the focusing core launching from its last stage
-and the bus crossing half the die. Each port is timed with a sg13g2_buf_4
-driver and a 10 fF load. The SDC of each mode carries these budgets, and the
-Liberty models show the time that the block uses inside.
+Each budget is the time that the chip may use outside the block, counted from
+the mean clock arrival of section 4, at both corners. The minimum delay
+outside is 0 ns in every mode, and every input is timed with an sg13g2_buf_4
+driver and every output with a 10 fF load. The budgets of the functional
+mode are listed below with the worst slack inside the block in run 11, setup
+at the slow corner and hold at the fast corner.
+
+===============================  ========  ===========  =========  ========
+Ports                            Clock     Budget, in   Setup      Hold
+                                           and out      slack      slack
+===============================  ========  ===========  =========  ========
+spec_valid, spec_sop, spec_data  clk_core  5.4 ns       1.087 ns   0.153 ns
+spec_ready                       clk_core  5.4 ns       0.525 ns   0.635 ns
+rec_ready                        clk_core  3.3 ns       0.601 ns   0.498 ns
+rec_valid, rec_data              clk_core  3.3 ns       2.620 ns   0.231 ns
+apb_* inputs                     pclk      10 ns        5.627 ns   0.203 ns
+apb_prdata, apb_pready,          pclk      10 ns        8.993 ns   0.171 ns
+apb_pslverr
+scan_in, scan_out                both      2.50 ns or   3.615 ns   0.152 ns
+                                           6.0 ns
+===============================  ========  ===========  =========  ========
+
+The scan budget is 30% of the period of the chain's clock, 2.50 ns for
+chains 0 to 6 on clk_core and 6.0 ns for chain 7 on pclk. scan_en and
+scan_mode are held at 0 in functional mode and are not timed there. In scan
+shift every port has a budget of 15 ns (30% of the 50 ns period) in and out,
+with scan_en and scan_mode held at 1. The worst port slack in shift is
+30.57 ns setup at the slow corner and 0.152 ns hold at the fast corner
+(run 11).
+
+The reset pins have no budget. The path from each reset pin to its
+synchronizer, and in scan mode to every flop that it resets, is held to
+8.333 ns with the clock latency left out, and hold is not checked on it. The
+Liberty views carry the arcs and checks inside the block at each corner.
 
 
-6 Scan
+6 Resets
+========
+
+Both resets are active low. Each is asserted asynchronously and released
+through a two-flop synchronizer on the clock of its own domain, and each can
+be asserted at any time, alone or with the other, in either order. Both
+clocks must run while a reset is held, because the other domain samples the
+reset state through its own synchronizer. The reset pins and their minimum
+lengths are listed below (SVE Engine Specification, section 9.3).
+
+============  ======  ========  ==============  ==================================
+Reset         Edge    Domain    Minimum length  Ready after the rise
+============  ======  ========  ==============  ==================================
+rst_core_n    south   clk_core  100 ns          spec_ready high by the eighth
+                                                clk_core edge (CTRL.ENABLE at 1)
+presetn       north   pclk      100 ns          an access completes by the eighth
+                                                pclk edge
+============  ======  ========  ==============  ==================================
+
+At power-up both resets are held low for at least 100 ns with both clocks
+running, and can be released in either order. Writes to CTRL and CLEAR are
+refused with apb_pslverr until STATUS.CORE_RESET reads 0, so the
+housekeeping processor must read that bit as 0 before its first write to
+either register. A reset of
+one domain alone leaves the other running, as described in the SVE Engine
+Interface, section 7. In scan mode both resets act straight from their pins,
+and the tester holds both high while it shifts.
+
+
+7 Scan
 ======
 
-The block has eight scan chains (SVE Engine Specification, section 10). The
-scan pins are on the south edge, and their settings in each mode are listed
-below.
+The block has full scan with eight chains, stitched by location. No chain
+mixes clocks, and the SRAM macros are in no chain. The chains are listed
+below (run 11).
 
-==========  =========  =======  =====================================
-Mode        scan_mode  scan_en  Clocks
-==========  =========  =======  =====================================
-func        0          0        clk_core and pclk at their own rates
-shift       1          1        both at 50 ns
-capture     1          0        both at 50 ns
-==========  =========  =======  =====================================
+=======  ===========  ============  ========  =====
+Chain    Scan in      Scan out      Clock     Flops
+=======  ===========  ============  ========  =====
+0 to 6   scan_in[n]   scan_out[n]   clk_core  788 each
+7        scan_in[7]   scan_out[7]   pclk      145
+=======  ===========  ============  ========  =====
 
-Capture runs under the constraints of the shift mode. Chain 7 holds the pclk
-flops only, so the chip can keep the two clock domains apart in its
-chains. The chain lengths are reported with the netlist.
+The 5,661 scan flops are every flop of the block. Shift runs at 20 MHz with
+both clocks at 50 ns, so a full load takes 788 shift cycles. The settings of
+the test pins in each mode are listed below.
+
+=======  =========  =======  ======================================
+Mode     scan_mode  scan_en  Clocks
+=======  =========  =======  ======================================
+func     0          0        clk_core and pclk at their own rates
+shift    1          1        both at 50 ns
+capture  1          0        both at 50 ns
+=======  =========  =======  ======================================
+
+scan_en opens the three clock gates, and scan_mode takes both resets straight
+from their pins. Capture is timed under the shift constraints, at 50 ns, so
+the block has no at-speed capture. Chain 7 holds the pclk flops only, so the
+chip can join it to its own chains of the housekeeping clock. A shift
+simulation through all eight chains passed on the final netlist in run 11.
+
+
+8 Memory test pins
+==================
+
+The five macros (RM_IHPSG13_2P_512x32_c2_bm_bist) have BIST pins on both ports
+(A_BIST_* and B_BIST_*) for a clock, an enable, the memory, write and read
+enables, the address, the data and the bit mask. The block ties every BIST pin
+low and both A_DLY and B_DLY high inside its macro wrapper, and none of them
+reaches a pin of the block. The chip therefore cannot run a memory BIST on
+these macros, and scan does not reach their arrays. The memories can be tested
+only through the function, for example by sending test chips on the spectrum
+port and comparing the records with the model.
+
+
+9 Left to the chip
+==================
+
+The block carries filler cells in its rows but no metal fill on any layer.
+The chip must add metal fill over the block and check density on the
+assembled chip, because the block's DRC run did not check density.
+
+The checks below were not run on the block, or ran with the limits noted.
+
+* Metal density and fill.
+* DRC and LVS inside the SRAM macros, which were checked as black boxes.
+* IR drop other than static, and electromigration. The static analysis
+  used ideal supplies at the feed points of section 3.
+* Equivalence with scan_en at 1. The scan chains are covered by the shift
+  simulation instead.
+* Clock-domain crossings in shift mode, which only shifts the chains.
+
+Timing was signed off at the slow, typical and fast corners. The SRAM fast
+model is characterized at -55 C against -40 C for the standard cells, and the
+slow and fast RC are the kit's nominal extraction scaled by 1.12 and 0.88.
+
+
+10 Views
+========
+
+The views are written by make views into build/views from the routed block
+of run 11. None of them is committed. They are listed below.
+
+===============  ================================================================
+View             Content
+===============  ================================================================
+GDS              layout of the block after the ECO stage, without metal fill
+LEF              abstract with the outline, the signal pins by edge and layer,
+                 obstructions on Metal1 to Metal5 over the whole block, the
+                 TopMetal1 straps as the VDD and VSS pins, and TopMetal2 free
+Liberty          timing models at the slow corner (1.08 V, 125 C) and the fast
+                 corner (1.32 V, -40 C)
+Netlist          Verilog netlist of the routed block with the scan chains, one
+                 with power pins and one without
+SPEF             parasitics extracted from the routed block at the slow and
+                 fast corners
+SDC              one stand-alone file per mode (func, shift), with the clock
+                 arrival figures of section 4 written in as numbers
+Pin order        every signal pin with its edge, layer and position
+Model            bit-exact NumPy model of the engine, from spectrum words to
+                 records, with its tests
+===============  ================================================================
+
+The view check (make check-views) compares the ports of the LEF, both
+Liberty views, both netlists and the pin order with each other, and checks a
+few port arcs of each Liberty view against the block's own timing at that
+corner.

@@ -413,24 +413,35 @@ length of the pause to the latency of the pixels of that look.
 The record latency is the count of clk_core rising edges from the edge that
 accepts the last sample of a chip to the first edge at which rec_valid is
 high, with the engine otherwise idle and rec_ready high. Each step has a fixed
-count, so the record latency is a constant. It must not exceed 9,600 cycles at
-21 lag units (12,800 at 14, section 6.4), because the refocus stage books its
+count, so the record latency is a constant. The refocus stage books its
 memory window from it.
 
 The chip interval is the spacing of records in steady state under
-back-to-back input with rec_ready high. It must not exceed 9,300 cycles at 21
-lag units (12,400 at 14, section 6.4). The correlator sets it, because a chip
-needs 3P x 1,024 cycles there and only 4,100 at the spectrum port, which is
-held off for the rest of each interval. The gap between chips in the
-correlator must therefore stay under 84 cycles at 21 units.
+back-to-back input with rec_ready high. The correlator sets it, because a
+chip needs 3P x 1,024 cycles there and only 4,100 at the spectrum port, which
+is held off for the rest of each interval.
+
+The cycle budget was set for the planned 21 lag units, where a pair takes
+three passes, at 9,300 cycles for the chip interval and 9,600 for the record
+latency. Both scale with the pass count (section 6.4). The engine is built
+with 14 lag units, where a pair takes four passes, so both limits are raised
+by 4/3 and the limits below apply.
+
+::
+
+    chip interval    9,300 x 4/3 = 12,400 cycles at most
+    record latency   9,600 x 4/3 = 12,800 cycles at most
+
+At 14 units the correlator needs 12 x 1,024 = 12,288 cycles per chip, so the
+gap between chips in the correlator must stay under 112 cycles.
 
 6.3 Measured cycle figures
 --------------------------
 
-The engine is built with 14 lag units (section 1.1), so a pair takes P = 4
-passes and the limits of section 6.4 for P = 4 apply. The figures below were
-measured by the testbench on the RTL. The record latency was the same in
-every run that sent a chip into an idle engine.
+The figures below were measured by the testbench on the RTL at 14 lag units
+(P = 4) in the sign-off of run 11, against the limits of section 6.2. The
+record latency was the same in every run that sent a chip into an idle
+engine.
 
 ==================================================  ========  ======
 Figure                                              Measured  Limit
@@ -683,29 +694,44 @@ remaining hold is repaired at both corners.
 12.1 Size
 ---------
 
-The die is a rectangle with a 1.4:1 ratio and its long side west to east. The
-core is sized from the standard-cell area of trial synthesis for a starting
-utilization of 52%, counting cells and macros over the core area.
+The die is a rectangle with a 1.4:1 ratio and its long side west to east. Its
+outline was fixed at RTL freeze from the synthesized netlist of the frozen
+RTL, and the floorplan takes the die and core as fixed numbers, so a later
+netlist does not move the pins, the macros or the grid. The outline is listed
+below.
+
+==========================  ==================================================
+Quantity                    Value
+==========================  ==================================================
+Die                         0 0 2,037.42 1,455.30 um (1.400:1)
+Core                        10.08 11.34 2,027.04 1,443.96 um
+Core size                   2,016.96 x 1,432.62 um (4,202 sites by 379 rows)
+Core to die edge            11.34 um south and north, 10.08 um west,
+                            10.38 um east
+Starting utilization        51.9%
+==========================  ==================================================
+
+The outline is derived from the cell area of the frozen RTL. Synthesis gave
+48,779 standard cells with 746,134 um^2 of area, counted as they stand after
+the scan swap (every flop as its scan twin) and without the buffers that
+synthesis inserts and the floorplan removes. The five macros add
+753,251 um^2. The core must hold both at a starting utilization of 52%,
+counting cells and macros over the core area.
 
 ::
 
-    core area = (cell area + 5 x 150,650.14 um^2) / 0.52
+    core area = (746,134 + 753,251) um^2 / 0.52 = 2,883,433 um^2
 
-The core sits 10 um inside the die on all four sides. The die height H solves
-(1.4 H - 20)(H - 20) = core area. The core height is then rounded to whole
-rows of 3.78 um, and the core width (1.4 times the die height, less 20 um) is
-rounded up to whole sites of 0.48 um. The planned sizes for 550,000 um^2 of
-cells are listed below. They will be restated from trial synthesis.
-
-==========================  ==============================
-Quantity                    Planned
-==========================  ==============================
-Core area needed            2,506,251 um^2
-Core                        1,876.32 x 1,334.34 um
-                            (3,909 sites by 353 rows)
-Die                         1,896.32 x 1,354.34 um (1.400)
-Utilization                 52.1%
-==========================  ==============================
+The core starts three rows (11.34 um) inside the south and north die edges, so
+the die height is the core height plus 22.68 um. The core height is the
+smallest whole number of 3.78 um rows for which the core holds the area above.
+A core of 378 rows holds 2,874,369 um^2 and one of 379 rows 2,889,537 um^2, so
+the core is 379 rows (1,432.62 um) high and the die 1,455.30 um. The die width
+is 1.4 times the die height, 2,037.42 um. The core width is the die width less
+20 um, rounded down to whole sites of 0.48 um, which gives 4,202 sites. The
+core left edge is placed on the site grid about 10 um inside the west die
+edge, at 10.08 um, which leaves 10.38 um at the east edge. The utilization of
+the fixed core is 1,499,385 / 2,889,537 um^2 = 51.9%.
 
 12.2 Placement
 --------------
@@ -749,7 +775,7 @@ Pins                                      Edge    Place                         
 ========================================  ======  ==================================  =====
 spec_valid, spec_ready, spec_sop,         west    centred at mid-height               35
 spec_data
-rec_valid, rec_ready, rec_data            east    centred at mid-height               82
+rec_valid, rec_ready, rec_data            east    below u_surf and its keep-out       82
 pclk, presetn, apb_*                      north   east of u_look3                     83
 clk_core, rst_core_n, scan_*              south   east of u_look1                     20
 ========================================  ======  ==================================  =====
