@@ -233,10 +233,10 @@ clock-report:
 		$(OPENROAD) -log $(FLOW_WORK)/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
-# Hold on the SRAM write pins at both corners, for the design review's R9
+# SRAM write-pin hold, read setup and clock lead (R9), one corner a session
 sram-hold:
-	for corner in slow fast; do \
+	status=0; for corner in slow fast; do \
 		HOLD_CORNER=$$corner HOLD_ODB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(ECO_RESULTS)/6_final.spef \
 		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
-		$(OPENROAD) -log $(FLOW_WORK)/sram_hold_$$corner.log scripts/sram_hold.tcl || exit 1; \
-	done
+		$(OPENROAD) -log $(FLOW_WORK)/sram_hold_$$corner.log scripts/sram_hold.tcl || status=1; \
+	done; exit $$status

@@ -87,6 +87,50 @@ names  = ["apb_pwdata[31]", "apb_pwdata[30]", "apb_pwdata[29]", "apb_pwdata[28]"
 reason = "the only writable fields are bit 0 of CTRL and of CLEAR"
 
 # -----------------------------------------------------------------------------
+# Faults for the project's own checks
+# -----------------------------------------------------------------------------
+[[fault]]
+name    = "stage_group_slowed"
+build   = "openroad -no_splash -no_init -threads 4 -exit tests/faults/slow_stage_group.tcl"
+command = "make stage-balance NUM_CORES=4"
+says    = "STAGE BALANCE FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.spef"]
+
+[[fault]]
+name    = "register_on_clock_root"
+build   = "openroad -no_splash -no_init -threads 4 -exit tests/faults/register_on_clock_root.tcl"
+command = "make clock-report NUM_CORES=4"
+says    = "clk_core skew"
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.spef"]
+
+[[fault]]
+name    = "late_sram_clock"
+build   = "openroad -no_splash -no_init -threads 4 -exit tests/faults/late_sram_clock.tcl"
+command = "make sram-hold NUM_CORES=4"
+says    = "write pins with negative hold"
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.spef"]
+
+[[fault]]
+name    = "swapped_scan_links"
+build   = "python3 tests/faults/swap_scan_links.py"
+command = "make scan-shift"
+says    = "not pclk alone"
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.v"]
+
+[[fault]]
+name    = "pslverr_without_reset"
+patch   = "tests/faults/pslverr_without_reset.patch"
+command = "make reset-xcheck"
+says    = "unknown samples on control outputs after reset"
+
+[[fault]]
+name    = "surface_memory_moved"
+build   = "openroad -no_splash -no_init -exit tests/faults/move_surface_memory.tcl"
+command = "make check-floorplan"
+says    = "FAIL  u_surf in the middle band"
+needs   = ["build/flow/results/ihp-sg13g2/sve/base/2_floorplan.odb", "build/flow/results/ihp-sg13g2/sve/base/3_place.odb"]
+
+# -----------------------------------------------------------------------------
 # Feed points where the chip's TopMetal2 straps, 150 um apart, cross the block's
 # TopMetal1 straps. Written by 'make power-sources'; rerun it when the die changes.
 [power]
