@@ -216,7 +216,7 @@ NETLIST ?= $(ECO_RESULTS)/6_final.v
 # The final extraction with the wire capacitance of each corner, scaled as
 # sign-off scales it
 CORNER_SPEF = $(FLOW_WORK)/spef
-$(CORNER_SPEF)/sve_slow.spef $(CORNER_SPEF)/sve_fast.spef: $(STAMPS)/eco.done
+$(CORNER_SPEF)/sve_slow.spef $(CORNER_SPEF)/sve_fast.spef: $(ECO_RESULTS)/6_final.spef
 	mkdir -p $(CORNER_SPEF)
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(ECO_RESULTS)/6_final.spef > $(CORNER_SPEF)/sve_slow.spef
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(ECO_RESULTS)/6_final.spef > $(CORNER_SPEF)/sve_fast.spef
@@ -243,10 +243,10 @@ clock-report: $(CORNER_SPEF)/sve_slow.spef
 		$(OPENROAD) -log $(FLOW_WORK)/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
-# Hold on the SRAM write pins at both corners, for the design review's R9
+# SRAM write-pin hold, read setup and clock lead (R9), one corner a session
 sram-hold: $(CORNER_SPEF)/sve_slow.spef
-	for corner in slow fast; do \
+	status=0; for corner in slow fast; do \
 		HOLD_CORNER=$$corner HOLD_ODB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(CORNER_SPEF)/sve_$$corner.spef \
 		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
-		$(OPENROAD) -log $(FLOW_WORK)/sram_hold_$$corner.log scripts/sram_hold.tcl || exit 1; \
-	done
+		$(OPENROAD) -log $(FLOW_WORK)/sram_hold_$$corner.log scripts/sram_hold.tcl || status=1; \
+	done; exit $$status
