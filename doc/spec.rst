@@ -684,8 +684,30 @@ the clock-to-output delay is 6.62 ns of the 8.333 ns period at the slow corner
 The write inputs need up to 1.03 ns of hold at the slow corner on data and
 mask (A_DIN, A_BM), 0.85 ns on the address and 0.41 ns on the controls, and
 0.40 ns on data and mask at the fast corner. The macro clock pins are clocked
-about 0.7 ns ahead of the registers, which costs nothing on the reads, and the
-remaining hold is repaired at both corners.
+0.5 to 0.9 ns ahead of the mean register clock arrival at the slow corner. The
+lead is taken from the read paths and the write inputs together. Every
+nanosecond of lead adds one to the setup slack of the read paths and to the
+hold slack of the write inputs, and takes one from the setup slack of the
+write inputs, which have over 5 ns to spare. The read paths bind the lower
+bound: their worst setup slack at the slow corner falls to zero at a lead of
+about 0.3 ns, so 0.5 ns keeps at least 0.2 ns of it. The upper bound is not
+set by timing. It keeps each macro branch within the delay buffers that the
+clock tree builder placed, which the clock script bypasses. Hold that the
+lead leaves open on the write inputs is repaired at both corners.
+
+The margins of the routed block are listed below, with the lead of each macro
+at both corners (run 11, sign-off's RC scaling not applied).
+
+=======  ==========  ==========  ==========  ==========  ===========  ===========
+Macro    Lead slow   Lead fast   Read setup  Read setup  Write hold   Write hold
+         (ns)        (ns)        slow (ns)   fast (ns)   slow (ns)    fast (ns)
+=======  ==========  ==========  ==========  ==========  ===========  ===========
+u_look0  0.506       0.234       0.691       5.355       0.274        0.139
+u_look1  0.505       0.233       0.881       5.425       0.235        0.122
+u_look2  0.532       0.246       0.243       5.167       0.286        0.142
+u_look3  0.530       0.245       0.313       5.198       0.245        0.111
+u_surf   0.657       0.310       1.027       5.541       0.294        0.170
+=======  ==========  ==========  ==========  ==========  ===========  ===========
 
 
 12 Floorplan

@@ -12,7 +12,7 @@ apply_corner_rc $::env(PLATFORM_DIR)/setRC.tcl
 # SRAM clocks ahead of the registers
 # -----------------------------------------------------------------------------
 # The tree builder matches the macros to the registers with a chain of delay
-# buffers. Bypassing six of them clocks every macro about 0.7 ns early, which
+# buffers. Bypassing six of them clocks every macro 0.5 to 0.9 ns early, which
 # gives the SRAM inputs their hold and the read paths their setup.
 
 set macro_lead_buffers 6
