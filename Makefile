@@ -141,22 +141,71 @@ clean-flow:
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# Each Liberty view is written in a session of its own, because with several
+VIEWS_WORK = $(FLOW_WORK)/views
+FINAL_ODB  = $(ECO_RESULTS)/6_final.odb
+
+.PHONY: check-views check-views-fault
+
+# Each corner's SPEF comes first, then the standalone SDC of each mode at that
+# corner, then the Liberty model from the corner's SPEF and functional SDC.
+# Every corner and mode is timed in a session of its own, because with several
 # corners loaded the fast view takes the slow clock-to-output.
 views: $(STAMPS)/eco.done
-	mkdir -p $(VIEWS)
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=fast
-	cp $(ECO_RESULTS)/sve_top_fast.lib $(VIEWS)/sve_fast.lib
-	$(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=slow
-	cp $(ECO_RESULTS)/sve_top_slow.lib $(VIEWS)/sve_slow.lib
-	cp $(ECO_RESULTS)/sve_top.lef $(VIEWS)/sve.lef
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/sve.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/sve.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/sve.spef
-	cp constraints/sve_func.sdc constraints/sve_shift.sdc constraints/sve_interface.sdc $(VIEWS)/
-	PIN_ODB=$(ECO_RESULTS)/6_final.odb PIN_CSV=$(VIEWS)/sve_pins.csv \
-		$(OPENROAD) -log $(FLOW_WORK)/pin_order.log scripts/pin_order.tcl
-	cp model/sve_model.py $(VIEWS)/sve_model.py
+	NETLIST_ODB=$(FINAL_ODB) NETLIST_OUT=$(VIEWS)/sve_power.v \
+		$(OPENROAD) -log $(VIEWS_WORK)/netlist.log scripts/views_netlist.tcl
+	openroad -no_splash -python -exit scripts/views_lef.py $(FINAL_ODB) $(VIEWS)/sve.lef
+	for corner in slow fast; do \
+		SPEF_ODB=$(FINAL_ODB) SPEF_CORNER=$$corner SPEF_OUT=$(VIEWS)/sve_$$corner.spef \
+			$(OPENROAD) -log $(VIEWS_WORK)/spef_$$corner.log scripts/views_spef.tcl || exit 1; \
+		for mode in func shift; do \
+			SDC_MODE=$$mode SDC_CORNER=$$corner SDC_ODB=$(FINAL_ODB) SDC_SPEF=$(VIEWS)/sve_$$corner.spef \
+			SDC_OUT=$(VIEWS)/sve_$${mode}_$$corner.sdc SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
+				$(OPENROAD) -log $(VIEWS_WORK)/sdc_$${mode}_$$corner.log scripts/views_sdc.tcl || exit 1; \
+		done; \
+		LIB_CORNER=$$corner LIB_ODB=$(FINAL_ODB) LIB_SPEF=$(VIEWS)/sve_$$corner.spef \
+		LIB_SDC=$(VIEWS)/sve_func_$$corner.sdc LIB_WORK=$(VIEWS_WORK) LIB_OUT=$(VIEWS)/sve_$$corner.lib \
+			$(OPENROAD) -log $(VIEWS_WORK)/liberty_$$corner.log scripts/views_liberty.tcl || exit 1; \
+	done
+	PIN_ODB=$(FINAL_ODB) PIN_CSV=$(VIEWS)/sve_pins.csv \
+		$(OPENROAD) -log $(VIEWS_WORK)/pin_order.log scripts/pin_order.tcl
+	mkdir -p $(VIEWS)/model $(VIEWS)/tests
+	cp model/sve_model.py model/test_model.py model/write_cases.py $(VIEWS)/model/
+	cp -r tests/cases $(VIEWS)/tests/
+
+# The ports of every view against the block, and each Liberty model's arcs
+# against the block's own timing at its corner
+check-views:
+	rm -f $(VIEWS_WORK)/check_timing_slow.csv $(VIEWS_WORK)/check_timing_fast.csv
+	mkdir -p $(VIEWS_WORK)
+	status=0; for corner in slow fast; do \
+		CHECK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(VIEWS)/sve_$$corner.spef \
+		CHECK_OUT=$(VIEWS_WORK)/check_timing_$$corner.csv \
+			$(OPENROAD) -log $(VIEWS_WORK)/check_timing_$$corner.log scripts/check_views_timing.tcl || status=1; \
+	done; \
+	$(PYTHON) scripts/check_views.py --views $(VIEWS) --def $(ECO_RESULTS)/6_final.def \
+		--timing $(VIEWS_WORK) || status=1; \
+	exit $$status
+
+# The view check on copies of the views with a known fault: one LEF pin left
+# out, and one Liberty arc scaled. Each copy must fail the check.
+VIEW_FAULTS = lef-pin liberty-arc
+
+check-views-fault:
+	for fault in $(VIEW_FAULTS); do \
+		rm -rf $(VIEWS_WORK)/fault; \
+		cp -a $(VIEWS) $(VIEWS_WORK)/fault || exit 1; \
+		$(PYTHON) scripts/views_fault.py $$fault $(VIEWS_WORK)/fault || exit 1; \
+		if $(MAKE) --no-print-directory check-views VIEWS=$(VIEWS_WORK)/fault \
+			> $(VIEWS_WORK)/fault_$$fault.log 2>&1; then \
+			echo "check-views passed with the $$fault fault"; exit 1; \
+		fi; \
+		grep -e "^FAIL" -e "^check-views:" $(VIEWS_WORK)/fault_$$fault.log; \
+	done; \
+	rm -rf $(VIEWS_WORK)/fault
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -200,11 +249,12 @@ power-sources: place
 ci: model mutants check-floorplan early
 
 # The project's own checks follow the sign-off run: scan shift through every
-# chain, the four-state reset check, the stage balance and the floorplan.
+# chain, the four-state reset check, the stage balance, the floorplan and the
+# views.
 signoff: clean-flow
 	$(MAKE) eco views NUM_CORES=$(NUM_CORES)
 	status=0; $(SIGNOFF) run signoff/sve.toml || status=1; \
-	$(MAKE) -k scan-shift reset-xcheck stage-balance clock-report sram-hold check-floorplan \
+	$(MAKE) -k scan-shift reset-xcheck stage-balance clock-report sram-hold check-floorplan check-views \
 		NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status
 

@@ -1,0 +1,392 @@
+# -----------------------------------------------------------------------------
+# check_views.py  Hand-off views against each other and the block
+# -----------------------------------------------------------------------------
+# Run as: python3 scripts/check_views.py --views DIR --def FINAL_DEF --timing DIR
+
+import argparse
+import bisect
+import csv
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ["slow", "fast"]
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+SUPPLY_LAYER = "TopMetal1"
+FREE_LAYER = "TopMetal2"
+EDGE_TOLERANCE_UM = 0.005
+CENTRE_TOLERANCE_UM = 0.005
+
+# Setup and hold margins of the model match the block's to 0.1 ps. The
+# clock-to-output tables are read at the check's 10 fF by linear interpolation
+# between 1 and 23.4 fF, which reads up to 6 ps fast at the slow corner.
+MARGIN_TOLERANCE_NS = 0.010
+
+failures = []
+
+
+def check(ok, text):
+    print(("PASS  " if ok else "FAIL  ") + text)
+    if not ok:
+        failures.append(text)
+    return ok
+
+
+def read_text(path):
+    if not path.is_file() or path.stat().st_size == 0:
+        raise FileNotFoundError(f"{path} is missing or empty")
+    return path.read_text()
+
+
+def bus_name(bit):
+    return re.sub(r"\[\d+\]$", "", bit)
+
+
+def widths(ports):
+    counts = {}
+    for bit in ports:
+        counts[bus_name(bit)] = counts.get(bus_name(bit), 0) + 1
+    return counts
+
+
+# -----------------------------------------------------------------------------
+# Readers
+# -----------------------------------------------------------------------------
+def read_lef(path):
+    text = read_text(path)
+    macro = re.search(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M)
+    if not macro:
+        raise ValueError(f"{path}: no MACRO")
+    body = macro.group(2)
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+) ;", body)
+    pins = {}
+    for found in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1$", body, re.S | re.M):
+        name, pin_body = found.groups()
+        shapes = []
+        layer = None
+        for line in pin_body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, tuple(float(value) for value in words[1:5])))
+        direction = re.search(r"DIRECTION (\w+)", pin_body)
+        use = re.search(r"USE (\w+)", pin_body)
+        pins[name] = {
+            "direction": direction.group(1) if direction else "",
+            "use": use.group(1) if use else "",
+            "shapes": shapes,
+        }
+    obstruction = re.search(r"^  OBS\n(.*?)^  END$", body, re.S | re.M)
+    obstructed = re.findall(r"LAYER (\S+) ;", obstruction.group(1)) if obstruction else []
+    return {"size": (float(size.group(1)), float(size.group(2))) if size else None,
+            "pins": pins, "obstructed": obstructed}
+
+
+def liberty_groups(text):
+    root = {"kind": "library", "name": "", "attributes": {}, "groups": []}
+    stack = [root]
+    for line in text.splitlines():
+        line = line.strip()
+        opened = re.match(r'(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{$', line)
+        if opened:
+            group = {"kind": opened.group(1), "name": opened.group(2), "attributes": {}, "groups": []}
+            stack[-1]["groups"].append(group)
+            stack.append(group)
+        elif line == "}":
+            stack.pop()
+            if not stack:
+                raise ValueError("Liberty braces do not balance")
+        else:
+            attribute = re.match(r'(\w+)\s*(?::\s*(.*?)|\((.*)\))\s*;?$', line)
+            if attribute:
+                value = attribute.group(2) if attribute.group(2) is not None else attribute.group(3)
+                stack[-1]["attributes"][attribute.group(1)] = value.strip().strip('"')
+    if len(stack) != 1:
+        raise ValueError("Liberty braces do not balance")
+    return root
+
+
+def numbers(text):
+    return [float(value) for value in text.strip('"').split(",")]
+
+
+def read_liberty(path):
+    root = liberty_groups(read_text(path))
+    libraries = [group for group in root["groups"] if group["kind"] == "library"]
+    cells = [group for group in libraries[0]["groups"] if group["kind"] == "cell"] if libraries else []
+    if len(cells) != 1:
+        raise ValueError(f"{path}: expected one cell")
+    buses = {group["name"]: int(group["attributes"]["bit_width"])
+             for group in libraries[0]["groups"] if group["kind"] == "type"}
+    pins, arcs = {}, {}
+    members = []
+    for group in cells[0]["groups"]:
+        members.extend(group["groups"] if group["kind"] == "bus" else [group])
+    for pin in members:
+        if pin["kind"] == "pg_pin":
+            pins[pin["name"]] = {"direction": "supply"}
+        if pin["kind"] != "pin":
+            continue
+        pins[pin["name"]] = {"direction": pin["attributes"].get("direction", "")}
+        for timing in (group for group in pin["groups"] if group["kind"] == "timing"):
+            key = (pin["name"], timing["attributes"].get("timing_type", ""),
+                   timing["attributes"].get("related_pin", ""))
+            tables = {}
+            for table in timing["groups"]:
+                index = table["attributes"].get("index_1")
+                tables[table["kind"]] = (numbers(index) if index else None,
+                                         numbers(table["attributes"]["values"]))
+            arcs[key] = tables
+    return {"pins": pins, "arcs": arcs, "buses": buses}
+
+
+def read_netlist(path, top):
+    text = read_text(path)
+    module = re.search(rf"^module {top}\s*\((.*?)\);(.*?)^endmodule", text, re.S | re.M)
+    if not module:
+        raise ValueError(f"{path}: no module {top}")
+    ports = {}
+    for direction, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module.group(2), re.M):
+        for name in (word.strip() for word in names.split(",")):
+            if msb:
+                for bit in range(min(int(msb), int(lsb)), max(int(msb), int(lsb)) + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    return ports
+
+
+def read_def_pins(path):
+    pins = {}
+    with open(path) as def_file:
+        inside = False
+        entry = ""
+        for line in def_file:
+            if line.startswith("PINS "):
+                inside = True
+                continue
+            if line.startswith("END PINS"):
+                break
+            if inside:
+                entry += line
+                if line.rstrip().endswith(";"):
+                    name = re.match(r"\s*-\s+(\S+)", entry)
+                    direction = re.search(r"\+ DIRECTION (\w+)", entry)
+                    if name:
+                        pins[name.group(1).replace("\\", "")] = direction.group(1) if direction else ""
+                    entry = ""
+    if not pins:
+        raise ValueError(f"{path}: no PINS section")
+    return pins
+
+
+def read_pin_order(path):
+    rows = {}
+    lines = [line for line in read_text(path).splitlines() if not line.startswith("#")]
+    for row in csv.DictReader(lines):
+        rows[row["pin"]] = row
+    return rows
+
+
+def read_margins(path):
+    lines = [line for line in read_text(path).splitlines() if not line.startswith("#")]
+    load = re.search(r"output load ([\d.]+) pF", read_text(path))
+    if not load:
+        raise ValueError(f"{path}: no output load line")
+    margins = {}
+    for row in csv.DictReader(lines):
+        key = (row["kind"], row["port"], row["clock"], row["edge"])
+        margins[key] = float(row["margin_ns"]) if row["margin_ns"] else None
+    if not margins:
+        raise ValueError(f"{path}: no margins")
+    return float(load.group(1)), margins
+
+
+def interpolate(index, values, x):
+    if index is None:
+        return values[0]
+    at = min(max(bisect.bisect_left(index, x), 1), len(index) - 1)
+    x0, x1 = index[at - 1], index[at]
+    return values[at - 1] + (values[at] - values[at - 1]) * (x - x0) / (x1 - x0)
+
+
+# -----------------------------------------------------------------------------
+# Port lists
+# -----------------------------------------------------------------------------
+def compare_ports(views):
+    lef, block = views["lef"], views["block"]
+    reference = {name: direction.lower() for name, direction in block.items()}
+    signals = {name: direction for name, direction in reference.items() if name not in SUPPLIES}
+    check(set(SUPPLIES) <= set(reference), f"block has the supply pins {sorted(SUPPLIES)}")
+
+    lists = {
+        "LEF": {name: pin["direction"].lower() for name, pin in lef["pins"].items()},
+        "netlist with power pins": views["netlist_power"],
+        "pin order": {name: signals.get(name, "") for name in views["pin_order"]},
+    }
+    for corner in CORNERS:
+        lists[f"Liberty {corner}"] = {name: pin["direction"] for name, pin in
+                                      views[f"lib_{corner}"]["pins"].items() if pin["direction"] != "supply"}
+    lists["netlist"] = views["netlist"]
+
+    for label, ports in lists.items():
+        expected = reference if label in ("LEF", "netlist with power pins") else signals
+        missing = sorted(set(expected) - set(ports))
+        extra = sorted(set(ports) - set(expected))
+        wrong = sorted(name for name in set(expected) & set(ports) if ports[name] != expected[name])
+        check(not missing and not extra and not wrong,
+              f"{label}: {len(ports)} ports as the block"
+              + (f", missing {missing[:5]}" if missing else "")
+              + (f", extra {extra[:5]}" if extra else "")
+              + (f", direction differs on {wrong[:5]}" if wrong else ""))
+
+    block_widths = widths(signals)
+    for corner in CORNERS:
+        buses = views[f"lib_{corner}"]["buses"]
+        wrong = sorted(name for name, width in buses.items() if block_widths.get(name) != width)
+        unlisted = sorted(name for name, width in block_widths.items() if width > 1 and name not in buses)
+        check(not wrong and not unlisted,
+              f"Liberty {corner}: {len(buses)} buses with the block's widths"
+              + (f", width differs on {wrong}" if wrong else "")
+              + (f", no bus for {unlisted}" if unlisted else ""))
+    for corner in CORNERS:
+        supplies = sorted(name for name, pin in views[f"lib_{corner}"]["pins"].items()
+                          if pin["direction"] == "supply")
+        check(supplies == sorted(SUPPLIES), f"Liberty {corner}: supplies {supplies} as pg_pin")
+
+
+# -----------------------------------------------------------------------------
+# LEF geometry
+# -----------------------------------------------------------------------------
+def compare_lef(views):
+    lef, order = views["lef"], views["pin_order"]
+    width, height = lef["size"]
+    check(lef["obstructed"] == OBSTRUCTED, f"LEF obstructs {lef['obstructed']}")
+
+    for name, use in SUPPLIES.items():
+        pin = lef["pins"].get(name, {"use": "", "shapes": []})
+        layers = sorted({layer for layer, _ in pin["shapes"]})
+        check(pin["use"] == use and layers == [SUPPLY_LAYER] and len(pin["shapes"]) > 1,
+              f"LEF {name}: USE {pin['use']}, {len(pin['shapes'])} straps on {layers}")
+
+    used = {layer for pin in lef["pins"].values() for layer, _ in pin["shapes"]}
+    check(FREE_LAYER not in used and FREE_LAYER not in lef["obstructed"], f"LEF leaves {FREE_LAYER} free")
+
+    off_edge = []
+    for name, row in order.items():
+        shapes = lef["pins"].get(name, {"shapes": []})["shapes"]
+        if len(shapes) != 1:
+            off_edge.append(f"{name} has {len(shapes)} shapes")
+            continue
+        layer, (x0, y0, x1, y1) = shapes[0]
+        touches = {"west": abs(x0) <= EDGE_TOLERANCE_UM, "east": abs(x1 - width) <= EDGE_TOLERANCE_UM,
+                   "south": abs(y0) <= EDGE_TOLERANCE_UM, "north": abs(y1 - height) <= EDGE_TOLERANCE_UM}
+        centre = ((x0 + x1) / 2, (y0 + y1) / 2)
+        if layer != row["layer"]:
+            off_edge.append(f"{name} on {layer}, pin order says {row['layer']}")
+        elif not touches[row["edge"]]:
+            off_edge.append(f"{name} not on the {row['edge']} edge")
+        elif (abs(centre[0] - float(row["x_um"])) > CENTRE_TOLERANCE_UM
+              or abs(centre[1] - float(row["y_um"])) > CENTRE_TOLERANCE_UM):
+            off_edge.append(f"{name} at {centre}, pin order says ({row['x_um']}, {row['y_um']})")
+    check(not off_edge, f"LEF: {len(order)} signal pins on the edge, layer and place of the pin order"
+          + (f", but {off_edge[:5]}" if off_edge else ""))
+
+
+# -----------------------------------------------------------------------------
+# Liberty against the block's timing
+# -----------------------------------------------------------------------------
+ARC_OF = {
+    "setup": ("setup_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}),
+    "hold": ("hold_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}),
+    "clock_to_output": ("rising_edge", {"rise": "cell_rise", "fall": "cell_fall"}),
+}
+
+
+def compare_timing(views, corner):
+    load, margins = views[f"margins_{corner}"]
+    arcs = views[f"lib_{corner}"]["arcs"]
+    compared = 0
+    worst = (0.0, "")
+    problems = []
+    for (kind, port, clock, edge), measured in sorted(margins.items()):
+        timing_type, tables = ARC_OF[kind]
+        table = arcs.get((port, timing_type, clock), {}).get(tables[edge])
+        if measured is None and table is None:
+            continue
+        if measured is None:
+            problems.append(f"{kind} {port} {edge} to {clock} in Liberty, no path in the block")
+            continue
+        if table is None:
+            problems.append(f"{kind} {port} {edge} to {clock} missing in Liberty")
+            continue
+        modelled = interpolate(*table, load)
+        difference = modelled - measured
+        compared += 1
+        if abs(difference) > abs(worst[0]):
+            worst = (difference, f"{kind} {port} {edge} {clock}")
+        if abs(difference) > MARGIN_TOLERANCE_NS:
+            problems.append(f"{kind} {port} {edge} to {clock}: Liberty {modelled:.4f} ns, block {measured:.4f} ns")
+    for kind in ARC_OF:
+        count = sum(1 for key, value in margins.items() if key[0] == kind and value is not None)
+        check(count > 0, f"{corner}: the block has {count} {kind} margins")
+    check(not problems and compared > 0,
+          f"{corner}: {compared} Liberty arcs within {MARGIN_TOLERANCE_NS * 1000:.0f} ps of the block"
+          f" (largest {worst[0] * 1000:+.1f} ps, {worst[1]})"
+          + (f", {len(problems)} not: {problems[:4]}" if problems else ""))
+
+
+# -----------------------------------------------------------------------------
+# Other views
+# -----------------------------------------------------------------------------
+def compare_files(views_dir):
+    for corner in CORNERS:
+        spef = views_dir / f"sve_{corner}.spef"
+        head = read_text(spef)[:2000] if spef.is_file() else ""
+        check('*DESIGN "sve_top"' in head, f"SPEF {corner} names sve_top")
+    for mode in ["func", "shift"]:
+        for corner in CORNERS:
+            text = read_text(views_dir / f"sve_{mode}_{corner}.sdc")
+            check("at_mean_arrival" not in text and "source " not in text and "set_input_delay" in text,
+                  f"SDC {mode} {corner} stands alone")
+    gds = views_dir / "sve.gds"
+    check(gds.is_file() and gds.stat().st_size > 0, "GDS present")
+    for name in ["model/sve_model.py", "model/test_model.py", "tests/cases"]:
+        check((views_dir / name).exists(), f"{name} present")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--def", dest="def_file", type=Path, required=True)
+    parser.add_argument("--timing", type=Path, required=True)
+    args = parser.parse_args()
+
+    try:
+        views = {
+            "block": read_def_pins(args.def_file),
+            "lef": read_lef(args.views / "sve.lef"),
+            "netlist": read_netlist(args.views / "sve.v", "sve_top"),
+            "netlist_power": read_netlist(args.views / "sve_power.v", "sve_top"),
+            "pin_order": read_pin_order(args.views / "sve_pins.csv"),
+        }
+        for corner in CORNERS:
+            views[f"lib_{corner}"] = read_liberty(args.views / f"sve_{corner}.lib")
+            views[f"margins_{corner}"] = read_margins(args.timing / f"check_timing_{corner}.csv")
+        compare_ports(views)
+        compare_lef(views)
+        for corner in CORNERS:
+            compare_timing(views, corner)
+        compare_files(args.views)
+    except (OSError, ValueError, KeyError, AttributeError, TypeError) as error:
+        check(False, f"views could not be read: {error}")
+
+    print(f"check-views: {'FAIL' if failures else 'PASS'} ({len(failures)} failed)")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

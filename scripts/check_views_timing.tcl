@@ -1,0 +1,71 @@
+# -----------------------------------------------------------------------------
+# check_views_timing.tcl  Port timing of the final block at one corner
+# -----------------------------------------------------------------------------
+# Run from the repository root with CHECK_CORNER (slow or fast), CHECK_ODB,
+# CHECK_SPEF and CHECK_OUT (the CSV to write).
+#
+# The ports are timed under scripts/check_views_ports.sdc, as
+# write_timing_model sees them: no driving cell, no derate and no uncertainty.
+# Both clocks get one period, so a margin is that period less the slack (setup
+# and clock to output) or the negative hold slack.
+
+source scripts/views_corner.tcl
+
+set corner       $::env(CHECK_CORNER)
+set check_period 100.0
+set check_load   0.010
+
+load_views_corner $corner $::env(CHECK_ODB) $::env(CHECK_SPEF) [list source scripts/check_views_ports.sdc]
+
+set rows {}
+
+proc worst_slack {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1]
+    if {![llength $paths]} {
+        return ""
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc add_row {kind port clock edge value} {
+    if {$value eq ""} {
+        lappend ::rows [join [list $kind $port $clock $edge ""] ,]
+    } else {
+        lappend ::rows [join [list $kind $port $clock $edge [format %.5f $value]] ,]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Clock to output
+# -----------------------------------------------------------------------------
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach clock {clk_core pclk} {
+        foreach edge {rise fall} {
+            set slack [worst_slack -path_delay max -from [get_clocks $clock] -${edge}_to $port]
+            add_row clock_to_output $name $clock $edge [expr {$slack eq "" ? "" : $check_period - $slack}]
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Setup and hold at the inputs
+# -----------------------------------------------------------------------------
+foreach port $check_inputs {
+    set name [get_full_name $port]
+    foreach clock {clk_core pclk} {
+        foreach edge {rise fall} {
+            set setup [worst_slack -path_delay max -${edge}_from $port -to [get_clocks $clock]]
+            set hold  [worst_slack -path_delay min -${edge}_from $port -to [get_clocks $clock]]
+            add_row setup $name $clock $edge [expr {$setup eq "" ? "" : $check_period - $setup}]
+            add_row hold  $name $clock $edge [expr {$hold eq "" ? "" : -$hold}]
+        }
+    }
+}
+
+set out [open $::env(CHECK_OUT) w]
+puts $out "# corner $corner, output load $check_load pF"
+puts $out "kind,port,clock,edge,margin_ns"
+puts $out [join $rows \n]
+close $out
+puts "check_views_timing.tcl: [llength $rows] port margins at $corner"
