@@ -251,9 +251,11 @@ ci: model mutants check-floorplan early
 # The project's own checks follow the sign-off run: scan shift through every
 # chain, the four-state reset check, the stage balance, the floorplan and the
 # views.
+SIGNOFF_FLAGS ?=
+
 signoff: clean-flow
 	$(MAKE) eco views NUM_CORES=$(NUM_CORES)
-	status=0; $(SIGNOFF) run signoff/sve.toml || status=1; \
+	status=0; $(SIGNOFF) run signoff/sve.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift reset-xcheck stage-balance clock-report sram-hold check-floorplan check-views \
 		NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status
@@ -263,15 +265,8 @@ signoff: clean-flow
 # -----------------------------------------------------------------------------
 NETLIST ?= $(ECO_RESULTS)/6_final.v
 
-# The final extraction with the wire capacitance of each corner, scaled as
-# sign-off scales it
-CORNER_SPEF = $(FLOW_WORK)/spef
-$(CORNER_SPEF)/sve_slow.spef $(CORNER_SPEF)/sve_fast.spef: $(ECO_RESULTS)/6_final.spef
-	mkdir -p $(CORNER_SPEF)
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(ECO_RESULTS)/6_final.spef > $(CORNER_SPEF)/sve_slow.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(ECO_RESULTS)/6_final.spef > $(CORNER_SPEF)/sve_fast.spef
-	grep -q '^\*C_UNIT 1.12 PF' $(CORNER_SPEF)/sve_slow.spef
-	grep -q '^\*C_UNIT 0.88 PF' $(CORNER_SPEF)/sve_fast.spef
+# The own checks read the SPEF views, whose wire capacitance is scaled for
+# each corner as sign-off scales it
 
 .PHONY: scan-shift reset-xcheck stage-balance clock-report sram-hold
 
@@ -281,22 +276,22 @@ scan-shift:
 reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --work build/reset
 
-stage-balance: $(CORNER_SPEF)/sve_slow.spef
-	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_SPEF=$(CORNER_SPEF)/sve_slow.spef SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
+stage-balance:
+	STAGE_ODB=$(ECO_RESULTS)/6_final.odb STAGE_SPEF=$(VIEWS)/sve_slow.spef SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 		$(OPENROAD) -log $(FLOW_WORK)/stage_balance.log scripts/stage_balance.tcl
 
 # Insertion delay, skew and SRAM clock lead, one corner a session
-clock-report: $(CORNER_SPEF)/sve_slow.spef
+clock-report:
 	status=0; for corner in slow fast; do \
-		CLOCK_CORNER=$$corner CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(CORNER_SPEF)/sve_$$corner.spef \
+		CLOCK_CORNER=$$corner CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(VIEWS)/sve_$$corner.spef \
 		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 		$(OPENROAD) -log $(FLOW_WORK)/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
 # SRAM write-pin hold, read setup and clock lead (R9), one corner a session
-sram-hold: $(CORNER_SPEF)/sve_slow.spef
+sram-hold:
 	status=0; for corner in slow fast; do \
-		HOLD_CORNER=$$corner HOLD_ODB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(CORNER_SPEF)/sve_$$corner.spef \
+		HOLD_CORNER=$$corner HOLD_ODB=$(ECO_RESULTS)/6_final.odb HOLD_SPEF=$(VIEWS)/sve_$$corner.spef \
 		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 		$(OPENROAD) -log $(FLOW_WORK)/sram_hold_$$corner.log scripts/sram_hold.tcl || status=1; \
 	done; exit $$status

@@ -94,21 +94,21 @@ name    = "stage_group_slowed"
 build   = "openroad -no_splash -no_init -threads 4 -exit tests/faults/slow_stage_group.tcl"
 command = "make stage-balance NUM_CORES=4"
 says    = "STAGE BALANCE FAIL"
-needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.spef"]
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/views/sve_slow.spef", "build/views/sve_fast.spef"]
 
 [[fault]]
 name    = "register_on_clock_root"
 build   = "openroad -no_splash -no_init -threads 4 -exit tests/faults/register_on_clock_root.tcl"
 command = "make clock-report NUM_CORES=4"
 says    = "clk_core skew"
-needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.spef"]
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/views/sve_slow.spef", "build/views/sve_fast.spef"]
 
 [[fault]]
 name    = "late_sram_clock"
 build   = "openroad -no_splash -no_init -threads 4 -exit tests/faults/late_sram_clock.tcl"
 command = "make sram-hold NUM_CORES=4"
 says    = "write pins with negative hold"
-needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.spef"]
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/views/sve_slow.spef", "build/views/sve_fast.spef"]
 
 [[fault]]
 name    = "swapped_scan_links"
@@ -129,6 +129,15 @@ build   = "openroad -no_splash -no_init -exit tests/faults/move_surface_memory.t
 command = "make -o place check-floorplan"
 says    = "FAIL  u_surf in the middle band"
 needs   = ["build/flow/results/ihp-sg13g2/sve/base/2_floorplan.odb", "build/flow/results/ihp-sg13g2/sve/base/3_place.odb"]
+
+[[fault]]
+name    = "liberty_arc_scaled"
+build   = "python3 scripts/views_fault.py liberty-arc build/views"
+command = "make check-views NUM_CORES=4"
+says    = "check-views: FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.def",
+           "build/views/sve_slow.spef", "build/views/sve_fast.spef", "build/views/sve_slow.lib", "build/views/sve_fast.lib",
+           "build/views/sve.lef", "build/views/sve.v", "build/views/sve_power.v"]
 
 # -----------------------------------------------------------------------------
 # Feed points where the chip's TopMetal2 straps, 150 um apart, cross the block's
