@@ -32,7 +32,7 @@ presetn      in   1      async     north         APB reset, active low
 apb_psel     in   1      pclk      north         slave selected
 apb_penable  in   1      pclk      north         access phase
 apb_pwrite   in   1      pclk      north         write when 1, read when 0
-apb_paddr    in   12     pclk      north         byte address, bits 1:0 ignored
+apb_paddr    in   12     pclk      north         byte address, bits 1:0 must be 0
 apb_pwdata   in   32     pclk      north         write data
 apb_prdata   out  32     pclk      north  0      read data
 apb_pready   out  1      pclk      north  0      access completes at the next edge
@@ -107,8 +107,9 @@ valid while apb_pready is high.
 5.1 Register map
 ----------------
 
-The registers are 32 bits wide at word addresses, decoded from apb_paddr[11:2].
-They are listed below with their fields. Bits not listed read as zero and
+The registers are 32 bits wide at word addresses. All twelve bits of apb_paddr
+are decoded, so an address whose bits 1:0 are not zero is outside the map. The
+registers are listed below with their fields. Bits not listed read as zero and
 ignore writes.
 
 ======  ========  =====  =============  ======  ==========  ==================================================
@@ -119,7 +120,7 @@ Offset  Register  Bits   Field          Access  Reset       Meaning
 0x008   CLEAR     0      CLEAR          WO      0           writing 1 clears CHIPS, RECORDS and FRAMING
 0x00C   STATUS    0      CORE_RESET     RO      1           the pclk side sees the core in reset
 0x00C   STATUS    1      CLEAR_PENDING  RO      0           a clear is in flight
-0x00C   STATUS    2      BUSY           RO, S   0           a chip or record is in the engine
+0x00C   STATUS    2      BUSY           RO, S   0           the correlator holds a chip
 0x010   CHIPS     15:0   CHIPS          RO, S   0           chips committed, wrapping
 0x014   RECORDS   15:0   RECORDS        RO, S   0           records taken at the record port, wrapping
 0x018   FRAMING   15:0   FRAMING        RO, S   0           framing errors, wrapping
@@ -132,9 +133,15 @@ Offset  Register  Bits   Field          Access  Reset       Meaning
 A chip is committed when its sample 4,095 is accepted, and framing errors are
 counted as in section 7 of the specification. A record is formed when it
 enters the record port. Its range offsets are in Q3.8, and the bits above each
-offset read zero rather than its sign. BUSY is high while a
-chip is open at the spectrum port or in flight in the engine, or a record has
-not been taken.
+offset read zero rather than its sign. LAST_ID and the RANGE fields change
+together when the last surface of a chip has been fitted, five clk_core cycles
+before its record raises rec_valid.
+
+BUSY is high from the cycle in which the correlator starts a chip until the
+peak search has finished the chip's last surface. It is low while a chip is
+only being received at the spectrum port or written into the look memories,
+and while a record waits for rec_ready, so a BUSY of 0 does not show that the
+engine is empty.
 
 5.2 Errors and side effects
 ---------------------------
@@ -142,31 +149,67 @@ not been taken.
 An access completes with apb_pslverr high in the cases below, and a refused
 write has no effect.
 
-* An address outside the map, which also reads zero.
+* An address outside the map, including one whose bits 1:0 are not zero,
+  which also reads zero.
 * A write to a read-only register.
 * A write to CTRL or CLEAR while STATUS.CORE_RESET is 1.
 
 A read of CLEAR returns zero without error. A write of 0 to CLEAR.CLEAR does
 nothing. STATUS.CLEAR_PENDING rises at the write that requests a clear and
 falls once the core has cleared the counters and a snapshot taken after the
-clear has been loaded, within 40 pclk cycles while the core runs.
+clear has been loaded, within 40 pclk cycles of the last write of 1 while the
+core runs.
 
 5.3 Snapshot
 ------------
 
 The fields marked S are read from a snapshot of the core taken in one clk_core
 cycle and carried to pclk by request and acknowledge. The snapshot is
-refreshed continuously, and a change in the core reaches these fields within
-20 pclk cycles. A read always returns fields of one complete snapshot. While
-STATUS.CORE_RESET is 1 the fields hold their last values. After presetn they
-read zero until the first snapshot has been loaded.
+refreshed continuously, and section 6.1 gives the age of the snapshot that a
+read returns. A read always returns fields of one complete snapshot. While
+STATUS.CORE_RESET is 1 the fields read zero, and after presetn they read zero
+until the first snapshot has been loaded.
 
 
 6 Requests that meet
 ====================
 
-Where two requests can meet on one address or resource, the outcome is listed
+Where two requests can meet on one address or resource, the outcome is given
 below. "Order free" means that either order can occur and both are correct.
+Edges are rising edges of the clock named.
+
+6.1 Counting, clear and snapshot
+--------------------------------
+
+Each counter counts its event at one clk_core edge, as listed below. A word
+that has to wait in the input buffer is counted later by the cycles that it
+waits there.
+
+=========  ======================================================================
+Counter    Edge at which the event is counted
+=========  ======================================================================
+CHIPS      second edge after the edge that accepts sample 4,095
+FRAMING    second edge after the edge that accepts the word that cuts a chip or
+           starts a run of dropped words
+RECORDS    first edge after the edge that transfers the record
+=========  ======================================================================
+
+A write of 1 to CLEAR clears the three counters at one clk_core edge, the
+third after the first pclk edge that follows the writing edge. In silicon it
+can be the fourth, as the synchronizer resolves. An event counted at that
+edge is lost, events counted before it are cleared and events counted after
+it are kept.
+
+A snapshot is captured at one clk_core edge and holds the counters as they
+were counted before that edge, so an event counted at the capture edge goes
+into the next snapshot. A read returns one snapshot, which holds every event
+counted 20 or more pclk cycles before the edge that ends the read's setup
+phase and no event counted after that edge.
+
+6.2 Spectrum and record ports
+-----------------------------
+
+The outcomes at the spectrum and record ports are listed below.
 
 =================================================  =================================================================
 Case                                               Outcome
@@ -181,32 +224,62 @@ spec_sop inside a chip                             The chip is cut and discarded
                                                    written after the second clk_core rising edge that follows the
                                                    edge accepting the new spec_sop. Frames of an earlier complete
                                                    chip still in the pipeline are kept.
+spec_sop on the word that would be sample 4,095    The chip is cut as above and nothing is committed. The word is
+                                                   header word 0 of the new chip.
 Chip sent without spec_sop                         Its words are dropped up to the next spec_sop, counted as one
                                                    framing error.
-rec_ready low for a long time                      At most four chips are held (specification, section 6.1), then
-                                                   spec_ready stays low at the next header. Records leave in chip
-                                                   order once rec_ready rises, and none is dropped.
-Header offered while all look banks and context    spec_ready stays low until a bank and an entry are free.
-entries are taken
+Words offered between chips while CTRL.ENABLE is   At most two words are taken, then spec_ready stays low. The
+0 or no look bank or context entry is free         words are held whether spec_sop is high or not. A held word
+                                                   without spec_sop is dropped, and counted in FRAMING, only once a
+                                                   chip could start.
+spec_sop inside a chip while CTRL.ENABLE is 0      The cut acts and is counted at once. The new chip is held after
+                                                   at most two words and starts when ENABLE returns to 1.
+CTRL.ENABLE cleared inside a chip                  The chip completes and gives its record. At most two words of
+                                                   the next chip are taken, then spec_ready stays low while ENABLE
+                                                   is 0 and the chip starts when it returns to 1.
+CTRL.ENABLE cleared and set again inside a chip    No effect, if the 1 has reached the core before the next header
+                                                   is offered.
+CTRL.ENABLE changed while a header is offered      ENABLE reaches the core within three clk_core cycles of the
+between chips                                      writing edge. A header offered in that time is taken or held,
+                                                   order free.
+rec_ready low for a long time                      At most four chips are held (specification, section 6.1), and at
+                                                   most two words of the fifth are taken before spec_ready stays
+                                                   low. Records leave in chip order once rec_ready rises, and none
+                                                   is dropped.
+Record taken in the cycle a new record is formed   Both go ahead. The new record waits in the skid slot or the
+                                                   output register.
+=================================================  =================================================================
+
+6.3 Registers
+-------------
+
+The outcomes at the APB port are listed below.
+
+=================================================  =================================================================
+Case                                               Outcome
+=================================================  =================================================================
+Write to CTRL followed by a read of CTRL           The read returns the written value.
+Access at an address whose bits 1:0 are not zero   Refused as outside the map. apb_pslverr is high, a read returns
+                                                   zero and a write has no effect.
 Write to CTRL or CLEAR while STATUS.CORE_RESET     apb_pslverr is high and the write has no effect.
 is 1
 Write to CTRL or CLEAR within three pclk cycles    Order free. The write may complete without error. A CLEAR so
 after rst_core_n falls                             written has no effect, and a CTRL value so written is kept and
                                                    used by the core after its reset.
-Counter clear and counter increment in the same    The clear wins and the counter is zero.
-clk_core cycle
-CTRL.ENABLE cleared inside a chip                  The chip completes and gives its record. At most two words of
-                                                   the next chip are taken, then spec_ready stays low while ENABLE
-                                                   is 0 and the chip starts when it returns to 1.
-CTRL.ENABLE changed while a header is offered      ENABLE reaches the core within three clk_core cycles of the
-between chips                                      writing edge. A header offered in that time is taken or held,
-                                                   order free.
-Write to CLEAR while STATUS.CLEAR_PENDING is 1     Merged with the pending clear, without error. No second clear
-                                                   is made.
+Counter clear and counter increment at the same    The clear wins. The event is lost and the counter is zero
+clk_core edge                                      (section 6.1).
+Write of 1 to CLEAR while STATUS.CLEAR_PENDING     Completes without error. A second clear follows the one pending,
+is 1                                               so the counters are also cleared after the later write, and
+                                                   CLEAR_PENDING stays 1 until the second clear is done.
+Read of a counter while it counts                  The read returns a value that the counter held within the age of
+                                                   a snapshot before the read (section 6.1). Successive reads never
+                                                   go back.
+Snapshot captured at the edge at which a counter   The snapshot holds the count before the event, and the next
+counts                                             snapshot holds the event.
 Read of an S field while a snapshot is loaded      Order free. The read returns the old or the new snapshot, whole.
-Write to CTRL followed by a read of CTRL           The read returns the written value.
-Record taken in the cycle a new record is formed   Both go ahead. The new record waits in the skid slot or the
-                                                   output register.
+Reads of LAST_ID, RANGE01 and RANGE2 while         Each read returns the fields of one record, the last formed when
+records are formed                                 its snapshot was taken. Two reads can return fields of two
+                                                   different records.
 =================================================  =================================================================
 
 
@@ -242,3 +315,24 @@ Both together       As rst_core_n alone.                        As presetn alone
 Each side of a crossing ignores the other until both reset states have
 crossed, so no reset, alone or with the other, in any cycle of a crossing,
 makes a clear act that was not written after it.
+
+The outcomes of requests that meet a reset are listed below.
+
+=================================================  =================================================================
+Case                                               Outcome
+=================================================  =================================================================
+APB transfer held with apb_psel high across        The transfer starts again after the reset, while the core is not
+presetn                                            yet seen running (specification, section 8). A write to CTRL or
+                                                   CLEAR so started completes with apb_pslverr high and has no
+                                                   effect, and a read of an S field returns zero. The reset undoes
+                                                   a CTRL write made before presetn fell, so CTRL reads 1.
+rst_core_n while CTRL.ENABLE is 0                  ENABLE stays 0. After the reset at most two words are taken, then
+                                                   spec_ready stays low until 1 is written.
+presetn while CTRL.ENABLE is 0 and a chip is held  ENABLE returns to 1, and the held chip starts with its held words
+                                                   and gives its record.
+rec_ready held low across rst_core_n               The records held and the chips in flight are lost. rec_valid
+                                                   falls at once and stays low, whatever rec_ready does, until the
+                                                   record of a chip sent after the reset. Both record credits
+                                                   return, so four chips are held again before spec_ready stays low.
+Read of an S field while STATUS.CORE_RESET is 1    The read returns zero (section 5.3).
+=================================================  =================================================================

@@ -16,6 +16,19 @@ name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/sve_sram_model.sv"]
 
 # -----------------------------------------------------------------------------
+# Bench
+# -----------------------------------------------------------------------------
+# Requests that meet at the ports and registers. The design's own bench allows
+# twelve runs and holds eleven, so these three stand here, where they count for
+# coverage and mutants but not for the bench check.
+[[extra_bench]]
+top      = "sve_tb"
+files    = ["tb/sve_sram_monitor_pkg.sv", "tb/sve_tb.sv"]
+plusargs = ["+test=port_collisions +seed=12",
+            "+test=register_collisions +seed=13",
+            "+test=reset_collisions +seed=14"]
+
+# -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
 [[mode]]

@@ -958,8 +958,9 @@ module sve_tb;
     apb_aligned_at = $realtime;
   endtask
 
+  // A presetn pulse can be laid over the setup phase (0) or the access phase (1)
   task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
-                              output bit slverr, input bit may_wait = 1'b0);
+                              output bit slverr, input bit may_wait = 1'b0, input int presetn_phase = -1);
     int waits = 0;
     apb_align();
     apb_psel    = 1'b1;
@@ -967,6 +968,15 @@ module sve_tb;
     apb_pwrite  = write;
     apb_paddr   = address;
     apb_pwdata  = wdata;
+    if (presetn_phase >= 0)
+      fork
+        begin
+          #((presetn_phase * PCLK_PERIOD_PS + PCLK_PERIOD_PS / 2) * 1ps);
+          presetn = 1'b0;
+          #(RESET_MIN);
+          presetn = 1'b1;
+        end
+      join_none
     @(posedge pclk);
     #1ns;
     apb_penable = 1'b1;
@@ -1602,6 +1612,437 @@ module sve_tb;
   endfunction
 
   // ===========================================================================
+  // Requests that meet
+  // ===========================================================================
+
+  // Edge at which each framing error of the run was accepted
+  realtime framing_stamps [$];
+
+  task automatic stamp_framing();
+    int seen = framing_expected;
+    forever begin
+      @(posedge clk_core);
+      if (framing_expected < seen)
+        seen = framing_expected;
+      while (seen < framing_expected) begin
+        framing_stamps.push_back($realtime);
+        seen++;
+      end
+    end
+  endtask
+
+  function automatic int framing_between(realtime after, realtime upto);
+    int count = 0;
+    foreach (framing_stamps[i])
+      if (framing_stamps[i] > after && framing_stamps[i] <= upto)
+        count++;
+    return count;
+  endfunction
+
+  // Framing errors spaced so that each is counted two edges after it is taken
+  task automatic framing_train(int count, int spacing);
+    int ship = load_case("ship_d");
+    repeat (count) begin
+      framing_error(ship);
+      core_wait(spacing);
+    end
+  endtask
+
+  // Aligns to pclk and gives the edge that ends the next setup phase
+  task automatic next_setup_edge(output realtime stamp);
+    @(posedge pclk);
+    #1ns;
+    apb_aligned_at = $realtime;
+    stamp          = $realtime - 1ns + PCLK_PERIOD_PS * 1ps;
+  endtask
+
+  task automatic wait_clear_done(realtime written, int limit_pclk);
+    logic [31:0] data;
+    realtime     stamp;
+    realtime     pending_seen = written;
+    for (int i = 0; i < limit_pclk; i++) begin
+      next_setup_edge(stamp);
+      apb_read(ADDR_STATUS, data);
+      if (!data[1]) begin
+        note($sformatf("CLEAR_PENDING fell %0d to %0d pclk cycles after the write",
+                       int'((pending_seen - written) / 20ns), int'((stamp - written) / 20ns)));
+        if (pending_seen - written >= limit_pclk * 20ns)
+          fail($sformatf("CLEAR_PENDING still high %0d pclk cycles after the write", limit_pclk));
+        return;
+      end
+      pending_seen = stamp;
+    end
+    fail("CLEAR_PENDING never fell");
+  endtask
+
+  // Words a held chip may take before spec_ready falls, and the age of a
+  // counter value in a snapshot read
+  localparam int HELD_WORDS    = 2;
+  localparam int SNAPSHOT_PCLK = 20;
+
+  task automatic wait_open_words(int count);
+    while (open_words < count)
+      @(posedge clk_core);
+  endtask
+
+  task automatic start_run(string names [3], output int cases [3], input longint cycles);
+    watchdog_cycles = cycles;
+    foreach (names[i])
+      cases[i] = load_case(names[i]);
+    power_on();
+  endtask
+
+  // ENABLE low in the core, and the word count from which a held chip is judged
+  task automatic disable_engine(output longint words);
+    check_write(ADDR_CTRL, 32'h0, 1'b0);
+    apb_idle(2);
+    words = words_accepted;
+  endtask
+
+  task automatic check_held(longint words_before, string why);
+    core_wait(300);
+    if (words_accepted - words_before > HELD_WORDS)
+      fail($sformatf("%s: %0d words taken, at most %0d", why, words_accepted - words_before, HELD_WORDS));
+    if (spec_ready)
+      fail($sformatf("%s: spec_ready high", why));
+  endtask
+
+  // Spectrum and record ports
+  task automatic run_port_collisions();
+    int     cases [5];
+    int     serial;
+    int     held_serial;
+    longint words;
+    int     framing_before;
+    int     records_before;
+    logic [31:0] data;
+    string  names [5] = '{"ship_a", "ship_b", "ship_c", "ship_d", "tie_peak"};
+    watchdog_cycles = 22 * CHIP_CYCLES;
+    foreach (names[i])
+      cases[i] = load_case(names[i]);
+    power_on();
+
+    // spec_sop on the word of sample 4,095
+    send_chip(cases[0], serial, CHIP_WORDS - 1);
+    send_full(cases[1]);
+    if (chip_state[serial] != CUT)
+      fail("spec_sop on the last sample did not cut the chip");
+    wait_records(1);
+    check_counters("after a cut on the last sample");
+
+    // Stray words between chips with ENABLE low
+    disable_engine(words);
+    framing_before = framing_expected;
+    fork
+      send_stray(3);
+      begin
+        check_held(words, "stray words with ENABLE low");
+        apb_idle(SNAPSHOT_PCLK);
+        apb_read(ADDR_FRAMING, data);
+        if (data[15:0] !== 16'(framing_before))
+          fail($sformatf("stray words held with ENABLE low were counted: FRAMING %0d, expected %0d",
+                         data[15:0], framing_before));
+        check_write(ADDR_CTRL, 32'h1, 1'b0);
+      end
+    join
+    check_counters("after stray words released");
+
+    // spec_sop inside a chip with ENABLE low
+    send_chip(cases[2], serial, HEADER_WORDS + 500);
+    disable_engine(words);
+    fork
+      send_full(cases[3]);
+      begin
+        check_held(words, "chip after a cut with ENABLE low");
+        if (chip_state[serial] != CUT)
+          fail("spec_sop with ENABLE low did not cut the open chip");
+        check_counters("after a cut with ENABLE low");
+        check_write(ADDR_CTRL, 32'h1, 1'b0);
+      end
+    join
+    wait_idle_chips();
+
+    // ENABLE low and high again inside one chip
+    fork
+      send_full(cases[0]);
+      begin
+        wait_open_words(1000);
+        check_write(ADDR_CTRL, 32'h0, 1'b0);
+        check_write(ADDR_CTRL, 32'h1, 1'b0);
+      end
+    join
+    held_serial = next_serial;
+    fork
+      send_full(cases[1]);
+      begin
+        core_wait(20);
+        if (open_serial != held_serial || open_words < HEADER_WORDS)
+          fail("the chip after an ENABLE pulse inside a chip was held");
+      end
+    join
+    wait_idle_chips();
+
+    // Engine full under rec_ready low: at most two words of the fifth chip
+    records_before = records_taken;
+    rec_ready      = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      fork
+        for (int i = 0; i < 5; i++)
+          send_full(cases[i]);
+        begin
+          core_wait(3 * CHIP_CYCLES + 8000);
+          if (record_queue.size() != 4 || open_words > HELD_WORDS || spec_ready)
+            fail($sformatf("engine full: %0d chips held, %0d words of the next taken, spec_ready %0d",
+                           record_queue.size(), open_words, spec_ready));
+
+          // Core reset with rec_ready still low, then the engine is filled again
+          if (round == 0) begin
+            safe_instant();
+            rst_core_n = 1'b0;
+            core_reset_asserted();
+            #1ns;
+            if (rec_valid || spec_ready)
+              fail("rec_valid or spec_ready did not fall with rst_core_n");
+            #(RESET_MIN);
+            safe_instant();
+            rst_core_n = 1'b1;
+          end
+          else
+            rec_ready = 1'b1;
+        end
+      join
+      if (round == 0) begin
+        core_wait(500);
+        if (rec_valid)
+          fail("a record was offered after the core reset with no chip sent");
+      end
+    end
+    wait_records(records_before + 5);
+    check_counters("after the engine was filled twice");
+  endtask
+
+  // Counters, clear and snapshot
+  task automatic run_register_collisions();
+    int          cases [3];
+    int          serial;
+    int          previous;
+    int          lower;
+    int          upper;
+    int          index;
+    logic [31:0] data;
+    logic [31:0] range_pairs [3];
+    logic [15:0] chip_ids [3];
+    realtime     stamp;
+    realtime     first_write;
+    realtime     second_write;
+    start_run('{"ship_a", "ship_b", "ship_c"}, cases, 8 * CHIP_CYCLES);
+    fork
+      stamp_framing();
+    join_none
+    apb_idle(SETTLE_PCLK);
+
+    // Word addresses only
+    framing_train(2, 4);
+    check_counters("after two framing errors");
+    for (int offset = 1; offset < 4; offset++) begin
+      check_error_read(ADDR_ID + 12'(offset));
+      check_error_read(ADDR_FRAMING + 12'(offset));
+    end
+    check_write(ADDR_CTRL + 12'd1, 32'h0, 1'b1);
+    check_write(ADDR_CLEAR + 12'd2, 32'h1, 1'b1);
+    check_read(ADDR_CTRL, 32'h1, 32'h1);
+    check_counters("after a CLEAR at an address that is not a word");
+
+    // FRAMING read while it counts
+    previous = framing_expected;
+    fork
+      framing_train(40, 6);
+      for (int i = 0; i < 16; i++) begin
+        apb_idle($urandom_range(6));
+        next_setup_edge(stamp);
+        apb_read(ADDR_FRAMING, data);
+        lower = framing_between(0, stamp - SNAPSHOT_PCLK * 20ns - 2 * period_ns * 1ns);
+        upper = framing_between(0, stamp);
+        if (int'(data[15:0]) < lower || int'(data[15:0]) > upper || int'(data[15:0]) < previous)
+          fail($sformatf("FRAMING read %0d while counting, between %0d and %0d and not below %0d expected",
+                         data[15:0], lower, upper, previous));
+        previous = data[15:0];
+      end
+    join
+    check_counters("after counting");
+
+    // CLEAR while FRAMING counts
+    fork
+      framing_train(30, 6);
+      begin
+        apb_idle(8);
+        next_setup_edge(first_write);
+        check_write(ADDR_CLEAR, 32'h1, 1'b0);
+        wait_clear_done(first_write, 40);
+      end
+    join
+    apb_idle(SETTLE_PCLK);
+    apb_read(ADDR_FRAMING, data);
+    lower = framing_between(first_write + 20ns + period_ns * 1ns, $realtime);
+    upper = framing_between(first_write + 20ns, $realtime);
+    note($sformatf("clear in a train of framing errors: FRAMING %0d, %0d to %0d expected", data[15:0], lower, upper));
+    if (int'(data[15:0]) < lower || int'(data[15:0]) > upper)
+      fail($sformatf("CLEAR while counting: FRAMING %0d, expected %0d to %0d", data[15:0], lower, upper));
+    clear_counters_model();
+    framing_expected = data[15:0];
+    check_counters("after a clear while counting");
+
+    // Second CLEAR while the first is pending
+    fork
+      framing_train(40, 6);
+      begin
+        apb_idle(4);
+        next_setup_edge(first_write);
+        check_write(ADDR_CLEAR, 32'h1, 1'b0);
+        apb_idle(4);
+        check_read(ADDR_STATUS, 32'h2, 32'h2);
+        next_setup_edge(second_write);
+        check_write(ADDR_CLEAR, 32'h1, 1'b0);
+        wait_clear_done(second_write, 40);
+      end
+    join
+    apb_idle(SETTLE_PCLK);
+    apb_read(ADDR_FRAMING, data);
+    upper = framing_between(second_write + 20ns, $realtime);
+    note($sformatf("second clear: FRAMING %0d, at most %0d; %0d taken after the first write", data[15:0], upper,
+                   framing_between(first_write + 20ns, $realtime)));
+    if (int'(data[15:0]) > upper)
+      fail($sformatf("second CLEAR while pending: FRAMING %0d counts errors from before it (at most %0d)",
+                     data[15:0], upper));
+    clear_counters_model();
+    framing_expected = data[15:0];
+    check_counters("after a second clear");
+
+    // BUSY through one chip with its record held
+    rec_ready = 1'b0;
+    fork
+      send_chip(cases[0], serial);
+      begin
+        wait_open_words(2000);
+        check_read(ADDR_STATUS, 32'h0, 32'h4);
+      end
+    join
+    core_wait(3000);
+    check_read(ADDR_STATUS, 32'h4, 32'h4);
+    while (!rec_valid)
+      core_wait(1);
+    core_wait(300);
+    check_read(ADDR_STATUS, 32'h0, 32'h4);
+    rec_ready = 1'b1;
+    wait_records(records_taken + 1);
+
+    // LAST_ID and RANGE01 read while records form
+    for (int i = 0; i < 3; i++) begin
+      range_pairs[i] = {4'h0, 12'(range_offset(cases[i], 1)), 4'h0, 12'(range_offset(cases[i], 0))};
+      chip_ids[i]    = case_id(cases[i]);
+    end
+    previous = 0;
+    fork
+      for (int i = 0; i < 3; i++)
+        send_full(cases[i]);
+      while (records_taken < 4 || previous < 2) begin
+        apb_idle($urandom_range(10));
+        apb_read(ADDR_LAST_ID, data);
+        index = -1;
+        for (int k = 0; k < 3; k++)
+          if (data[15:0] == chip_ids[k])
+            index = k;
+        if (index < previous)
+          fail($sformatf("LAST_ID read %h, not the last record formed or a later one", data[15:0]));
+        else
+          previous = index;
+        apb_read(ADDR_RANGE01, data);
+        index = -1;
+        for (int k = 0; k < 3; k++)
+          if (data == range_pairs[k])
+            index = k;
+        if (index < 0)
+          fail($sformatf("RANGE01 read %h, which no single record holds", data));
+      end
+    join
+    check_counters("after records read in flight");
+  endtask
+
+  // APB access, ENABLE and status across one reset
+  task automatic run_reset_collisions();
+    int          cases [3];
+    longint      words;
+    logic [31:0] data;
+    bit          slverr;
+    start_run('{"ship_b", "ship_c", "sat_velocity"}, cases, 9 * CHIP_CYCLES);
+    send_full(cases[0]);
+    wait_records(1);
+    check_counters("after one chip");
+
+    // Accesses held across presetn
+    for (int in_access = 0; in_access < 2; in_access++) begin
+      apb_transfer(1'b1, ADDR_CTRL, 32'h0, data, slverr, 1'b1, in_access);
+      if (!slverr)
+        fail($sformatf("write to CTRL across presetn (%s phase) completed without pslverr",
+                       in_access ? "access" : "setup"));
+      check_read(ADDR_CTRL, 32'h1, 32'h1);
+      apb_transfer(1'b0, ADDR_CHIPS, 32'h0, data, slverr, 1'b1, in_access);
+      if (slverr || data !== 32'h0)
+        fail($sformatf("read of CHIPS across presetn: pslverr %0d, data %h, expected 0", slverr, data));
+      check_counters("after an access across presetn");
+    end
+
+    // Core reset with ENABLE low
+    check_write(ADDR_CTRL, 32'h0, 1'b0);
+    pulse_core_reset(RESET_MIN);
+    for (int i = 0; i < 20; i++) begin
+      apb_read(ADDR_STATUS, data);
+      if (!data[0])
+        break;
+    end
+    check_read(ADDR_STATUS, 32'h0, 32'h1);
+    check_read(ADDR_CTRL, 32'h0, 32'h1);
+    words = words_accepted;
+    fork
+      send_full(cases[1]);
+      begin
+        check_held(words, "chip after a core reset with ENABLE low");
+        check_write(ADDR_CTRL, 32'h1, 1'b0);
+      end
+    join
+    wait_records(records_taken + 1);
+
+    // APB reset with ENABLE low and a chip held
+    disable_engine(words);
+    fork
+      send_full(cases[2]);
+      begin
+        check_held(words, "chip held with ENABLE low");
+        pulse_apb_reset(RESET_MIN);
+        check_read(ADDR_CTRL, 32'h1, 32'h1, 1'b1);
+      end
+    join
+    wait_records(records_taken + 1);
+    check_counters("after a held chip and presetn");
+
+    // Status fields while the core is in reset
+    if (chips_expected == 0)
+      fail("bench: no chip counted before the core reset");
+    assert_core_reset();
+    wait_core_in_reset_seen();
+    apb_idle(4);
+    check_read(ADDR_CHIPS, 32'h0);
+    check_read(ADDR_LAST_ID, 32'h0);
+    check_read(ADDR_RANGE01, 32'h0);
+    safe_instant();
+    rst_core_n = 1'b1;
+    send_full(cases[0]);
+    wait_records(records_taken + 1);
+    check_counters("after a core reset read in reset");
+    check_last_record();
+  endtask
+
+  // ===========================================================================
   // End of a run
   // ===========================================================================
 
@@ -1676,18 +2117,21 @@ module sve_tb;
     join_none
 
     case (test_name)
-      "workload":       run_workload();
-      "latency":        run_latency();
-      "pauses":         run_pauses();
-      "backpressure":   run_backpressure();
-      "first_transfer": run_first_transfer();
-      "corner":         run_corner();
-      "framing":        run_framing();
-      "registers":      run_registers();
-      "clear_resets":   run_clear_resets();
-      "resets":         run_resets();
-      "crossing":       run_crossing();
-      default:          fail($sformatf("unknown test %s", test_name));
+      "workload":            run_workload();
+      "latency":             run_latency();
+      "pauses":              run_pauses();
+      "backpressure":        run_backpressure();
+      "first_transfer":      run_first_transfer();
+      "corner":              run_corner();
+      "framing":             run_framing();
+      "registers":           run_registers();
+      "clear_resets":        run_clear_resets();
+      "resets":              run_resets();
+      "crossing":            run_crossing();
+      "port_collisions":     run_port_collisions();
+      "register_collisions": run_register_collisions();
+      "reset_collisions":    run_reset_collisions();
+      default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
