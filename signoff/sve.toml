@@ -24,6 +24,7 @@ model = ["tb/sve_sram_model.sv"]
 [[extra_bench]]
 top      = "sve_tb"
 files    = ["tb/sve_sram_monitor_pkg.sv", "tb/sve_tb.sv"]
+defines  = ["SVE_COLLISIONS"]
 plusargs = ["+test=port_collisions +seed=12",
             "+test=register_collisions +seed=13",
             "+test=reset_collisions +seed=14"]

@@ -958,9 +958,8 @@ module sve_tb;
     apb_aligned_at = $realtime;
   endtask
 
-  // A presetn pulse can be laid over the setup phase (0) or the access phase (1)
   task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
-                              output bit slverr, input bit may_wait = 1'b0, input int presetn_phase = -1);
+                              output bit slverr, input bit may_wait = 1'b0);
     int waits = 0;
     apb_align();
     apb_psel    = 1'b1;
@@ -968,15 +967,6 @@ module sve_tb;
     apb_pwrite  = write;
     apb_paddr   = address;
     apb_pwdata  = wdata;
-    if (presetn_phase >= 0)
-      fork
-        begin
-          #((presetn_phase * PCLK_PERIOD_PS + PCLK_PERIOD_PS / 2) * 1ps);
-          presetn = 1'b0;
-          #(RESET_MIN);
-          presetn = 1'b1;
-        end
-      join_none
     @(posedge pclk);
     #1ns;
     apb_penable = 1'b1;
@@ -1968,6 +1958,14 @@ module sve_tb;
     check_counters("after records read in flight");
   endtask
 
+  // Pulse that starts in the middle of cycle 1 or 2 of an access begun now
+  task automatic pulse_presetn_in(int phase);
+    #((phase * PCLK_PERIOD_PS + PCLK_PERIOD_PS / 2) * 1ps);
+    presetn = 1'b0;
+    #(RESET_MIN);
+    presetn = 1'b1;
+  endtask
+
   // APB access, ENABLE and status across one reset
   task automatic run_reset_collisions();
     int          cases [3];
@@ -1979,14 +1977,21 @@ module sve_tb;
     wait_records(1);
     check_counters("after one chip");
 
-    // Accesses held across presetn
-    for (int in_access = 0; in_access < 2; in_access++) begin
-      apb_transfer(1'b1, ADDR_CTRL, 32'h0, data, slverr, 1'b1, in_access);
+    // Accesses held across presetn, which falls in the setup or the access phase
+    for (int phase = 0; phase < 2; phase++) begin
+      apb_idle(1);
+      fork
+        apb_transfer(1'b1, ADDR_CTRL, 32'h0, data, slverr, 1'b1);
+        pulse_presetn_in(phase);
+      join
       if (!slverr)
-        fail($sformatf("write to CTRL across presetn (%s phase) completed without pslverr",
-                       in_access ? "access" : "setup"));
+        fail($sformatf("write to CTRL across presetn (phase %0d) completed without pslverr", phase));
       check_read(ADDR_CTRL, 32'h1, 32'h1);
-      apb_transfer(1'b0, ADDR_CHIPS, 32'h0, data, slverr, 1'b1, in_access);
+      apb_idle(1);
+      fork
+        apb_transfer(1'b0, ADDR_CHIPS, 32'h0, data, slverr, 1'b1);
+        pulse_presetn_in(phase);
+      join
       if (slverr || data !== 32'h0)
         fail($sformatf("read of CHIPS across presetn: pslverr %0d, data %h, expected 0", slverr, data));
       check_counters("after an access across presetn");
@@ -2116,7 +2121,14 @@ module sve_tb;
       run_pclk(phase_ps);
     join_none
 
+    // The collision runs are built into a bench of their own, so that neither
+    // build inlines every run into one initial block and compiles for minutes.
     case (test_name)
+`ifdef SVE_COLLISIONS
+      "port_collisions":     run_port_collisions();
+      "register_collisions": run_register_collisions();
+      "reset_collisions":    run_reset_collisions();
+`else
       "workload":            run_workload();
       "latency":             run_latency();
       "pauses":              run_pauses();
@@ -2128,9 +2140,7 @@ module sve_tb;
       "clear_resets":        run_clear_resets();
       "resets":              run_resets();
       "crossing":            run_crossing();
-      "port_collisions":     run_port_collisions();
-      "register_collisions": run_register_collisions();
-      "reset_collisions":    run_reset_collisions();
+`endif
       default:               fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
