@@ -2121,8 +2121,8 @@ module sve_tb;
       run_pclk(phase_ps);
     join_none
 
-    // The collision runs are built into a bench of their own, so that neither
-    // build inlines every run into one initial block and compiles for minutes.
+    // Every run is inlined into this block and the compile time grows with
+    // it, so the collision runs are built only into their own extra bench.
     case (test_name)
 `ifdef SVE_COLLISIONS
       "port_collisions":     run_port_collisions();
