@@ -135,7 +135,7 @@ counted as in section 7 of the specification. A record is formed when it
 enters the record port. Its range offsets are in Q3.8, and the bits above each
 offset read zero rather than its sign. LAST_ID and the RANGE fields change
 together when the last surface of a chip has been fitted, five clk_core cycles
-before its record raises rec_valid.
+before its record can raise rec_valid.
 
 BUSY is high from the cycle in which the correlator starts a chip until the
 peak search has finished the chip's last surface. It is low while a chip is
