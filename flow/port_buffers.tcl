@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# port_buffers.tcl  Port buffers next to their pins, ahead of placement repair
+# port_buffers.tcl  Port buffers and scan pins ahead of placement repair
 # -----------------------------------------------------------------------------
 # The global placer pulls each output buffer towards the logic it serves, so
 # some record-port output buffers stood over 1 mm from their pins and drove
@@ -63,3 +63,13 @@ puts "Outputs without a single port buffer: [lsort $skipped]"
 if {$moved == 0} {
     error "port_buffers.tcl: no output buffer found"
 }
+
+# -----------------------------------------------------------------------------
+# Scan pins
+# -----------------------------------------------------------------------------
+# Both modes hold scan_en and scan_mode constant, and repair leaves constant
+# nets alone, so scan_en would reach all 5,664 flops from its pin unbuffered.
+# Their case analysis is lifted for this session's load repair, because
+# fanout, slew and capacitance are checked on every net. Later stages read
+# the SDC again.
+unset_case_analysis [get_ports {scan_en scan_mode}]
