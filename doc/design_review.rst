@@ -60,20 +60,25 @@ R6   After a clear, presetn alone reset the        medium    Level request and a
 R7   A saturation stage of about 1.2 ns of logic   medium    Stages of 4.3 to 4.8 ns of logic      stage-balance script on
      had 5.9 ns of slack, against 1.9 ns for a 5             with short steps merged, 0.7 ns of    the trial placement and
      ns twiddle stage. The spread of 4 ns broke              the rule kept for skew and wires,     the routed design (runs
-     the 1.2 ns rule.                                        pixel latency restated; the ECO       06, 07, 09, 10); clock
-                                                             stage speeds up the stages that lag   report for the skew
-                                                             by more than the rule.
+     the 1.2 ns rule.                                        pixel latency restated; the clock-    06 to 13, from run 12 on
+                                                             tree and global-route hooks and the   with propagated clocks
+                                                             ECO stage speed up the stages that    and slow-corner
+                                                             lag by more than the rule.            parasitics); clock
+                                                                                                   report for the skew
 
 R8   550,000 plus 753,250 um^2 over a core of      low       Core area from the utilization        floorplan check script
      1,850 x 1,320 um is 53.4%, not 52%.                     formula, with the 1.4:1 ratio on the  on the first placed
                                                              die.                                  database
 
-R9   A_DIN and A_BM need 1.03 ns of hold at the    low       Macro clocks about 0.7 ns early, and  hold reports at the slow
-     slow corner, not 0.85 ns. About 300 write               hold repaired at both corners on the  and fast corners on
-     pins missed hold with the macros clocked 0.5            write pins.                           A_DIN, A_BM and A_ADDR
-     ns early.                                                                                     of the routed design
-                                                                                                   (runs 06 and 10, make
-                                                                                                   sram-hold); SRAM clock
+R9   A_DIN and A_BM need 1.03 ns of hold at the    low       Macro clocks 0.5 to 0.9 ns early,     hold reports at the slow
+     slow corner, not 0.85 ns. About 300 write               restated from the read-setup and      and fast corners on
+     pins missed hold with the macros clocked 0.5            write-hold margins, and hold          A_DIN, A_BM and A_ADDR
+     ns early.                                               repaired at both corners on the       of the routed design
+                                                             write pins.                           (runs 06 and 10); from
+                                                                                                   run 12 on make sram-hold
+                                                                                                   is a check of write-pin
+                                                                                                   hold with the read setup
+                                                                                                   and lead; SRAM clock
                                                                                                    lead in the clock report
 
 S1   A chip cut by an early spec_sop left a stale  high      The context entry is committed at     bench run framing

@@ -295,14 +295,24 @@ Netlist          Verilog netlist of the routed block with the scan chains, one
                  with power pins and one without
 SPEF             parasitics extracted from the routed block at the slow and
                  fast corners
-SDC              one stand-alone file per mode (func, shift), with the clock
-                 arrival figures of section 4 written in as numbers
+SDC              one stand-alone file per mode (func, shift) and corner, with
+                 the clock arrival figures of section 4 written in as numbers
 Pin order        every signal pin with its edge, layer and position
 Model            bit-exact NumPy model of the engine, from spectrum words to
                  records, with its tests
 ===============  ================================================================
 
-The view check (make check-views) compares the ports of the LEF, both
-Liberty views, both netlists and the pin order with each other, and checks a
-few port arcs of each Liberty view against the block's own timing at that
-corner.
+The clock arrival inside the block differs by corner, so each stand-alone
+SDC holds the figures of one corner. Its input budgets count from a virtual
+launch clock and its output budgets from a virtual capture clock, each with
+the block's own latency at that corner. The Liberty views are written from
+the functional SDC of their corner without a driving cell. They model the
+functional mode only, so scan_en and scan_mode have no arcs, and they hold
+no OCV derate and only the late clock-to-output delay. The 32 inputs that
+nothing inside the block reads (apb_penable and apb_pwdata[31:1]) have no
+arcs either.
+
+The view check (make check-views) compares the ports, directions and widths
+of the LEF, both Liberty views, both netlists and the pin order with the
+routed block, and every Liberty arc with the block's own timing of the same
+path at that corner, within 10 ps.
