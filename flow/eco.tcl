@@ -85,8 +85,12 @@ source flow/fastroute.tcl
 remove_fillers
 
 # Loads first. Hold buffers in front of an SRAM input can break its 0.6 ns
-# slew limit, so loads are repaired once more at the end.
-repair_design
+# slew limit, so loads are repaired once more at the end. The block is routed
+# again after the repairs, and new routes came out longer: without a margin,
+# a record register drove 0.32 pF against its 0.30 pF limit after the ECO of
+# run 12. Load repair keeps the flow's 15%.
+set cap_margin 15
+repair_design -cap_margin $cap_margin
 
 # Clock sinks hung on a trunk: the tree builder left a few registers on an
 # upper tree net, hundreds of microns from its buffer, where the clock slew
@@ -174,7 +178,7 @@ balance_stages 0.6 -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_shift_hold constraints/sve_func.sdc constraints/sve_shift.sdc -hold_margin $hold_margin
-repair_design
+repair_design -cap_margin $cap_margin
 
 detailed_placement
 check_placement -verbose
