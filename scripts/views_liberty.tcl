@@ -51,12 +51,30 @@ write_timing_model -scene $corner -library_name sve_top_$corner -cell_name sve_t
 set in [open $::env(LIB_OUT)]
 set text [read $in]
 close $in
-if {![regexp {lu_table_template\(template_1\) \{[^\}]*?index_1\("([^"]+)"\)} $text -> index]} {
-    error "views_liberty.tcl: no load index in $::env(LIB_OUT)"
+
+# Each table carries its own load index, which follows the size of the
+# port's driver, so every table is timed at the loads of its own index.
+set indices [dict create]
+set pin ""
+set table ""
+foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set table ""
+    } elseif {[regexp {^\s*cell_(rise|fall)\(template_1\)} $line -> edge]} {
+        set table $edge
+    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+        dict set indices "$pin $table" [split [string map {" " ""} $index] ,]
+        set table ""
+    }
 }
+if {[dict size $indices] == 0} {
+    error "views_liberty.tcl: no clock-to-output table in $::env(LIB_OUT)"
+}
+set loads [lsort -unique -real [concat {*}[dict values $indices]]]
+
 unset_timing_derate
 set arrivals [dict create]
-foreach load [split [string map {" " ""} $index] ,] {
+foreach load $loads {
     set_load $load [all_outputs]
     read_spef -corner $corner $::env(LIB_SPEF)
     foreach port [all_outputs] {
@@ -64,7 +82,7 @@ foreach load [split [string map {" " ""} $index] ,] {
             set path [lindex [find_timing_paths -path_delay max -${edge}_to $port -group_path_count 1] 0]
             if {$path ne ""} {
                 set arrival [get_property [lindex [get_property $path points] end] arrival]
-                dict lappend arrivals "[get_full_name $port] $edge" [format %.5f $arrival]
+                dict set arrivals "[get_full_name $port] $edge" $load [format %.5f $arrival]
             }
         }
     }
@@ -80,10 +98,15 @@ foreach line [split $text \n] {
     } elseif {[regexp {^\s*cell_(rise|fall)\(template_1\)} $line -> edge]} {
         set table $edge
     } elseif {$table ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
-        if {![dict exists $arrivals "$pin $table"]} {
+        set key "$pin $table"
+        if {![dict exists $arrivals $key] || ![dict exists $indices $key]} {
             error "views_liberty.tcl: $pin has a $table table but no timed path"
         }
-        set line "${indent}values(\"[join [dict get $arrivals "$pin $table"] ,]\");"
+        set values {}
+        foreach load [dict get $indices $key] {
+            lappend values [dict get $arrivals $key $load]
+        }
+        set line "${indent}values(\"[join $values ,]\");"
         set table ""
         incr rewritten
     }
@@ -93,7 +116,7 @@ if {$rewritten != [dict size $arrivals]} {
     error "views_liberty.tcl: $rewritten tables rewritten for [dict size $arrivals] timed outputs"
 }
 set text [join $lines \n]
-puts "views_liberty.tcl: $rewritten clock-to-output tables timed at [llength [split $index ,]] loads"
+puts "views_liberty.tcl: $rewritten clock-to-output tables timed at [llength $loads] loads"
 
 # -----------------------------------------------------------------------------
 # Supply pins
