@@ -848,7 +848,10 @@ rec_*              func   3.3 ns                4.78 ns        rec_valid and rec
                                                                rec_ready only into flops
 apb_*              func   10 ns                 9.75 ns        read data registered at the setup edge,
                                                                outputs from flops
-scan_*             func   30% (2.50 ns)         5.58 ns        static in functional mode
+scan_in/out[0..6]  func   30% (2.50 ns)         5.58 ns        static in functional mode, chains 0 to 6
+scan_in/out[7]     func   30% of pclk (6.0 ns)  13.75 ns       static in functional mode, chain 7
+scan_en/scan_mode  func   2.50 ns to clk_core,  5.58 ns,       static in functional mode; they reach flops
+                          6.0 ns to pclk        13.75 ns       of both clocks
 all ports          shift  30% (15 ns)           34.75 ns       scan_in into the first flop of a chain
 =================  =====  ====================  =============  ==========================================
 

@@ -93,3 +93,40 @@ Global-route hook           0.922 ns        0.749 ns        +0.020 ns
 
 In the clock-tree hook the shift-mode hold repair found 6 scan-data
 endpoints under the 0.15 ns margin and inserted 3 buffers.
+
+5 Result after routing and the ECO stage
+========================================
+
+The same trial went on through detailed routing and the ECO stage, with the
+ECO stage of the commit that carries this record up to the change that
+follows (load repairs without the capacitance margin). Figures are from the
+project's own session on the routed block at the slow corner with scaled
+wire capacitance and propagated clocks, not from sign-off.
+
+==========================  ==============  ==============  ==============
+Step                        Stage spread    Worst setup     Worst hold
+==========================  ==============  ==============  ==============
+Routed, before the ECO      1.605 ns        -               -
+After the ECO stage         1.030 ns        +0.322 ns       +0.093 ns
+==========================  ==============  ==============  ==============
+
+Routing alone lost the balance again: one register of ifft_s1
+(u_ifft.ifft_s1_im[15]) is driven by a sg13g2_a22oi_1 into 71 fF and its
+capture clock comes 0.375 ns early, which gives ifft_s1 alone 1.439 ns;
+repair_design reported it as unable to repair. The ECO stage's balancing
+repair brought the spread to 1.030 ns. The routed flow alone therefore does
+not meet 1.2 ns; the ECO stage is still needed for it, and this stays a
+known weakness.
+
+The ECO stage's load repair left two capacitance misses against the Liberty
+limit of 0.30 pF: the Q pin driving rec_data[55] (0.32 pF) and the input
+buffer of scan_in[5] (0.30 pF). The ECO stage now repairs loads with the
+flow's 15% capacitance margin. On this trial block the project's own checks
+passed (stage balance 1.030 ns, clock report at both corners, SRAM write-pin
+hold with 0.305 ns slow and 0.108 ns fast, scan shift through the 8 chains of
+5,661 flops, four-state reset check, floorplan and scan check); the view
+check failed at the slow corner on rec_data[56] (11.8 ps against a tolerance
+of 10 ps), because the Liberty writer re-timed every clock-to-output table
+at the first template's loads. Each table is now timed at its own load
+index. No sign-off run was made on this trial block; the clean run that
+follows (run 13) is judged by sign-off.
