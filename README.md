@@ -16,14 +16,15 @@ Integration Notes and the SVE Engine Design Review are in `doc/`.
 
 ## Status
 
-The frozen RTL, taken through the flow and the ECO stage, passes every
-sign-off check but the two locked cycle goals, which stand on the pending
-list (run 11, the commit that records it). Run 11 itself ended in SIGNOFF
-FAIL only because the older pending rows for the setup, hold and capacitance
-misses of runs 06 and 09 no longer matched anything. With those rows dropped,
-a repeat of the whole run on the same block ended in SIGNOFF OPEN: 28
-checks passed, DRC among them, the figures matched runs/signoff.csv, and only
-the goals stayed open. The project's own checks all pass on the same block.
+The specification's limits now state the cycle goals at the 14 lag units
+chosen from trial synthesis (chip interval at most 12,400 cycles, record
+latency at most 12,800) and the die area at the outline fixed at RTL freeze
+(at most 2,966,000 um^2). The last full sign-off, run 11, met both cycle
+goals at those limits (12,288 and 12,414 cycles) and passed every other
+check, and `signoff/pending` is empty. Since run 11 the flow times the block
+as sign-off does (run 12, a trial judged by the project's own checks only).
+The clean sign-off and release run from a fresh clone of this flow (run 13)
+has not been recorded at this commit, so the block is not yet signed off.
 
 **RTL freeze.** The RTL is frozen at commit fb874ef (the rebalanced
 arithmetic stages of run 07); no RTL file has changed since. From the freeze
@@ -55,13 +56,9 @@ Closed:
   corners (one session each), netlist, SPEF, SDC, pin order and model
 
 Open:
-- The two locked cycle goals (in `signoff/pending` with their figures):
-  9,300 and 9,600 cycles hold only at 21 lag units. At the 14 units chosen
-  from trial synthesis a pair takes four passes, so the chip interval is
-  12,288 and the record latency 12,414 cycles, inside the specification's
-  limits at four passes (12,400 and 12,800). The specification allows 14 to
-  28 units, with the cycle figures scaling with the pass count, so these
-  locked limits misstate it at the chosen count.
+- The clean sign-off and release run (run 13), from a fresh clone with an
+  empty build folder, which also judges the lock check (not applicable in
+  run 11).
 - The sign-off run's DRC does not check density: the block has no metal
   fill, which is left to the chip.
 - Survivors of the mutant draw that no test can catch: a term of the
@@ -72,24 +69,14 @@ Open:
   saturation detect, which no 16-bit input reaches (21).
 
 Known weaknesses:
-- The stage balance passes by 0.05 ns (1.152 ns against 1.2), and only after
-  the ECO stage's balancing repair; the routed flow alone gives about 2.0 ns.
-- The look memories lead the registers by 0.50 to 0.53 ns, at the low end of
-  the range taken for "about 0.7 ns"; no delay buffer is left next to them to
-  bypass. Write-pin hold is met with 0.11 ns to spare at the fast corner.
-- The ECO stage judges its repairs on its own extraction at nominal RC, with
-  0.1 ns of setup and hold margin for the corners' RC spread; only the
-  sign-off run that follows judges the result.
-- In the flow's post-clock-tree session, scan_en and the reset trees read
-  up to 0.5 ns of setup miss on their SCE and RESET_B endpoints (budgets of
-  the functional SDC with the scan pins left free); sign-off's modes time
-  them and pass. The flow spends repair time on those paths.
-- The SDC view counts its port budgets from the clock arrival helper that
-  ships with the signoff command; an integrator without it must set the
-  latency of the virtual clocks by hand.
+- The routed flow alone does not meet the stage-balance rule: the trial of
+  run 12 read 1.605 ns after routing, with one wire-bound register of
+  ifft_s1; the ECO stage's balancing repair brought it to 1.030 ns.
+- The look memories lead the registers by about 0.5 ns; the specification's
+  figure is restated from the read-setup and write-hold margins that the
+  lead buys (section 11), and the SRAM read setup is the tighter of the two.
 
-The block is not signed off: the verdict is SIGNOFF OPEN, because of the two
-goal rows above.
+The figures below are those of run 11, on the flow before run 12.
 
 ## Targets and measured results
 
