@@ -210,12 +210,14 @@ check-views-fault:
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
+# The goals are left to the whole run: the die area goal needs the routed
+# block, and with it unmeasured the goals check fails.
 bench:
-	$(SIGNOFF) run signoff/sve.toml --only lock,design,bench,goals
+	$(SIGNOFF) run signoff/sve.toml --only lock,design,bench
 
 # From the RTL freeze on, coverage runs with the mutants in CI
 mutants:
-	$(SIGNOFF) run signoff/sve.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/mutants
+	$(SIGNOFF) run signoff/sve.toml --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 early: place
 	$(SIGNOFF) run signoff/sve.toml --early $(RESULTS)/3_place.odb
@@ -268,7 +270,7 @@ NETLIST ?= $(ECO_RESULTS)/6_final.v
 # The own checks read the SPEF views, whose wire capacitance is scaled for
 # each corner as sign-off scales it
 
-.PHONY: scan-shift reset-xcheck stage-balance clock-report sram-hold
+.PHONY: scan-shift reset-xcheck stage-balance clock-report sram-hold port-slacks
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --work build/scan
@@ -287,6 +289,15 @@ clock-report:
 		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 		$(OPENROAD) -log $(FLOW_WORK)/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
 	done; exit $$status
+
+# Worst port slack of each interface, by mode and corner, for the integration
+# notes (a report, not a check)
+port-slacks:
+	status=0; for corner in slow fast; do for mode in func shift; do \
+		PORT_CORNER=$$corner PORT_MODE=$$mode PORT_ODB=$(ECO_RESULTS)/6_final.odb \
+		PORT_SPEF=$(VIEWS)/sve_$$corner.spef SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
+		$(OPENROAD) -log $(FLOW_WORK)/port_slacks_$${mode}_$$corner.log scripts/port_slacks.tcl || status=1; \
+	done; done; exit $$status
 
 # SRAM write-pin hold, read setup and clock lead (R9), one corner a session
 sram-hold:

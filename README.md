@@ -126,9 +126,11 @@ The test command, as CI runs it:
 
     .ci/run
 
-It runs `make ci`: the model tests, the testbench with coverage, mutants and
-goals, the flow through placement with the floorplan and scan check, and the
-early sign-off run on the placed database. Other targets:
+It runs `make ci`: the model tests, the testbench with coverage and mutants,
+the flow through placement with the floorplan and scan check, and the early
+sign-off run on the placed database. The goals are judged only by the whole
+run (`make signoff`), because the die area goal needs the routed block; CI
+prints the bench's cycle figures but does not judge them. Other targets:
 
 | Target | Result |
 |---|---|
