@@ -3,10 +3,10 @@
 # -----------------------------------------------------------------------------
 # Sourced by the project's own reports, which load one corner per session.
 # load_one_corner reads the cell and SRAM Liberty of CORNER (slow or fast),
-# the database ODB, the functional SDC with the tree built and propagated
-# clocks, and SPEF if it is given (else placement estimates).
+# the database ODB, the SDC of MODE (func unless given) with the tree built
+# and propagated clocks, and SPEF if it is given (else placement estimates).
 
-proc load_one_corner {corner odb spef} {
+proc load_one_corner {corner odb spef {mode func}} {
     switch $corner {
         slow { set pattern {slow_1p08V_125C} }
         fast { set pattern {fast_1p32V_m*C} }
@@ -24,7 +24,7 @@ proc load_one_corner {corner odb spef} {
     read_db $odb
 
     set ::clock_tree_built 1
-    uplevel #0 source constraints/sve_func.sdc
+    uplevel #0 source constraints/sve_$mode.sdc
     set_propagated_clock [all_clocks]
 
     if {$spef ne ""} {
