@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 
-.PHONY: all model cases synth floorplan place cts groute route final views bench mutants \
+.PHONY: all release model cases synth floorplan place cts groute route final views bench mutants \
 	eco early check-floorplan place-timing picture routed-picture power-sources ci signoff clean-flow FORCE
 
 all: place
@@ -253,14 +253,23 @@ ci: model mutants check-floorplan early
 # The project's own checks follow the sign-off run: scan shift through every
 # chain, the four-state reset check, the stage balance, the floorplan and the
 # views.
+# The port slack report for the integration notes follows them.
+# SIGNOFF_FLAGS takes --record for a recorded run. The command refuses
+# --record and --release in one run, so a release is judged afterwards, on the
+# same build, by make release.
 SIGNOFF_FLAGS ?=
 
 signoff: clean-flow
 	$(MAKE) eco views NUM_CORES=$(NUM_CORES)
 	status=0; $(SIGNOFF) run signoff/sve.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift reset-xcheck stage-balance clock-report sram-hold check-floorplan check-views \
-		NUM_CORES=$(NUM_CORES) || status=1; \
+		port-slacks NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status
+
+RELEASE_FLAGS ?=
+
+release:
+	$(SIGNOFF) run signoff/sve.toml --release $(RELEASE_FLAGS)
 
 # -----------------------------------------------------------------------------
 # The project's own checks on the final block
