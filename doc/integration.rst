@@ -13,9 +13,13 @@ number formats of the SVE Engine Specification, section 2, are the interface
 definition towards both neighbours, and the record latency that the refocus
 stage books its memory window from is given in its section 6.2.
 
-Every figure below comes from the routed block of run 11, the block after the
-ECO stage that the hand-off views are written from. Port slacks are timed on
-sign-off's database and extracted parasitics with 5% OCV.
+Every figure below comes from the routed block of run 13, the block after the
+ECO stage that the hand-off views are written from. Port slacks are from
+make port-slacks on that block, one corner a session, with the SPEF view of
+the corner and the mode's SDC with its 5% OCV derates. They agree with
+sign-off's worst port slacks of the same run within 0.1 ns (spec_ready setup
+1.325 ns here, 1.407 ns in sign-off; apb_prdata hold at the fast corner
+0.174 ns here, 0.171 ns in sign-off).
 
 
 1 Outline
@@ -45,7 +49,7 @@ only on TopMetal2.
 ======
 
 The 220 signal pins sit on the die edge, each 0.20 x 0.72 um, one interface
-to an edge. Their edges, layers and spans in run 11 are listed below.
+to an edge. Their edges, layers and spans in run 13 are listed below.
 
 ================================  ======  ======  =====  ==================================
 Pins                              Edge    Layer   Count  Span along the edge
@@ -67,10 +71,10 @@ layer and centre. The order can change whenever the block is rebuilt.
 ========
 
 The supply pins are the block's TopMetal1 straps, VDD and VSS, which run
-south to north over the core from y = 10.7 to 1,444.6 um. Each strap is 4 um
+south to north over the core from y = 11.12 to 1,444.18 um. Each strap is 4 um
 wide, and the straps of each net repeat every 75.6 um. The first VSS strap is
 centred at x = 28.98 um and the first VDD strap at x = 66.78 um, so the two
-nets alternate every 37.8 um. The block has 27 VDD and 28 VSS straps. Below
+nets alternate every 37.8 um. The block has 26 VDD and 27 VSS straps. Below
 them, Metal5 straps run west to east and Metal1 rails follow the rows.
 
 The chip must run its TopMetal2 supply straps west to east over the block and
@@ -83,18 +87,18 @@ analysed again with the block.
 The static IR drop limit is 2.5% on each rail (SVE Engine Specification,
 section 12.4), and the drops of the block and of the chip grid above it add.
 The block's share, from the crossings to the worst cell, is listed below
-(run 11, static, with ideal supplies at the feed points).
+(sign-off of run 13, static, with ideal supplies at the feed points).
 
-=====  ========  =======  ========================================
+=====  ========  =======  ==================================================
 Rail   Drop      Share    Worst instance
-=====  ========  =======  ========================================
-VSS    0.967 mV  0.081%   clkload102 at (2,002.06, 1,092.71) um
-VDD    0.694 mV  0.058%   hold20561 at (879.08, 582.44) um
-=====  ========  =======  ========================================
+=====  ========  =======  ==================================================
+VDD    1.14 mV   0.095%   clkbuf_leaf_159_corr_clk at (2,021.04, 575.07) um
+VSS    0.817 mV  0.068%   clkbuf_6_15_0_corr_clk at (723.12, 351.93) um
+=====  ========  =======  ==================================================
 
-The chip grid may therefore drop up to 2.42% on each rail down to the
-crossings. The block draws 50.8 mW in the testbench workload (run 11), of
-which 25.1 mW is in the clock tree.
+The chip grid may therefore drop up to 2.40% on each rail down to the
+crossings. The block draws 51.0 mW in the testbench workload at the typical
+corner (sign-off of run 13), of which 25.2 mW is in the clock tree.
 
 
 4 Clocks
@@ -108,35 +112,38 @@ in functional mode and 50 ns for both in scan shift.
 
 The chip's clock tree must balance the block's clock pins against the
 registers outside it. The insertion delay from each clock pin to the block's
-registers in run 11 is listed below, with the SRAMs left out.
+registers in run 13 is listed below, with the SRAMs left out (make
+clock-report).
 
 =========  ======  =========  ==========  =========  =========
 Clock      Corner  Min (ns)   Mean (ns)   Max (ns)   Skew (ns)
 =========  ======  =========  ==========  =========  =========
-clk_core   slow    2.421      2.603       2.788      0.367
-clk_core   fast    1.094      1.199       1.332      0.237
-pclk       slow    0.522      0.530       0.539      0.017
-pclk       fast    0.222      0.232       0.242      0.019
+clk_core   slow    2.385      2.653       2.791      0.406
+clk_core   fast    1.031      1.167       1.253      0.222
+pclk       slow    0.523      0.532       0.540      0.017
+pclk       fast    0.217      0.225       0.232      0.015
 =========  ======  =========  ==========  =========  =========
 
-These are late arrivals, with the late derate, on the flow's own extraction
-of the same block. The port budgets of
-section 5 are counted from sign-off's mean register arrival, midway between
-the early and late arrivals, which is 2.532 ns at the slow corner and
-1.117 ns at the fast corner for clk_core, and 0.516 ns and 0.217 ns for pclk
-(run 11). If the chip clocks a neighbour's registers earlier or later than
-that, the difference comes out of the budget of that interface.
+These are late arrivals, with the late derate, on the SPEF view of each
+corner. The port budgets of section 5 are counted from the register that
+sign-off's clock arrival helper takes as nearest the mean of its clock. Its
+late and early arrivals are 2.571 and 2.326 ns at the slow corner and 1.111
+and 1.005 ns at the fast corner for clk_core, and 0.528 and 0.478 ns, 0.223
+and 0.201 ns for pclk (run 13); the stand-alone SDC views carry them as the
+latencies of their virtual clocks. If the chip clocks a neighbour's
+registers earlier or later than that, the difference comes out of the
+budget of that interface.
 
 The five SRAM macros are clocked ahead of the registers, because their
 write inputs need long hold (SVE Engine Specification, section 11). The lead
-over the mean clk_core register arrival in run 11 is listed below. It is
+over the mean clk_core register arrival in run 13 is listed below. It is
 internal to the block and needs no action from the chip.
 
 ==================  ===============  ===============
 Macros              Slow lead (ns)   Fast lead (ns)
 ==================  ===============  ===============
-u_look0 to u_look3  0.505 to 0.532   0.233 to 0.246
-u_surf              0.657            0.310
+u_look0 to u_look3  0.535 to 0.555   0.231 to 0.241
+u_surf              0.677            0.309 to 0.310
 ==================  ===============  ===============
 
 
@@ -147,21 +154,21 @@ Each budget is the time that the chip may use outside the block, counted from
 the mean clock arrival of section 4, at both corners. The minimum delay
 outside is 0 ns in every mode, and every input is timed with an sg13g2_buf_4
 driver and every output with a 10 fF load. The budgets of the functional
-mode are listed below with the worst slack inside the block in run 11, setup
+mode are listed below with the worst slack inside the block in run 13, setup
 at the slow corner and hold at the fast corner.
 
 ===============================  ========  ===========  =========  ========
 Ports                            Clock     Budget, in   Setup      Hold
                                            and out      slack      slack
 ===============================  ========  ===========  =========  ========
-spec_valid, spec_sop, spec_data  clk_core  5.4 ns       1.087 ns   0.153 ns
-spec_ready                       clk_core  5.4 ns       0.525 ns   0.635 ns
-rec_ready                        clk_core  3.3 ns       0.601 ns   0.498 ns
-rec_valid, rec_data              clk_core  3.3 ns       2.620 ns   0.231 ns
-apb_* inputs                     pclk      10 ns        5.627 ns   0.203 ns
-apb_prdata, apb_pready,          pclk      10 ns        8.993 ns   0.171 ns
+spec_valid, spec_sop, spec_data  clk_core  5.4 ns       1.160 ns   0.214 ns
+spec_ready                       clk_core  5.4 ns       1.325 ns   0.448 ns
+rec_ready                        clk_core  3.3 ns       0.544 ns   0.429 ns
+rec_valid, rec_data              clk_core  3.3 ns       2.826 ns   0.280 ns
+apb_* inputs                     pclk      10 ns        5.718 ns   0.205 ns
+apb_prdata, apb_pready,          pclk      10 ns        8.950 ns   0.174 ns
 apb_pslverr
-scan_in, scan_out                both      2.50 ns or   3.615 ns   0.152 ns
+scan_in, scan_out                both      2.50 ns or   3.244 ns   0.170 ns
                                            6.0 ns
 ===============================  ========  ===========  =========  ========
 
@@ -170,8 +177,8 @@ chains 0 to 6 on clk_core and 6.0 ns for chain 7 on pclk. scan_en and
 scan_mode are held at 0 in functional mode and are not timed there. In scan
 shift every port has a budget of 15 ns (30% of the 50 ns period) in and out,
 with scan_en and scan_mode held at 1. The worst port slack in shift is
-30.57 ns setup at the slow corner and 0.152 ns hold at the fast corner
-(run 11).
+30.511 ns setup at the slow corner (rec_ready) and 0.170 ns hold at the
+fast corner (scan_in) (run 13).
 
 The reset pins have no budget. The path from each reset pin to its
 synchronizer, and in scan mode to every flop that it resets, is held to
@@ -213,7 +220,7 @@ and the tester holds both high while it shifts.
 
 The block has full scan with eight chains, stitched by location. No chain
 mixes clocks, and the SRAM macros are in no chain. The chains are listed
-below (run 11).
+below (run 13).
 
 =======  ===========  ============  ========  =====
 Chain    Scan in      Scan out      Clock     Flops
@@ -238,7 +245,7 @@ scan_en opens the three clock gates, and scan_mode takes both resets straight
 from their pins. Capture is timed under the shift constraints, at 50 ns, so
 the block has no at-speed capture. Chain 7 holds the pclk flops only, so the
 chip can join it to its own chains of the housekeeping clock. A shift
-simulation through all eight chains passed on the final netlist in run 11.
+simulation through all eight chains passed on the final netlist in run 13.
 
 
 8 Memory test pins
@@ -280,7 +287,7 @@ slow and fast RC are the kit's nominal extraction scaled by 1.12 and 0.88.
 ========
 
 The views are written by make views into build/views from the routed block
-of run 11. None of them is committed. They are listed below.
+of run 13. None of them is committed. They are listed below.
 
 ===============  ================================================================
 View             Content

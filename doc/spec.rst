@@ -439,9 +439,10 @@ gap between chips in the correlator must stay under 112 cycles.
 --------------------------
 
 The figures below were measured by the testbench on the RTL at 14 lag units
-(P = 4) in the sign-off of run 11, against the limits of section 6.2. The
-record latency was the same in every run that sent a chip into an idle
-engine.
+(P = 4) in the sign-off of run 13 (the same in run 11), against the limits of
+section 6.2, and again on the routed netlist by the gate-level simulation of
+the same run. The record latency was the same in every run that sent a chip
+into an idle engine.
 
 ==================================================  ========  ======
 Figure                                              Measured  Limit
@@ -696,17 +697,19 @@ clock tree builder placed, which the clock script bypasses. Hold that the
 lead leaves open on the write inputs is repaired at both corners.
 
 The margins of the routed block are listed below, with the lead of each macro
-at both corners (run 11, sign-off's RC scaling not applied).
+at both corners (run 13, make sram-hold on the SPEF views, whose wire
+capacitance is scaled for each corner as sign-off scales it). Write hold is
+the worst of the data, mask, address and control pins.
 
 =======  ==========  ==========  ==========  ==========  ===========  ===========
 Macro    Lead slow   Lead fast   Read setup  Read setup  Write hold   Write hold
          (ns)        (ns)        slow (ns)   fast (ns)   slow (ns)    fast (ns)
 =======  ==========  ==========  ==========  ==========  ===========  ===========
-u_look0  0.506       0.234       0.691       5.355       0.274        0.139
-u_look1  0.505       0.233       0.881       5.425       0.235        0.122
-u_look2  0.532       0.246       0.243       5.167       0.286        0.142
-u_look3  0.530       0.245       0.313       5.198       0.245        0.111
-u_surf   0.657       0.310       1.027       5.541       0.294        0.170
+u_look0  0.538       0.234       0.574       5.335       0.367        0.132
+u_look1  0.535       0.231       0.803       5.415       0.310        0.116
+u_look2  0.553       0.240       0.388       5.273       0.321        0.108
+u_look3  0.554       0.241       0.322       5.233       0.329        0.104
+u_surf   0.677       0.309       1.102       5.579       0.502        0.188
 =======  ==========  ==========  ==========  ==========  ===========  ===========
 
 

@@ -22,6 +22,9 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 09   rebalanced RTL, no ECO     sign-off       +0.302    0         +0.023     0          0 decks   746,134
 10   port buffers, ECO stage    sign-off       +0.225    0         +0.061     0          0 decks   746,134
 11   ECO with SRAM clock lead   sign-off       +0.198    0         +0.062     0          0 decks   746,134
+12   flow timed as sign-off     ECO stage      +0.322    0         +0.093     0          -         746,134
+13   clean build, release 1.0   sign-off       +0.322    0         +0.095     0          0 decks   746,134
+14   routed stage balance       routing        -         -         -          0          -         746,134
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
@@ -33,4 +36,7 @@ the DRC decks' count is in each run's record. Run 07 was judged by the
 stage-balance script at placement only, and run 08 by the project's own
 extraction at nominal RC, not by sign-off. From run 09 on the RTL is the
 frozen one (commit fb874ef); runs 10 and 11 are the flow with the ECO
-stage, and runs/signoff.csv holds the figures of run 11.
+stage. Run 12 was judged by the project's own checks on its own extraction
+with the corners' wire capacitance, not by sign-off, and run 14 by the
+stage-balance script on the routed database only. runs/signoff.csv holds
+the figures of run 13.

@@ -5,17 +5,17 @@ sve,bench_pixel_latency_cycles,36
 sve,bench_power_end_ns,445012
 sve,bench_power_start_ns,137825
 sve,bench_record_latency_cycles,12414
-sve,cell_area_um2,928991
+sve,cell_area_um2,916424
 sve,core_area_um2,2.88954e+06
 sve,die_area_um2,2.96506e+06
-sve,excepted_endpoints,1726
+sve,excepted_endpoints,1728
 sve,exceptions,10
-sve,hold_slack_ns,0.0617
+sve,hold_slack_ns,0.094752
 sve,max_delays_ns,8.333
 sve,period_ns,8.333
-sve,power_mw,50.8291
+sve,power_mw,51.0031
 sve,record_latency_spread_cycles,0
-sve,setup_slack_ns,0.198411
+sve,setup_slack_ns,0.322244
 sve,synth_cells,58965
-sve,timed_endpoints,24953
-sve,wire_length_um,2.33717e+06
+sve,timed_endpoints,24954
+sve,wire_length_um,2.33839e+06
