@@ -80,8 +80,20 @@ routed DEF and sign-off figures are identical, after its own --record run
    PASS  record       22 of 22 items passed
    SIGNOFF PASS sve: 31 passed; not applicable: frozen, rebuilt, levels
 
-make release on the build of commit 5e0dba6 had not ended when this record
-was written.
+make release on the build of commit 5e0dba6, the build of this record,
+then printed:
+
+.. code-block:: text
+
+   signoff run signoff/sve.toml --release -j 12
+   PASS  lock         2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 466 s
+   PASS  faults       7 of 7 items passed, 225 s
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS sve: 31 passed; not applicable: frozen, rebuilt, levels
+
+CI (.ci/run with an empty home folder, 3 threads) passed on the commit that
+first carried this record.
 
 
 3 The flow, stage by stage

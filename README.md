@@ -24,12 +24,9 @@ judged it with `signoff run --record` and ran the project's own checks, and
 
 The sign-off run of that build printed `SIGNOFF PASS sve: 30 passed; not
 applicable: frozen, rebuilt, levels, record`, with the lock judged, and the
-project's own checks all passed on the same block. The release bars were
-judged first on the identical build of commit 3086cb9 (same routed DEF byte
-for byte, same sign-off figures): `SIGNOFF PASS sve: 31 passed; not
-applicable: frozen, rebuilt, levels`. At this commit the release run on the
-build of 5e0dba6 itself has not ended; run 13 says which release line
-stands.
+project's own checks all passed on the same block. `make release` on the
+same build printed `SIGNOFF PASS sve: 31 passed; not applicable: frozen,
+rebuilt, levels`. The block is signed off.
 
 The three exit criteria of the requirements hold on that build:
 
@@ -162,8 +159,7 @@ build folder:
 The first builds the block, the ECO stage and the views, runs the whole
 sign-off with --record, then the project's own checks and the port slack
 report; the second judges the same build at the release bars. The views in
-build/views come from that build. At this commit the release verdict stands from the identical build of
-commit 3086cb9 (SIGNOFF PASS, 31 passed).
+build/views come from that build. Both printed SIGNOFF PASS (run 13, section 2).
 
 ## Tools
 
