@@ -792,18 +792,51 @@ beside the APB pins.
 12.3 Pins
 ---------
 
-Each interface has one die edge, as listed below. Pins on the west and east
-edges are in Metal3, pins on the north and south edges in Metal2.
+Each interface has one die edge, and every signal pin has a fixed place that
+is computed from the floorplan, so that a rebuilt block keeps its pins where
+the chip routes to them. Pins on the west and east edges are in Metal3, pins
+on the north and south edges in Metal2. Each pin is a 0.20 x 0.72 um
+rectangle that abuts the die edge and is centred on a routing track of its
+layer (every 0.42 um from y = 0 on Metal3, every 0.48 um from x = 0 on
+Metal2).
 
-========================================  ======  ==================================  =====
-Pins                                      Edge    Place                               Count
-========================================  ======  ==================================  =====
-spec_valid, spec_ready, spec_sop,         west    centred at mid-height               35
-spec_data
-rec_valid, rec_ready, rec_data            east    below u_surf and its keep-out       82
-pclk, presetn, apb_*                      north   east of u_look3                     83
-clk_core, rst_core_n, scan_*              south   east of u_look1                     20
-========================================  ======  ==================================  =====
+Pins stand on every second track, 0.84 um apart on Metal3 and 0.96 um apart
+on Metal2. A Via2 pad is 0.29 um wide across a Metal3 track, which leaves
+0.175 um to a wire on the next track against a spacing rule of 0.21 um, so a
+pitch of one track would not let the chip or the block drop a via on
+neighbouring pins side by side. Each bus is contiguous and in index order,
+with bit 0 at the south or west end, and its control signals stand beside
+it. The groups of one interface are parted by three empty places. The order
+of the groups and the span of each edge are listed below.
+
+=====  ======  ==================================================  ====  ======  ========================
+Edge   Layer   Groups, from the south or west end                  Pins  Places  Span (um)
+=====  ======  ==================================================  ====  ======  ========================
+west   Metal3  spec_valid, spec_sop, spec_ready; spec_data         35    38      y = 712.32 to 743.40
+east   Metal3  rec_valid, rec_ready; rec_data                      82    85      y = 506.94 to 577.50
+north  Metal2  apb_paddr; apb_pwdata; apb_prdata; apb_psel,        83    92      x = 1,839.36 to 1,926.72
+               apb_penable, apb_pwrite, apb_pready, apb_pslverr,
+               presetn, pclk
+south  Metal2  clk_core, rst_core_n; scan_en, scan_mode; scan_in;  20    29      x = 1,436.64 to 1,463.52
+               scan_out
+=====  ======  ==================================================  ====  ======  ========================
+
+The spans follow the units that the pins serve. The spectrum pins are
+centred at the core's mid-height (y = 727.65 um), beside the look former at
+the west end of the middle band, and the first place is the first track at
+or above 727.65 - 37 x 0.84 / 2 um. The record pins end on the last track at
+or below the south edge of u_surf's keep-out (617.765 - 40 = 577.765 um), so
+that they face the record register in the east strip below the macro. The
+APB pins end on the last track at or below 100 um west of the east core edge
+(1,927.04 um), over the APB slave in the north-east corner. The clock,
+reset and scan pins start on the first track at or beyond 50 um east of
+u_look1 (1,386.06 + 50 = 1,436.06 um), which keeps clk_core where the clock
+tree was built from in release 1.0.
+
+Every place lies outside the core, 10.08 um or more from the standard-cell
+rows, the keep-outs and the Metal5 straps. The TopMetal1 straps start
+11.12 um inside the south and north die edges and 27 um inside the west and
+east edges. No pin therefore lies under a keep-out or a strap.
 
 12.4 Routing and power grid
 ---------------------------
