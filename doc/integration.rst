@@ -49,23 +49,39 @@ only on TopMetal2.
 ======
 
 The 220 signal pins sit on the die edge, each 0.20 x 0.72 um, one interface
-to an edge. Their edges, layers and spans in run 13 are listed below.
+to an edge, at the fixed places of the pin plan (SVE Engine Specification,
+section 12.3). Each pin is centred on a routing track of its layer, and the
+pins stand two tracks apart, 0.84 um on Metal3 and 0.96 um on Metal2. Each
+bus is contiguous and in index order, with bit 0 at the south or west end,
+and three empty places part the groups of one interface. The pin centres
+are listed below, along the edge (y on the west and east edges, x on the
+north and south edges).
 
-================================  ======  ======  =====  ==================================
-Pins                              Edge    Layer   Count  Span along the edge
-================================  ======  ======  =====  ==================================
-spec_valid, spec_ready,           west    Metal3  35     y = 727.02 to 847.14 um
-spec_sop, spec_data
-rec_valid, rec_ready, rec_data    east    Metal3  82     y = 509.46 to 577.50 um
-pclk, presetn, apb_*              north   Metal2  83     x = 1,427.04 to 2,016.48 um
-clk_core, rst_core_n, scan_*      south   Metal2  20     x = 1,427.04 to 1,947.36 um
-================================  ======  ======  =====  ==================================
+===============================  ======  ======  =====  ==========  ==========
+Pins, in order                   Edge    Layer   Count  First (um)  Last (um)
+===============================  ======  ======  =====  ==========  ==========
+spec_valid, spec_sop,            west    Metal3  3      712.32      714.00
+spec_ready
+spec_data[0] to [31]             west    Metal3  32     717.36      743.40
+rec_valid, rec_ready             east    Metal3  2      506.94      507.78
+rec_data[0] to [79]              east    Metal3  80     511.14      577.50
+apb_paddr[0] to [11]             north   Metal2  12     1,839.36    1,849.92
+apb_pwdata[0] to [31]            north   Metal2  32     1,853.76    1,883.52
+apb_prdata[0] to [31]            north   Metal2  32     1,887.36    1,917.12
+apb_psel, apb_penable,           north   Metal2  7      1,920.96    1,926.72
+apb_pwrite, apb_pready,
+apb_pslverr, presetn, pclk
+clk_core, rst_core_n             south   Metal2  2      1,436.64    1,437.60
+scan_en, scan_mode               south   Metal2  2      1,441.44    1,442.40
+scan_in[0] to [7]                south   Metal2  8      1,446.24    1,452.96
+scan_out[0] to [7]               south   Metal2  8      1,456.80    1,463.52
+===============================  ======  ======  =====  ==========  ==========
 
-The pin placer orders the pins within each span by wire length, so the bits
-of a bus are not in index order. The chip must take the order and positions
-from the pin order view (section 10), which lists every pin with its edge,
-layer and centre. The order can change whenever the block is rebuilt.
-
+The plan is part of the interface. The pin order view and the LEF of this
+release are committed (views/sve_pins.csv and views/sve.lef), and sign-off
+fails any rebuild whose pin order or abstract differs from them, so a new
+drop of the block moves no pin unless the plan is changed and both files
+with it.
 
 3 Supply
 ========
