@@ -63,8 +63,8 @@ Pins, in order                   Edge    Layer   Count  First (um)  Last (um)
 spec_valid, spec_sop,            west    Metal3  3      712.32      714.00
 spec_ready
 spec_data[0] to [31]             west    Metal3  32     717.36      743.40
-rec_valid, rec_ready             east    Metal3  2      506.94      507.78
-rec_data[0] to [79]              east    Metal3  80     511.14      577.50
+rec_valid, rec_ready             east    Metal3  2      692.58      693.42
+rec_data[0] to [79]              east    Metal3  80     696.78      763.14
 apb_paddr[0] to [11]             north   Metal2  12     1,839.36    1,849.92
 apb_pwdata[0] to [31]            north   Metal2  32     1,853.76    1,883.52
 apb_prdata[0] to [31]            north   Metal2  32     1,887.36    1,917.12
@@ -76,6 +76,15 @@ scan_en, scan_mode               south   Metal2  2      1,441.44    1,442.40
 scan_in[0] to [7]                south   Metal2  8      1,446.24    1,452.96
 scan_out[0] to [7]               south   Metal2  8      1,456.80    1,463.52
 ===============================  ======  ======  =====  ==========  ==========
+
+The pins lie on the block's own track grid, Metal2 every 0.48 um in x and
+Metal3 every 0.42 um in y from the block's origin, which is also the
+flow's grid for both layers. The chip must place the block with its origin
+on that grid, in R0 or MX. The die height is a whole number of Metal3
+tracks (3,465), so a mirror about the x axis keeps every pin on a track,
+but the die width is not a whole number of Metal2 tracks, so a mirror about
+the y axis would put the north and south pins 0.18 um off their tracks. The
+LEF therefore declares SYMMETRY X only.
 
 The plan is part of the interface. The pin order view and the LEF of this
 release are committed (views/sve_pins.csv and views/sve.lef), and sign-off

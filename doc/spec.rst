@@ -801,19 +801,20 @@ layer (every 0.42 um from y = 0 on Metal3, every 0.48 um from x = 0 on
 Metal2).
 
 Pins stand on every second track, 0.84 um apart on Metal3 and 0.96 um apart
-on Metal2. A Via2 pad is 0.29 um wide across a Metal3 track, which leaves
-0.175 um to a wire on the next track against a spacing rule of 0.21 um, so a
-pitch of one track would not let the chip or the block drop a via on
-neighbouring pins side by side. Each bus is contiguous and in index order,
-with bit 0 at the south or west end, and its control signals stand beside
-it. The groups of one interface are parted by three empty places. The order
+on Metal2. On adjacent tracks only the narrow Via2 pad (0.20 um across the
+track) would fit on neighbouring pins, because the pad turned across the
+track is 0.29 um wide and leaves 0.175 um to the next wire, against a
+spacing rule of 0.21 um. The free track between pins lets the chip and the
+block each land any via on every pin. Each bus is contiguous and in index
+order, with bit 0 at the south or west end, and its control signals stand
+beside it. The groups of one interface are parted by three empty places. The order
 of the groups and the span of each edge are listed below.
 
 =====  ======  ==================================================  ====  ======  ========================
 Edge   Layer   Groups, from the south or west end                  Pins  Places  Span (um)
 =====  ======  ==================================================  ====  ======  ========================
 west   Metal3  spec_valid, spec_sop, spec_ready; spec_data         35    38      y = 712.32 to 743.40
-east   Metal3  rec_valid, rec_ready; rec_data                      82    85      y = 506.94 to 577.50
+east   Metal3  rec_valid, rec_ready; rec_data                      82    85      y = 692.58 to 763.14
 north  Metal2  apb_paddr; apb_pwdata; apb_prdata; apb_psel,        83    92      x = 1,839.36 to 1,926.72
                apb_penable, apb_pwrite, apb_pready, apb_pslverr,
                presetn, pclk
@@ -824,14 +825,16 @@ south  Metal2  clk_core, rst_core_n; scan_en, scan_mode; scan_in;  20    29     
 The spans follow the units that the pins serve. The spectrum pins are
 centred at the core's mid-height (y = 727.65 um), beside the look former at
 the west end of the middle band, and the first place is the first track at
-or above 727.65 - 37 x 0.84 / 2 um. The record pins end on the last track at
-or below the south edge of u_surf's keep-out (617.765 - 40 = 577.765 um), so
-that they face the record register in the east strip below the macro. The
-APB pins end on the last track at or below 100 um west of the east core edge
-(1,927.04 um), over the APB slave in the north-east corner. The clock,
-reset and scan pins start on the first track at or beyond 50 um east of
-u_look1 (1,386.06 + 50 = 1,436.06 um), which keeps clk_core where the clock
-tree was built from in release 1.0.
+or above 727.65 - 37 x 0.84 / 2 um. The record pins are centred in the same
+way on u_surf's mid-height, which is also the core's, beside the record
+register in the east strip. The APB pins end on the last track at or below
+100 um west of the east core edge (1,927.04 um), over the APB slave in the
+north-east corner. The clock, reset and scan pins start on the first track
+at or beyond 50 um east of u_look1, whose east edge lies at 1,386.37 um,
+which keeps clk_core at x = 1,436.64 um, where the clock tree was built from
+in release 1.0. The scan buses stay whole on the south edge, so chain 7,
+whose flops are in the north-east corner, has long wires to its ports. Its
+paths are timed in shift mode at 50 ns.
 
 Every place lies outside the core, 10.08 um or more from the standard-cell
 rows, the keep-outs and the Metal5 straps. The TopMetal1 straps start

@@ -111,12 +111,12 @@ set first [on_track [expr {($core_bottom + $core_top - $span) / 2.0}] $track_y c
 set count [place_edge west Metal3 $first $pitch_y $west]
 
 # -----------------------------------------------------------------------------
-# East edge: record port, ending below the keep-out of u_surf
+# East edge: record port, centred beside u_surf
 # -----------------------------------------------------------------------------
-set surf_halo 40.0
 set east [plan_places {{rec_valid rec_ready} {rec_data}}]
-set last [on_track [expr {[lindex [macro_box {^u_surf[./]}] 1] - $surf_halo}] $track_y floor]
-set first [expr {$last - ([llength $east] - 1) * $pitch_y}]
+set span [expr {([llength $east] - 1) * $pitch_y}]
+lassign [macro_box {^u_surf[./]}] surf_left surf_bottom surf_right surf_top
+set first [on_track [expr {($surf_bottom + $surf_top - $span) / 2.0}] $track_y ceil]
 incr count [place_edge east Metal3 $first $pitch_y $east]
 
 # -----------------------------------------------------------------------------

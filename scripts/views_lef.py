@@ -76,7 +76,7 @@ lines = [
     f"  FOREIGN {block.getName()} 0 0 ;",
     "  ORIGIN 0 0 ;",
     f"  SIZE {um(die.dx())} BY {um(die.dy())} ;",
-    "  SYMMETRY X Y ;",
+    "  SYMMETRY X ;",
 ]
 
 failures = []
