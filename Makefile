@@ -146,10 +146,11 @@ FINAL_ODB  = $(ECO_RESULTS)/6_final.odb
 
 .PHONY: check-views check-views-fault
 
-# Each corner's SPEF comes first, then the standalone SDC of each mode at that
-# corner, then the Liberty model from the corner's SPEF and functional SDC.
-# Every corner and mode is timed in a session of its own, because with several
-# corners loaded the fast view takes the slow clock-to-output.
+# Each corner's SPEF comes first, then for each mode at that corner the
+# standalone SDC and the late and early Liberty models from the corner's SPEF
+# and that SDC. The functional models keep the names sve_slow.lib and
+# sve_fast.lib. Every corner and mode is timed in a session of its own, because
+# with several corners loaded the fast view takes the slow clock-to-output.
 views: $(STAMPS)/eco.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -165,10 +166,12 @@ views: $(STAMPS)/eco.done
 			SDC_MODE=$$mode SDC_CORNER=$$corner SDC_ODB=$(FINAL_ODB) SDC_SPEF=$(VIEWS)/sve_$$corner.spef \
 			SDC_OUT=$(VIEWS)/sve_$${mode}_$$corner.sdc SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 				$(OPENROAD) -log $(VIEWS_WORK)/sdc_$${mode}_$$corner.log scripts/views_sdc.tcl || exit 1; \
+			if [ $$mode = func ]; then model=sve_$$corner; else model=sve_$${mode}_$$corner; fi; \
+			LIB_MODE=$$mode LIB_CORNER=$$corner LIB_ODB=$(FINAL_ODB) LIB_SPEF=$(VIEWS)/sve_$$corner.spef \
+			LIB_SDC=$(VIEWS)/sve_$${mode}_$$corner.sdc LIB_WORK=$(VIEWS_WORK) \
+			LIB_OUT=$(VIEWS)/$$model.lib LIB_EARLY_OUT=$(VIEWS)/$${model}_early.lib \
+				$(OPENROAD) -log $(VIEWS_WORK)/liberty_$${mode}_$$corner.log scripts/views_liberty.tcl || exit 1; \
 		done; \
-		LIB_CORNER=$$corner LIB_ODB=$(FINAL_ODB) LIB_SPEF=$(VIEWS)/sve_$$corner.spef \
-		LIB_SDC=$(VIEWS)/sve_func_$$corner.sdc LIB_WORK=$(VIEWS_WORK) LIB_OUT=$(VIEWS)/sve_$$corner.lib \
-			$(OPENROAD) -log $(VIEWS_WORK)/liberty_$$corner.log scripts/views_liberty.tcl || exit 1; \
 	done
 	PIN_ODB=$(FINAL_ODB) PIN_CSV=$(VIEWS)/sve_pins.csv \
 		$(OPENROAD) -log $(VIEWS_WORK)/pin_order.log scripts/pin_order.tcl

@@ -1,13 +1,17 @@
 # -----------------------------------------------------------------------------
-# views_liberty.tcl  Liberty timing model of one corner
+# views_liberty.tcl  Late and early Liberty models of one mode and corner
 # -----------------------------------------------------------------------------
-# Run from the repository root with LIB_CORNER (slow or fast), LIB_ODB,
-# LIB_SPEF, LIB_SDC (the standalone functional SDC of that corner), LIB_WORK
-# and LIB_OUT.
+# Run from the repository root with LIB_MODE (func or shift), LIB_CORNER (slow
+# or fast), LIB_ODB, LIB_SPEF, LIB_SDC (the standalone SDC of that mode and
+# corner), LIB_WORK, LIB_OUT (the late model) and LIB_EARLY_OUT.
 
 source scripts/views_corner.tcl
 
+set mode   $::env(LIB_MODE)
 set corner $::env(LIB_CORNER)
+if {$mode ni {func shift}} {
+    error "views_liberty.tcl: unknown mode $mode"
+}
 
 # -----------------------------------------------------------------------------
 # Model constraints
@@ -15,22 +19,29 @@ set corner $::env(LIB_CORNER)
 # write_timing_model counts the driving cell of the clock port into every arc,
 # so the model is written from a copy of the SDC without set_driving_cell.
 # Port delays, loads and derates are set aside by the command itself.
+# The shift model also leaves scan_en free, because scan_en switches between
+# shift and capture at the tester's rate and needs setup and hold arcs. That
+# model then covers shift and capture at the shift period.
 set in [open $::env(LIB_SDC)]
 set kept {}
 set dropped 0
 foreach line [split [read $in] \n] {
-    if {[regexp {^\s*set_driving_cell\M} $line]} {
+    if {[regexp {^\s*set_driving_cell\M} $line]
+        || ($mode eq "shift" && [regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports scan_en\]} $line])} {
         incr dropped
         continue
     }
     lappend kept $line
 }
 close $in
-set model_sdc [file join $::env(LIB_WORK) sve_model_$corner.sdc]
+if {$dropped != [expr {$mode eq "shift" ? 2 : 1}]} {
+    error "views_liberty.tcl: $dropped line(s) left out of $::env(LIB_SDC)"
+}
+set model_sdc [file join $::env(LIB_WORK) sve_model_${mode}_$corner.sdc]
 set out [open $model_sdc w]
 puts $out [join $kept \n]
 close $out
-puts "views_liberty.tcl: $dropped set_driving_cell line(s) left out of $model_sdc"
+puts "views_liberty.tcl: $dropped line(s) left out of $model_sdc"
 
 load_views_corner $corner $::env(LIB_ODB) $::env(LIB_SPEF) [list source $model_sdc]
 set_propagated_clock [get_clocks {clk_core pclk}]
@@ -38,7 +49,8 @@ set_propagated_clock [get_clocks {clk_core pclk}]
 # -----------------------------------------------------------------------------
 # Model
 # -----------------------------------------------------------------------------
-write_timing_model -scene $corner -library_name sve_top_$corner -cell_name sve_top $::env(LIB_OUT)
+set library [expr {$mode eq "func" ? "sve_top_$corner" : "sve_top_shift_$corner"}]
+write_timing_model -scene $corner -library_name $library -cell_name sve_top $::env(LIB_OUT)
 
 # -----------------------------------------------------------------------------
 # Clock-to-output tables
@@ -46,77 +58,86 @@ write_timing_model -scene $corner -library_name sve_top_$corner -cell_name sve_t
 # write_timing_model adds the driver's delay at each load to the arrival with
 # no load, less the driver's delay at the port's own wire, which leaves the
 # wire out and reads up to 50 ps fast at the slow corner. Each table is timed
-# again at its loads instead, without derates as in the model. The SPEF is read
-# again after every set_load, which is otherwise timed wrongly.
+# again at its loads instead. The SPEF is read again after every set_load,
+# which is otherwise timed wrongly.
 set in [open $::env(LIB_OUT)]
 set text [read $in]
 close $in
 
 # Each table carries its own load index, which follows the size of the
 # port's driver, so every table is timed at the loads of its own index.
+set lines [split $text \n]
 set indices [dict create]
+set value_lines [dict create]
 set pin ""
+set clock ""
 set table ""
-foreach line [split $text \n] {
+set number 0
+foreach line $lines {
+    regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> clock
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set table ""
-    } elseif {[regexp {^\s*cell_(rise|fall)\(template_1\)} $line -> edge]} {
-        set table $edge
+    } elseif {[regexp {^\s*cell_(rise|fall)\(template_\w+\)} $line -> edge]} {
+        set table "$pin $clock $edge"
     } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
-        dict set indices "$pin $table" [split [string map {" " ""} $index] ,]
+        dict set indices $table [split [string map {" " ""} $index] ,]
+    } elseif {$table ne "" && [regexp {^\s*values\(} $line]} {
+        dict set value_lines $number $table
         set table ""
     }
+    incr number
 }
-if {[dict size $indices] == 0} {
-    error "views_liberty.tcl: no clock-to-output table in $::env(LIB_OUT)"
+if {[dict size $indices] == 0 || [dict size $value_lines] != [dict size $indices]} {
+    error "views_liberty.tcl: [dict size $indices] indices and [dict size $value_lines] clock-to-output tables in $::env(LIB_OUT)"
 }
 set loads [lsort -unique -real [concat {*}[dict values $indices]]]
 
-unset_timing_derate
+# The late tables take the latest arrival from the table's clock without
+# derates, as the constraint arcs. The early tables take the earliest arrival
+# under the SDC's early derate, because the chip times hold against them and
+# the block's own hold was signed off with that derate.
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -late 1.0 -net_delay
 set arrivals [dict create]
 foreach load $loads {
     set_load $load [all_outputs]
     read_spef -corner $corner $::env(LIB_SPEF)
-    foreach port [all_outputs] {
-        foreach edge {rise fall} {
-            set path [lindex [find_timing_paths -path_delay max -${edge}_to $port -group_path_count 1] 0]
+    foreach key [dict keys $indices] {
+        lassign $key name clock edge
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths -path_delay $delay -from [get_clocks $clock] \
+                -${edge}_to [get_ports $name] -group_path_count 1] 0]
             if {$path ne ""} {
                 set arrival [get_property [lindex [get_property $path points] end] arrival]
-                dict set arrivals "[get_full_name $port] $edge" $load [format %.5f $arrival]
+                dict set arrivals $delay $key $load [format %.5f $arrival]
             }
         }
     }
 }
 
-set lines {}
-set pin ""
-set table ""
-set rewritten 0
-foreach line [split $text \n] {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-        set table ""
-    } elseif {[regexp {^\s*cell_(rise|fall)\(template_1\)} $line -> edge]} {
-        set table $edge
-    } elseif {$table ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
-        set key "$pin $table"
-        if {![dict exists $arrivals $key] || ![dict exists $indices $key]} {
-            error "views_liberty.tcl: $pin has a $table table but no timed path"
+proc timed_tables {delay} {
+    set lines $::lines
+    dict for {number key} $::value_lines {
+        if {![dict exists $::arrivals $delay $key]} {
+            error "views_liberty.tcl: no $delay path for the table of $key"
         }
         set values {}
-        foreach load [dict get $indices $key] {
-            lappend values [dict get $arrivals $key $load]
+        foreach load [dict get $::indices $key] {
+            lappend values [dict get $::arrivals $delay $key $load]
         }
-        set line "${indent}values(\"[join $values ,]\");"
-        set table ""
-        incr rewritten
+        regexp {^\s*} [lindex $lines $number] indent
+        lset lines $number "${indent}values(\"[join $values ,]\");"
     }
-    lappend lines $line
+    puts "views_liberty.tcl: [dict size $::value_lines] $delay clock-to-output tables timed at [llength $::loads] loads"
+    return [join $lines \n]
 }
-if {$rewritten != [dict size $arrivals]} {
-    error "views_liberty.tcl: $rewritten tables rewritten for [dict size $arrivals] timed outputs"
+
+set late  [timed_tables max]
+set early [timed_tables min]
+set early_library ${library}_early
+if {[regsub "^library \\($library\\)" $early "library ($early_library)" early] != 1} {
+    error "views_liberty.tcl: library $library not found in $::env(LIB_OUT)"
 }
-set text [join $lines \n]
-puts "views_liberty.tcl: $rewritten clock-to-output tables timed at [llength $loads] loads"
 
 # -----------------------------------------------------------------------------
 # Supply pins
@@ -127,18 +148,20 @@ puts "views_liberty.tcl: $rewritten clock-to-output tables timed at [llength $lo
 if {![regexp {nom_voltage\s*:\s*([0-9.]+);} $text -> volts]} {
     error "views_liberty.tcl: no nom_voltage in $::env(LIB_OUT)"
 }
-foreach {supply type} {VDD primary_power VSS primary_ground} {
-    set pattern "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
-    set replacement "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }"
-    if {[regsub $pattern $text $replacement text] != 1} {
-        error "views_liberty.tcl: $supply is not a plain input pin in $::env(LIB_OUT)"
+foreach {model path} [list $late $::env(LIB_OUT) $early $::env(LIB_EARLY_OUT)] {
+    foreach {supply type} {VDD primary_power VSS primary_ground} {
+        set pattern "pin\\(\"$supply\"\\) \\{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\\}"
+        set replacement "pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : $type;\n    }"
+        if {[regsub $pattern $model $replacement model] != 1} {
+            error "views_liberty.tcl: $supply is not a plain input pin in $path"
+        }
     }
+    set voltage_map "  voltage_map ( VDD, $volts );\n  voltage_map ( VSS, 0.0 );\n"
+    if {[regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $model "\\1$voltage_map" model] != 1} {
+        error "views_liberty.tcl: nom_voltage not found once in $path"
+    }
+    set out [open $path w]
+    puts -nonewline $out $model
+    close $out
 }
-set voltage_map "  voltage_map ( VDD, $volts );\n  voltage_map ( VSS, 0.0 );\n"
-if {[regsub {(\n\s*nom_voltage\s*:[^\n]*\n)} $text "\\1$voltage_map" text] != 1} {
-    error "views_liberty.tcl: nom_voltage not found once in $::env(LIB_OUT)"
-}
-set out [open $::env(LIB_OUT) w]
-puts -nonewline $out $text
-close $out
-puts "views_liberty.tcl: $corner model written, supplies as pg_pin at $volts V"
+puts "views_liberty.tcl: $mode $corner models $library and $early_library written, supplies as pg_pin at $volts V"
