@@ -179,23 +179,27 @@ views: $(STAMPS)/eco.done
 	cp model/sve_model.py model/test_model.py model/write_cases.py $(VIEWS)/model/
 	cp -r tests/cases $(VIEWS)/tests/
 
-# The ports of every view against the block, and each Liberty model's arcs
-# against the block's own timing at its corner
+# The ports of every view against the block, the scan arcs of the shift
+# models, and each Liberty model's arcs against the block's own timing in its
+# mode and corner
 check-views:
-	rm -f $(VIEWS_WORK)/check_timing_slow.csv $(VIEWS_WORK)/check_timing_fast.csv
+	rm -f $(VIEWS_WORK)/check_timing_*.csv
 	mkdir -p $(VIEWS_WORK)
-	status=0; for corner in slow fast; do \
-		CHECK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(VIEWS)/sve_$$corner.spef \
-		CHECK_OUT=$(VIEWS_WORK)/check_timing_$$corner.csv \
-			$(OPENROAD) -log $(VIEWS_WORK)/check_timing_$$corner.log scripts/check_views_timing.tcl || status=1; \
-	done; \
+	status=0; for corner in slow fast; do for mode in func shift; do \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(VIEWS)/sve_$$corner.spef \
+		CHECK_OUT=$(VIEWS_WORK)/check_timing_$${mode}_$$corner.csv \
+			$(OPENROAD) -log $(VIEWS_WORK)/check_timing_$${mode}_$$corner.log scripts/check_views_timing.tcl \
+			|| status=1; \
+	done; done; \
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --def $(ECO_RESULTS)/6_final.def \
 		--timing $(VIEWS_WORK) || status=1; \
 	exit $$status
 
 # The view check on copies of the views with a known fault: one LEF pin left
-# out, and one Liberty arc scaled. Each copy must fail the check.
-VIEW_FAULTS = lef-pin liberty-arc
+# out, one Liberty arc scaled, the late clock-to-output tables in an early
+# model, and one scan_in setup arc left out of a shift model. Each copy must
+# fail the check.
+VIEW_FAULTS = lef-pin liberty-arc early-as-late scan-in-arc
 
 check-views-fault:
 	for fault in $(VIEW_FAULTS); do \

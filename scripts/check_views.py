@@ -11,6 +11,8 @@ import sys
 from pathlib import Path
 
 CORNERS = ["slow", "fast"]
+MODES = ["func", "shift"]
+DELAYS = ["late", "early"]
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 OBSTRUCTED = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
@@ -22,6 +24,16 @@ CENTRE_TOLERANCE_UM = 0.005
 # clock-to-output tables are read at the check's 10 fF by linear interpolation
 # between 1 and 23.4 fF, which reads up to 6 ps fast at the slow corner.
 MARGIN_TOLERANCE_NS = 0.010
+
+# An early table may exceed its late one only by the rounding of the tables
+EARLY_TOLERANCE_NS = 0.0001
+
+# Chains 0 to 6 shift on clk_core and chain 7 on pclk. scan_mode is static in
+# every view and has no arcs.
+SCAN_CHAINS = 8
+PCLK_CHAIN = 7
+SCAN_ENABLE = "scan_en"
+STATIC_PINS = ["scan_mode"]
 
 failures = []
 
@@ -82,6 +94,16 @@ def read_lef(path):
     obstructed = re.findall(r"LAYER (\S+) ;", obstruction.group(1)) if obstruction else []
     return {"size": (float(size.group(1)), float(size.group(2))) if size else None,
             "pins": pins, "obstructed": obstructed}
+
+
+def liberty_file(mode, corner, delay):
+    prefix = "sve" if mode == "func" else f"sve_{mode}"
+    suffix = "_early" if delay == "early" else ""
+    return f"{prefix}_{corner}{suffix}.lib"
+
+
+def liberty_views():
+    return [(mode, corner, delay) for mode in MODES for corner in CORNERS for delay in DELAYS]
 
 
 def liberty_groups(text):
@@ -227,9 +249,9 @@ def compare_ports(views):
         "netlist with power pins": views["netlist_power"],
         "pin order": {name: signals.get(name, "") for name in views["pin_order"]},
     }
-    for corner in CORNERS:
-        lists[f"Liberty {corner}"] = {name: pin["direction"] for name, pin in
-                                      views[f"lib_{corner}"]["pins"].items() if pin["direction"] != "supply"}
+    for view in liberty_views():
+        lists[f"Liberty {liberty_file(*view)}"] = {name: pin["direction"] for name, pin in
+                                                  views[view]["pins"].items() if pin["direction"] != "supply"}
     lists["netlist"] = views["netlist"]
 
     for label, ports in lists.items():
@@ -244,18 +266,17 @@ def compare_ports(views):
               + (f", direction differs on {wrong[:5]}" if wrong else ""))
 
     block_widths = widths(signals)
-    for corner in CORNERS:
-        buses = views[f"lib_{corner}"]["buses"]
+    for view in liberty_views():
+        buses = views[view]["buses"]
         wrong = sorted(name for name, width in buses.items() if block_widths.get(name) != width)
         unlisted = sorted(name for name, width in block_widths.items() if width > 1 and name not in buses)
         check(not wrong and not unlisted,
-              f"Liberty {corner}: {len(buses)} buses with the block's widths"
+              f"Liberty {liberty_file(*view)}: {len(buses)} buses with the block's widths"
               + (f", width differs on {wrong}" if wrong else "")
               + (f", no bus for {unlisted}" if unlisted else ""))
-    for corner in CORNERS:
-        supplies = sorted(name for name, pin in views[f"lib_{corner}"]["pins"].items()
-                          if pin["direction"] == "supply")
-        check(supplies == sorted(SUPPLIES), f"Liberty {corner}: supplies {supplies} as pg_pin")
+    for view in liberty_views():
+        supplies = sorted(name for name, pin in views[view]["pins"].items() if pin["direction"] == "supply")
+        check(supplies == sorted(SUPPLIES), f"Liberty {liberty_file(*view)}: supplies {supplies} as pg_pin")
 
 
 # -----------------------------------------------------------------------------
@@ -303,16 +324,21 @@ ARC_OF = {
     "setup": ("setup_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}),
     "hold": ("hold_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}),
     "clock_to_output": ("rising_edge", {"rise": "cell_rise", "fall": "cell_fall"}),
+    "clock_to_output_early": ("rising_edge", {"rise": "cell_rise", "fall": "cell_fall"}),
 }
+KINDS = {"late": ["setup", "hold", "clock_to_output"], "early": ["setup", "hold", "clock_to_output_early"]}
 
 
-def compare_timing(views, corner):
-    load, margins = views[f"margins_{corner}"]
-    arcs = views[f"lib_{corner}"]["arcs"]
+def compare_timing(views, mode, corner, delay):
+    load, margins = views[("margins", mode, corner)]
+    arcs = views[(mode, corner, delay)]["arcs"]
+    label = liberty_file(mode, corner, delay)
     compared = 0
     worst = (0.0, "")
     problems = []
     for (kind, port, clock, edge), measured in sorted(margins.items()):
+        if kind not in KINDS[delay]:
+            continue
         timing_type, tables = ARC_OF[kind]
         table = arcs.get((port, timing_type, clock), {}).get(tables[edge])
         if measured is None and table is None:
@@ -330,13 +356,75 @@ def compare_timing(views, corner):
             worst = (difference, f"{kind} {port} {edge} {clock}")
         if abs(difference) > MARGIN_TOLERANCE_NS:
             problems.append(f"{kind} {port} {edge} to {clock}: Liberty {modelled:.4f} ns, block {measured:.4f} ns")
-    for kind in ARC_OF:
+    for kind in KINDS[delay]:
         count = sum(1 for key, value in margins.items() if key[0] == kind and value is not None)
-        check(count > 0, f"{corner}: the block has {count} {kind} margins")
+        check(count > 0, f"{label}: the block has {count} {kind} margins in {mode} at {corner}")
     check(not problems and compared > 0,
-          f"{corner}: {compared} Liberty arcs within {MARGIN_TOLERANCE_NS * 1000:.0f} ps of the block"
-          f" (largest {worst[0] * 1000:+.1f} ps, {worst[1]})"
+          f"{label}: {compared} Liberty arcs within {MARGIN_TOLERANCE_NS * 1000:.0f} ps"
+          f" of the block in {mode} at {corner} (largest {worst[0] * 1000:+.1f} ps, {worst[1]})"
           + (f", {len(problems)} not: {problems[:4]}" if problems else ""))
+
+
+def has_tables(arcs, pin, timing_type, clock, tables):
+    found = arcs.get((pin, timing_type, clock), {})
+    return all(table in found for table in tables)
+
+
+def compare_scan_arcs(views, corner, delay):
+    label = liberty_file("shift", corner, delay)
+    arcs = views[("shift", corner, delay)]["arcs"]
+    constraints = ["rise_constraint", "fall_constraint"]
+    delays = ["cell_rise", "cell_fall"]
+    missing = []
+    for chain in range(SCAN_CHAINS):
+        clock = "pclk" if chain == PCLK_CHAIN else "clk_core"
+        for timing_type in ["setup_rising", "hold_rising"]:
+            if not has_tables(arcs, f"scan_in[{chain}]", timing_type, clock, constraints):
+                missing.append(f"scan_in[{chain}] {timing_type} {clock}")
+        if not has_tables(arcs, f"scan_out[{chain}]", "rising_edge", clock, delays):
+            missing.append(f"scan_out[{chain}] rising_edge {clock}")
+    for clock in ["clk_core", "pclk"]:
+        for timing_type in ["setup_rising", "hold_rising"]:
+            if not has_tables(arcs, SCAN_ENABLE, timing_type, clock, constraints):
+                missing.append(f"{SCAN_ENABLE} {timing_type} {clock}")
+    check(not missing, f"{label}: scan_in setup and hold, scan_out clock to output and {SCAN_ENABLE}"
+          f" setup and hold on both clocks" + (f", missing {missing[:6]}" if missing else ""))
+
+
+def compare_early_late(views, mode, corner):
+    late = views[(mode, corner, "late")]["arcs"]
+    early = views[(mode, corner, "early")]["arcs"]
+    label = liberty_file(mode, corner, "early")
+    differ = []
+    above = []
+    largest = (0.0, "")
+    for key in sorted(set(late) | set(early)):
+        if key not in late or key not in early:
+            differ.append(f"{key[0]} {key[1]} only in one view")
+            continue
+        for table in sorted(set(late[key]) | set(early[key])):
+            late_table, early_table = late[key].get(table), early[key].get(table)
+            if table not in ("cell_rise", "cell_fall"):
+                if late_table != early_table:
+                    differ.append(f"{key[0]} {key[1]} {table}")
+                continue
+            if late_table is None or early_table is None or late_table[0] != early_table[0]:
+                differ.append(f"{key[0]} {key[1]} {table} index")
+                continue
+            for late_value, early_value in zip(late_table[1], early_table[1]):
+                if late_value - early_value > largest[0]:
+                    largest = (late_value - early_value, f"{key[0]} {table}")
+                if early_value > late_value + EARLY_TOLERANCE_NS:
+                    above.append(f"{key[0]} {table}")
+    static = [pin for pin in STATIC_PINS if any(key[0] == pin for view in DELAYS
+                                               for key in views[(mode, corner, view)]["arcs"])]
+    check(not differ, f"{label}: constraint arcs and transitions equal to the late view's"
+          + (f", but {differ[:4]}" if differ else ""))
+    check(not above, f"{label}: no clock-to-output delay above the late view's"
+          f" (early up to {largest[0] * 1000:.1f} ps less, {largest[1]})"
+          + (f", but {sorted(set(above))[:4]}" if above else ""))
+    check(not static, f"{mode} {corner}: no arcs on the static pins {STATIC_PINS}"
+          + (f", but on {static}" if static else ""))
 
 
 # -----------------------------------------------------------------------------
@@ -373,13 +461,22 @@ def main():
             "netlist_power": read_netlist(args.views / "sve_power.v", "sve_top"),
             "pin_order": read_pin_order(args.views / "sve_pins.csv"),
         }
-        for corner in CORNERS:
-            views[f"lib_{corner}"] = read_liberty(args.views / f"sve_{corner}.lib")
-            views[f"margins_{corner}"] = read_margins(args.timing / f"check_timing_{corner}.csv")
+        for view in liberty_views():
+            views[view] = read_liberty(args.views / liberty_file(*view))
+        for mode in MODES:
+            for corner in CORNERS:
+                views[("margins", mode, corner)] = read_margins(
+                    args.timing / f"check_timing_{mode}_{corner}.csv")
         compare_ports(views)
         compare_lef(views)
+        for view in liberty_views():
+            compare_timing(views, *view)
+        for mode in MODES:
+            for corner in CORNERS:
+                compare_early_late(views, mode, corner)
         for corner in CORNERS:
-            compare_timing(views, corner)
+            for delay in DELAYS:
+                compare_scan_arcs(views, corner, delay)
         compare_files(args.views)
     except (OSError, ValueError, KeyError, AttributeError, TypeError) as error:
         check(False, f"views could not be read: {error}")

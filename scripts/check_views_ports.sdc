@@ -1,8 +1,8 @@
 # -----------------------------------------------------------------------------
 # check_views_ports.sdc  Port timing as the Liberty model sees it
 # -----------------------------------------------------------------------------
-# Sourced by scripts/check_views_timing.tcl, which sets check_period and
-# check_load.
+# Sourced by scripts/check_views_timing.tcl, which sets check_mode,
+# check_period and check_load.
 
 # -----------------------------------------------------------------------------
 # Clocks
@@ -12,10 +12,15 @@ create_clock -name pclk     -period $check_period [get_ports pclk]
 set_propagated_clock [all_clocks]
 
 # -----------------------------------------------------------------------------
-# Functional mode
+# Test pins
 # -----------------------------------------------------------------------------
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free in shift, as in the shift models
+if {$check_mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_case_analysis 1 [get_ports scan_mode]
+}
 
 # The resets are released through synchronizers, so the model keeps no
 # removal check for them

@@ -1,16 +1,19 @@
 # -----------------------------------------------------------------------------
-# check_views_timing.tcl  Port timing of the final block at one corner
+# check_views_timing.tcl  Port timing of the final block by mode and corner
 # -----------------------------------------------------------------------------
-# Run from the repository root with CHECK_CORNER (slow or fast), CHECK_ODB,
-# CHECK_SPEF and CHECK_OUT (the CSV to write).
+# Run from the repository root with CHECK_MODE (func or shift), CHECK_CORNER
+# (slow or fast), CHECK_ODB, CHECK_SPEF and CHECK_OUT (the CSV to write).
 #
 # The ports are timed under scripts/check_views_ports.sdc, as
 # write_timing_model sees them: no driving cell, no derate and no uncertainty.
 # Both clocks get one period, so a margin is that period less the slack (setup
-# and clock to output) or the negative hold slack.
+# and clock to output) or the negative hold slack. The early clock to output
+# is timed last, under the sign-off early derate, and is the hold slack itself
+# since the output delay is 0.
 
 source scripts/views_corner.tcl
 
+set check_mode   $::env(CHECK_MODE)
 set corner       $::env(CHECK_CORNER)
 set check_period 100.0
 set check_load   0.010
@@ -63,9 +66,26 @@ foreach port $check_inputs {
     }
 }
 
+# -----------------------------------------------------------------------------
+# Early clock to output
+# -----------------------------------------------------------------------------
+set early_derate 0.95
+set_timing_derate -early $early_derate -cell_delay
+set_timing_derate -early $early_derate -net_delay
+
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach clock {clk_core pclk} {
+        foreach edge {rise fall} {
+            set slack [worst_slack -path_delay min -from [get_clocks $clock] -${edge}_to $port]
+            add_row clock_to_output_early $name $clock $edge $slack
+        }
+    }
+}
+
 set out [open $::env(CHECK_OUT) w]
-puts $out "# corner $corner, output load $check_load pF"
+puts $out "# mode $check_mode, corner $corner, output load $check_load pF"
 puts $out "kind,port,clock,edge,margin_ns"
 puts $out [join $rows \n]
 close $out
-puts "check_views_timing.tcl: [llength $rows] port margins at $corner"
+puts "check_views_timing.tcl: [llength $rows] port margins in $check_mode at $corner"

@@ -1,11 +1,13 @@
 # -----------------------------------------------------------------------------
 # views_fault.py  Plants one known fault in a folder of views
 # -----------------------------------------------------------------------------
-# Run as: python3 scripts/views_fault.py lef-pin|liberty-arc VIEWS_DIR
+# Run as: python3 scripts/views_fault.py FAULT VIEWS_DIR
 #
 # lef-pin leaves the pin spec_valid out of sve.lef. liberty-arc scales the
-# setup arc of rec_ready in sve_slow.lib by 1.2. Either must make check-views
-# fail.
+# setup arc of rec_ready in sve_slow.lib by 1.2. early-as-late gives spec_ready
+# in sve_fast_early.lib the late tables of sve_fast.lib. scan-in-arc leaves the
+# setup arc of scan_in[3] out of sve_shift_slow.lib. Each must make
+# check-views fail.
 
 import re
 import sys
@@ -14,6 +16,8 @@ from pathlib import Path
 LEF_PIN = "spec_valid"
 LIBERTY_PIN = "rec_ready"
 SCALE = 1.2
+EARLY_PIN = "spec_ready"
+SCAN_PIN = "scan_in[3]"
 
 
 def drop_lef_pin(views):
@@ -24,19 +28,48 @@ def drop_lef_pin(views):
     return path, text, count
 
 
-def scale_liberty_arc(views):
-    path = views / "sve_slow.lib"
+def edit_pin(path, name, edit):
     text = path.read_text()
-    pin = re.search(rf'^(\s*)pin\("{re.escape(LIBERTY_PIN)}"\) \{{\n.*?^\1\}}\n', text, re.S | re.M)
+    pin = re.search(rf'^(\s*)pin\("{re.escape(name)}"\) \{{\n.*?^\1\}}\n', text, re.S | re.M)
     if not pin:
         return path, text, 0
-    setup = re.compile(r'(timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)')
-    body, count = setup.subn(lambda found: f"{found.group(1)}{float(found.group(2)) * SCALE:.5f}",
-                             pin.group(0), count=1)
+    body, count = edit(pin.group(0))
     return path, text[:pin.start()] + body + text[pin.end():], count
 
 
-FAULTS = {"lef-pin": drop_lef_pin, "liberty-arc": scale_liberty_arc}
+def scale_liberty_arc(views):
+    setup = re.compile(r'(timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\(")([-\d.]+)')
+    return edit_pin(views / "sve_slow.lib", LIBERTY_PIN, lambda body: setup.subn(
+        lambda found: f"{found.group(1)}{float(found.group(2)) * SCALE:.5f}", body, count=1))
+
+
+def early_as_late(views):
+    delays = re.compile(r'(cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)')
+    late = []
+
+    def read_late(body):
+        late.extend(found.group(2) for found in delays.finditer(body))
+        return body, len(late)
+
+    def write_late(body):
+        if len(late) != 2:
+            return body, 0
+        values = iter(late)
+        body, count = delays.subn(lambda found: found.group(1) + next(values), body)
+        return body, 1 if count == 2 else 0
+
+    edit_pin(views / "sve_fast.lib", EARLY_PIN, read_late)
+    return edit_pin(views / "sve_fast_early.lib", EARLY_PIN, write_late)
+
+
+def drop_scan_in_arc(views):
+    setup = re.compile(r'^(\s*)timing\(\) \{\n\s*related_pin : "\w+";\n\s*timing_type : setup_rising;\n.*?^\1\}\n',
+                       re.S | re.M)
+    return edit_pin(views / "sve_shift_slow.lib", SCAN_PIN, lambda body: setup.subn("", body))
+
+
+FAULTS = {"lef-pin": drop_lef_pin, "liberty-arc": scale_liberty_arc, "early-as-late": early_as_late,
+          "scan-in-arc": drop_scan_in_arc}
 
 if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
     sys.exit(f"usage: views_fault.py {'|'.join(FAULTS)} VIEWS_DIR")

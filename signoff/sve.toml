@@ -150,8 +150,33 @@ build   = "python3 scripts/views_fault.py liberty-arc build/views"
 command = "make check-views NUM_CORES=4"
 says    = "check-views: FAIL"
 needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.def",
-           "build/views/sve_slow.spef", "build/views/sve_fast.spef", "build/views/sve_slow.lib", "build/views/sve_fast.lib",
-           "build/views/sve.lef", "build/views/sve.v", "build/views/sve_power.v"]
+           "build/views/sve_slow.spef", "build/views/sve_fast.spef",
+           "build/views/sve_slow.lib", "build/views/sve_slow_early.lib",
+           "build/views/sve_fast.lib", "build/views/sve_fast_early.lib",
+           "build/views/sve_shift_slow.lib", "build/views/sve_shift_slow_early.lib",
+           "build/views/sve_shift_fast.lib", "build/views/sve_shift_fast_early.lib",
+           "build/views/sve_func_slow.sdc", "build/views/sve_func_fast.sdc",
+           "build/views/sve_shift_slow.sdc", "build/views/sve_shift_fast.sdc",
+           "build/views/sve.lef", "build/views/sve.v", "build/views/sve_power.v", "build/views/sve_pins.csv",
+           "build/views/sve.gds", "build/views/model/sve_model.py", "build/views/model/test_model.py",
+           "build/views/tests/cases"]
+
+[[fault]]
+name    = "early_table_late"
+build   = "python3 scripts/views_fault.py early-as-late build/views"
+command = "make check-views NUM_CORES=4"
+says    = "check-views: FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.def",
+           "build/views/sve_slow.spef", "build/views/sve_fast.spef",
+           "build/views/sve_slow.lib", "build/views/sve_slow_early.lib",
+           "build/views/sve_fast.lib", "build/views/sve_fast_early.lib",
+           "build/views/sve_shift_slow.lib", "build/views/sve_shift_slow_early.lib",
+           "build/views/sve_shift_fast.lib", "build/views/sve_shift_fast_early.lib",
+           "build/views/sve_func_slow.sdc", "build/views/sve_func_fast.sdc",
+           "build/views/sve_shift_slow.sdc", "build/views/sve_shift_fast.sdc",
+           "build/views/sve.lef", "build/views/sve.v", "build/views/sve_power.v", "build/views/sve_pins.csv",
+           "build/views/sve.gds", "build/views/model/sve_model.py", "build/views/model/test_model.py",
+           "build/views/tests/cases"]
 
 # -----------------------------------------------------------------------------
 # Feed points where the chip's TopMetal2 straps, 150 um apart, cross the block's
