@@ -293,33 +293,116 @@ of run 13. None of them is committed. They are listed below.
 View             Content
 ===============  ================================================================
 GDS              layout of the block after the ECO stage, without metal fill
+                 (sve.gds)
 LEF              abstract with the outline, the signal pins by edge and layer,
                  obstructions on Metal1 to Metal5 over the whole block, the
                  TopMetal1 straps as the VDD and VSS pins, and TopMetal2 free
-Liberty          timing models at the slow corner (1.08 V, 125 C) and the fast
-                 corner (1.32 V, -40 C)
+                 (sve.lef)
+Liberty          eight timing models of the cell sve_top, a late and an early
+                 one for each mode at the slow corner (1.08 V, 125 C) and the
+                 fast corner (1.32 V, -40 C), listed in section 10.1
 Netlist          Verilog netlist of the routed block with the scan chains, one
-                 with power pins and one without
+                 with power pins and one without (sve_power.v, sve.v)
 SPEF             parasitics extracted from the routed block at the slow and
-                 fast corners
-SDC              one stand-alone file per mode (func, shift) and corner, with
-                 the clock arrival figures of section 4 written in as numbers
+                 fast corners (sve_slow.spef, sve_fast.spef)
+SDC              one stand-alone file per mode and corner, with the clock
+                 arrival figures of section 4 written in as numbers
+                 (sve_func_slow.sdc, sve_func_fast.sdc, sve_shift_slow.sdc,
+                 sve_shift_fast.sdc)
 Pin order        every signal pin with its edge, layer and position
+                 (sve_pins.csv)
 Model            bit-exact NumPy model of the engine, from spectrum words to
-                 records, with its tests
+                 records, with its tests (model/ and tests/cases/)
 ===============  ================================================================
 
 The clock arrival inside the block differs by corner, so each stand-alone
 SDC holds the figures of one corner. Its input budgets count from a virtual
 launch clock and its output budgets from a virtual capture clock, each with
-the block's own latency at that corner. The Liberty views are written from
-the functional SDC of their corner without a driving cell. They model the
-functional mode only, so scan_en and scan_mode have no arcs, and they hold
-no OCV derate and only the late clock-to-output delay. The 32 inputs that
-nothing inside the block reads (apb_penable and apb_pwdata[31:1]) have no
-arcs either.
+the block's own latency at that corner.
 
 The view check (make check-views) compares the ports, directions and widths
-of the LEF, both Liberty views, both netlists and the pin order with the
-routed block, and every Liberty arc with the block's own timing of the same
-path at that corner, within 10 ps.
+of the LEF, all eight Liberty views, both netlists and the pin order with the
+routed block. It compares every Liberty arc with the block's own timing of
+the same path in that mode and corner within 10 ps, the early tables with the
+early arrivals. It also requires the scan arcs of section 10.2 in both shift
+views of each corner, and the same constraint arcs in the late and early view
+of each mode and corner. make check-views-fault plants four known faults in
+copies of the views, and each of them fails the check.
+
+
+10.1 Liberty views
+------------------
+
+Each Liberty view models one mode at one corner. The late view of a mode and
+corner serves setup and the early view serves hold. The eight views are
+listed below.
+
+========================  ========================  ======  ======  ========
+File                      Library                   Mode    Corner  Analysis
+========================  ========================  ======  ======  ========
+sve_slow.lib              sve_top_slow              func    slow    setup
+sve_slow_early.lib        sve_top_slow_early        func    slow    hold
+sve_fast.lib              sve_top_fast              func    fast    setup
+sve_fast_early.lib        sve_top_fast_early        func    fast    hold
+sve_shift_slow.lib        sve_top_shift_slow        shift   slow    setup
+sve_shift_slow_early.lib  sve_top_shift_slow_early  shift   slow    hold
+sve_shift_fast.lib        sve_top_shift_fast        shift   fast    setup
+sve_shift_fast_early.lib  sve_top_shift_fast_early  shift   fast    hold
+========================  ========================  ======  ======  ========
+
+Each view is written from the stand-alone SDC of its mode and corner without
+a driving cell. Both views of a mode and corner come from one OpenROAD
+session with only that corner loaded. The late and early views of one mode and corner carry the same setup and hold
+arcs on the inputs and differ only in their clock-to-output tables. The late
+tables hold the latest arrival at each output without derate, as the setup
+and hold arcs do, so the chip applies its own OCV derates to them. The early
+tables hold the earliest arrival under the block's early derate of 0.95 on
+cell and net delays, with which the block's hold was signed off. They are
+therefore 5% below the late tables, from 49 to 202 ps at the slow corner and
+from 21 to 83 ps at the fast corner at a 10 fF load. A further early derate
+that the chip applies to the early view is pessimistic only.
+
+The functional views hold scan_en and scan_mode at 0, so neither has arcs
+there. The 32 inputs that nothing inside the block reads (apb_penable and
+apb_pwdata[31:1]) have no arcs in any view.
+
+
+10.2 Scan arcs
+--------------
+
+The shift views are written with scan_mode held at 1 and scan_en left free,
+because scan_en switches between shift and capture during a test. They
+therefore time shift and capture together at the 50 ns period, and scan_en
+has setup and hold arcs to both clocks. The scan arcs of the shift views are
+listed below (run 13). Each setup and hold figure is the largest over the
+bits and both edges. Each clock-to-output figure is the latest delay of the
+late view and the earliest of the early view, at a 10 fF load.
+
+===========================  ========  ================  ===============  ===============
+Ports                        Clock     Arc               Slow (ns)        Fast (ns)
+===========================  ========  ================  ===============  ===============
+scan_in[0] to scan_in[6]     clk_core  setup             -0.201           -0.328
+scan_in[0] to scan_in[6]     clk_core  hold              1.341            0.654
+scan_in[7]                   pclk      setup             0.118            0.047
+scan_in[7]                   pclk      hold              -0.006           -0.008
+scan_out[0] to scan_out[6]   clk_core  clock to output   3.700 late,      1.572 late,
+                                                         2.792 early      1.231 early
+scan_out[7]                  pclk      clock to output   1.809 late,      0.684 late,
+                                                         1.592 early      0.606 early
+scan_en                      clk_core  setup             3.561            1.171
+scan_en                      clk_core  hold              0.847            0.481
+scan_en                      pclk      setup             2.741            1.026
+scan_en                      pclk      hold              -1.140           -0.421
+===========================  ========  ================  ===============  ===============
+
+The figures count from the block's clock pins, so they contain the insertion
+delay of section 4. The chip must time the views with propagated clocks,
+because with ideal clocks OpenSTA takes the views' clock tree paths
+(max_clock_tree_path and min_clock_tree_path) off every arc, as it does at a
+register. The functional views also carry scan_in and scan_out
+arcs, which the port budgets of section 5 constrain in that mode.
+
+scan_mode is a static test pin and has no arcs in any view. It takes both
+resets straight from their pins, and the tester sets it before a test and
+holds it through shift and capture. Every view holds it by case analysis, at
+0 in the functional views and at 1 in the shift views.

@@ -95,11 +95,11 @@ Known weaknesses:
   setup at the slow corner (u_look3), bought by a clock lead of 0.54 to
   0.56 ns on the look memories.
 - Write-pin hold on the look memories keeps 0.104 ns at the fast corner.
-- The Liberty views model the functional mode only (no arcs for scan_en and
-  scan_mode), hold no OCV derate and only the late clock-to-output delay,
-  and give no arcs to the 32 inputs that nothing reads. The view check
-  times the block on the same SPEF views that the Liberty views are written
-  from, so it does not check the extraction itself.
+- The Liberty views carry no OCV derate in their setup and hold arcs and
+  late clock-to-output tables, only in the early tables, and give no arcs to
+  scan_mode or to the 32 inputs that nothing reads. The view check times the
+  block on the same SPEF views that the Liberty views are written from, so it
+  does not check the extraction itself.
 - The planted faults for the clock report, the SRAM hold check and the stage
   balance change the database only; those checks still read the SPEF views
   of the unchanged block.
@@ -189,7 +189,7 @@ prints the bench's cycle figures but does not judge them. Other targets:
 | `make eco` | the ECO stage on the routed block, with its final report and GDS (flow variant `eco`) |
 | `make check-floorplan`, `early`, `place-timing`, `picture`, `routed-picture` | checks and layout pictures |
 | `make scan-shift`, `reset-xcheck`, `stage-balance`, `clock-report`, `sram-hold` | the project's own checks and reports on the final block |
-| `make views` | GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC, pin order and model in build/views |
+| `make views` | GDS, LEF, late and early Liberty of both modes at the slow and fast corners, netlist, SPEF, SDC, pin order and model in build/views |
 | `make port-slacks` | worst setup and hold slack of each interface by mode and corner (a report for the integration notes) |
 | `make signoff` | the whole flow from a clean build, the ECO stage, the views, the full sign-off run (`SIGNOFF_FLAGS=--record` for a recorded run), then the project's own checks and the port slack report |
 | `make release` | the sign-off run at the release bars on the existing build |
