@@ -146,10 +146,11 @@ FINAL_ODB  = $(ECO_RESULTS)/6_final.odb
 
 .PHONY: check-views check-views-fault
 
-# Each corner's SPEF comes first, then the standalone SDC of each mode at that
-# corner, then the Liberty model from the corner's SPEF and functional SDC.
-# Every corner and mode is timed in a session of its own, because with several
-# corners loaded the fast view takes the slow clock-to-output.
+# Each corner's SPEF comes first, then for each mode at that corner the
+# standalone SDC and the late and early Liberty models from the corner's SPEF
+# and that SDC. The functional models keep the names sve_slow.lib and
+# sve_fast.lib. Every corner and mode is timed in a session of its own, because
+# with several corners loaded the fast view takes the slow clock-to-output.
 views: $(STAMPS)/eco.done
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -165,10 +166,12 @@ views: $(STAMPS)/eco.done
 			SDC_MODE=$$mode SDC_CORNER=$$corner SDC_ODB=$(FINAL_ODB) SDC_SPEF=$(VIEWS)/sve_$$corner.spef \
 			SDC_OUT=$(VIEWS)/sve_$${mode}_$$corner.sdc SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 				$(OPENROAD) -log $(VIEWS_WORK)/sdc_$${mode}_$$corner.log scripts/views_sdc.tcl || exit 1; \
+			if [ $$mode = func ]; then model=sve_$$corner; else model=sve_$${mode}_$$corner; fi; \
+			LIB_MODE=$$mode LIB_CORNER=$$corner LIB_ODB=$(FINAL_ODB) LIB_SPEF=$(VIEWS)/sve_$$corner.spef \
+			LIB_SDC=$(VIEWS)/sve_$${mode}_$$corner.sdc LIB_WORK=$(VIEWS_WORK) \
+			LIB_OUT=$(VIEWS)/$$model.lib LIB_EARLY_OUT=$(VIEWS)/$${model}_early.lib \
+				$(OPENROAD) -log $(VIEWS_WORK)/liberty_$${mode}_$$corner.log scripts/views_liberty.tcl || exit 1; \
 		done; \
-		LIB_CORNER=$$corner LIB_ODB=$(FINAL_ODB) LIB_SPEF=$(VIEWS)/sve_$$corner.spef \
-		LIB_SDC=$(VIEWS)/sve_func_$$corner.sdc LIB_WORK=$(VIEWS_WORK) LIB_OUT=$(VIEWS)/sve_$$corner.lib \
-			$(OPENROAD) -log $(VIEWS_WORK)/liberty_$$corner.log scripts/views_liberty.tcl || exit 1; \
 	done
 	PIN_ODB=$(FINAL_ODB) PIN_CSV=$(VIEWS)/sve_pins.csv \
 		$(OPENROAD) -log $(VIEWS_WORK)/pin_order.log scripts/pin_order.tcl
@@ -176,23 +179,27 @@ views: $(STAMPS)/eco.done
 	cp model/sve_model.py model/test_model.py model/write_cases.py $(VIEWS)/model/
 	cp -r tests/cases $(VIEWS)/tests/
 
-# The ports of every view against the block, and each Liberty model's arcs
-# against the block's own timing at its corner
+# The ports of every view against the block, the scan arcs of the shift
+# models, and each Liberty model's arcs against the block's own timing in its
+# mode and corner
 check-views:
-	rm -f $(VIEWS_WORK)/check_timing_slow.csv $(VIEWS_WORK)/check_timing_fast.csv
+	rm -f $(VIEWS_WORK)/check_timing_*.csv
 	mkdir -p $(VIEWS_WORK)
-	status=0; for corner in slow fast; do \
-		CHECK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(VIEWS)/sve_$$corner.spef \
-		CHECK_OUT=$(VIEWS_WORK)/check_timing_$$corner.csv \
-			$(OPENROAD) -log $(VIEWS_WORK)/check_timing_$$corner.log scripts/check_views_timing.tcl || status=1; \
-	done; \
+	status=0; for corner in slow fast; do for mode in func shift; do \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(VIEWS)/sve_$$corner.spef \
+		CHECK_OUT=$(VIEWS_WORK)/check_timing_$${mode}_$$corner.csv \
+			$(OPENROAD) -log $(VIEWS_WORK)/check_timing_$${mode}_$$corner.log scripts/check_views_timing.tcl \
+			|| status=1; \
+	done; done; \
 	$(PYTHON) scripts/check_views.py --views $(VIEWS) --def $(ECO_RESULTS)/6_final.def \
 		--timing $(VIEWS_WORK) || status=1; \
 	exit $$status
 
 # The view check on copies of the views with a known fault: one LEF pin left
-# out, and one Liberty arc scaled. Each copy must fail the check.
-VIEW_FAULTS = lef-pin liberty-arc
+# out, one Liberty arc scaled, the late clock-to-output tables in an early
+# model, and one scan_in setup arc left out of a shift model. Each copy must
+# fail the check.
+VIEW_FAULTS = lef-pin liberty-arc early-as-late scan-in-arc
 
 check-views-fault:
 	for fault in $(VIEW_FAULTS); do \
