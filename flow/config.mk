@@ -70,6 +70,7 @@ export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/spares.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_checks.tcl
 # Port buffers stand beside their pins before placement repair

@@ -58,6 +58,23 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+# Legalised now, the spare groups become FIRM, so that no later legalisation or
+# repair moves them before a metal-only change needs them.
+set spares 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr spares
+    }
+}
+if {!$spares} {
+    lappend faults "no spare cells"
+}
+puts "Spare cells fixed: $spares"
+
+# -----------------------------------------------------------------------------
 # Supplies
 # -----------------------------------------------------------------------------
 set floating 0
