@@ -20,6 +20,10 @@ SRAM            = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 TOP_SIGNAL      = "Metal5"
 UNUSED_LAYER    = "TopMetal2"
 SUPPLY_LAYER    = "TopMetal1"
+SPARE_REACH     = 100.0
+TIE_FANOUT      = 8
+SPARE_MIX       = {"sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1,
+                   "sg13g2_mux2_1": 1, "sg13g2_inv_1": 2, "sg13g2_buf_2": 1, "sg13g2_sdfrbpq_1": 1}
 
 failures = []
 
@@ -210,8 +214,9 @@ def scan_loads(net):
 
 
 def check_chains(block):
+    # Spare flops stay off the chains until a metal-only change splices one in
     scan_flops = {inst.getName() for inst in block.getInsts()
-                  if inst.getMaster().getName().startswith("sg13g2_sdf")}
+                  if inst.getMaster().getName().startswith("sg13g2_sdf") and not is_spare(inst)}
     plain = [inst.getName() for inst in block.getInsts()
              if re.match(r"sg13g2_df", inst.getMaster().getName())]
     check(not plain, f"every flop is a scan flop ({len(plain)} plain)")
@@ -237,6 +242,81 @@ def check_chains(block):
               f"chain {chain}: {len(flops)} flops from scan_in to scan_out on {' '.join(sorted(map(str, clocks)))}"
               + ("" if "stage1" not in last else f", ends on {last}"))
     check(seen == scan_flops, f"{len(seen)} of {len(scan_flops)} scan flops on a chain")
+
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
+def centre(block, inst):
+    box = inst.getBBox()
+    return microns(block, (box.xMin() + box.xMax()) / 2), microns(block, (box.yMin() + box.yMax()) / 2)
+
+
+def check_spares(block):
+    groups = {}
+    for inst in block.getInsts():
+        if is_spare(inst):
+            groups.setdefault(inst.getName().split("_")[1], []).append(inst)
+    check(bool(groups), f"{len(groups)} spare groups")
+    if not groups:
+        return
+
+    wrong_mix, loose, touched, free, untied, crowded = [], [], [], [], [], []
+    area = 0.0
+    for name, members in sorted(groups.items()):
+        mix = {}
+        for inst in members:
+            master = inst.getMaster()
+            area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+            if not master.getName().startswith("sg13g2_tie"):
+                mix[master.getName()] = mix.get(master.getName(), 0) + 1
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+                loose.append(inst.getName())
+            flop = master.getName().startswith("sg13g2_sdf")
+            if flop and inst.isDoNotTouch():
+                touched.append(inst.getName())
+            if not flop and not inst.isDoNotTouch():
+                free.append(inst.getName())
+            for term in inst.getITerms():
+                if term.getSigType() in ("POWER", "GROUND") or term.isOutputSignal():
+                    continue
+                net = term.getNet()
+                drivers = [other for other in (net.getITerms() if net else []) if other.isOutputSignal()]
+                if (net is None or not net.getName().startswith("spare_") or len(drivers) != 1
+                        or not is_spare(drivers[0].getInst())
+                        or not drivers[0].getInst().getMaster().getName().startswith("sg13g2_tie")):
+                    untied.append(f"{inst.getName()}/{term.getMTerm().getName()}")
+                elif len(net.getITerms()) - 1 > TIE_FANOUT:
+                    crowded.append(net.getName())
+        if mix != SPARE_MIX:
+            wrong_mix.append(name)
+    check(not wrong_mix, f"every spare group holds the mix ({len(wrong_mix)} differ{': ' + wrong_mix[0] if wrong_mix else ''})")
+    check(not loose, f"spare cells FIRM or LOCKED ({len(loose)} not{': ' + loose[0] if loose else ''})")
+    check(not touched and not free, f"dont_touch on every spare but the flops ({len(free)} free, {len(touched)} flops held)")
+    check(not untied, f"every spare input on a spare tie ({len(untied)} not{': ' + untied[0] if untied else ''})")
+    check(not crowded, f"no spare tie over {TIE_FANOUT} loads ({len(set(crowded))} over)")
+
+    sites = []
+    for members in groups.values():
+        points = [centre(block, inst) for inst in members]
+        sites.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
+    distances = []
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_spare(inst) or not inst.isPlaced():
+            continue
+        cell_area += microns(block, master.getWidth()) * microns(block, master.getHeight())
+        x, y = centre(block, inst)
+        distances.append(min((x - site_x) ** 2 + (y - site_y) ** 2 for site_x, site_y in sites) ** 0.5)
+    farthest = max(distances)
+    print(f"      spare area {area:.0f} um2, {100 * area / cell_area:.2f}% of {cell_area:.0f} um2 of other cells")
+    check(farthest <= SPARE_REACH,
+          f"spare group within {farthest:.1f} um of every cell, {sum(distances) / len(distances):.1f} um mean (limit {SPARE_REACH:.0f})")
 
 
 # -----------------------------------------------------------------------------
@@ -284,6 +364,7 @@ def main():
         check_keep_outs(placed, found)
         check_pins(placed, found)
     check_chains(placed)
+    check_spares(placed)
     check_layers(placed, flow_settings())
 
     print(f"{len(failures)} failed" if failures else "floorplan and scan targets met")

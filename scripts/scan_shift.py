@@ -23,6 +23,7 @@ MARGIN    = 32
 SEED      = 2
 SIM_LIMIT = 900
 Q_DELAY   = "0.1"
+SPARE     = "spare_"
 
 SCAN_FLOP  = re.compile(r"sg13g2_sdf\w+$")
 BUFFER     = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
@@ -82,8 +83,10 @@ class Netlist:
         if not self.masters:
             raise Failure(f"no cells found in {path}")
 
+    # Spare flops stay off the chains until a metal-only change splices one in
     def scan_flops(self):
-        return [name for name, master in self.masters.items() if SCAN_FLOP.match(master)]
+        return [name for name, master in self.masters.items()
+                if SCAN_FLOP.match(master) and not name.startswith(SPARE)]
 
     def scan_ends(self, net):
         """Scan inputs and scan_out ports reached from a net through buffers
