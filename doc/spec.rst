@@ -822,6 +822,86 @@ where the TopMetal2 straps of the chip cross the TopMetal1 straps of the block
 (SVE Engine Integration Notes, section 3). The chip holds the rest of its
 drop budget above this level.
 
+12.5 Spare cells
+----------------
+
+Groups of spare cells are spread over the standard-cell area so that a late
+logic fix can be made by a change of the metal and via layers alone. Each group
+holds the cells listed below, chosen for the usual content of such a fix: a
+missing inversion or gate, a changed condition, a select or bypass, a
+repeater, and a missing register stage.
+
+================  =====  ==================================================
+Cell              Count  Typical use in a change
+================  =====  ==================================================
+sg13g2_nand2_1    2      gating a condition, building an AND with an inverter
+sg13g2_nor2_1     2      combining two conditions or resets
+sg13g2_a21oi_1    1      a condition with an override, in one stage
+sg13g2_o21ai_1    1      the complement of the a21oi_1 case
+sg13g2_mux2_1     1      a select or a bypass
+sg13g2_inv_1      2      polarity, or an AND or OR from the gates above
+sg13g2_buf_2      1      a repeater, or the clock of the spare flop
+sg13g2_sdfrbpq_1  1      a missing register or pipeline stage
+sg13g2_tielo      4      ties of the inputs above
+================  =====  ==================================================
+
+Each group is about 17 x 11 um, three rows of cells, with 177.8 um^2 of
+cell area. The group centres lie on a staggered grid over the core, 30 um
+inside its edges, with the rows 137 um apart and the points of a row 163 um
+apart, every second row shifted by half of that. A point that falls less
+than half a row pitch inside a macro keep-out (section 12.2, widened by
+12 um) moves to the nearest edge of it, and a point deeper inside is
+dropped. The groups therefore cover the middle band, the east strip beside
+u_surf and the rows east of the look macros, and stay clear of the pins.
+The detailed placer legalises the groups, and they are then fixed (FIRM),
+so that neither the clock tree nor any repair moves them.
+
+Every standard cell must have a group within 100 um, measured between the
+centre of the cell and the mean centre of the cells of the group. The
+figures below come from the placement of the spare plan. The full build
+renews them. That placement misses the 100 um limit in two places: the port
+buffers beside the spectrum pins at the west edge (110.4 um) and the cells
+along the edges of the look macro keep-outs (up to 106.5 um), where the grid
+rows do not meet the edges of the middle band.
+
+=========================================  ==============================
+Quantity                                   Value
+=========================================  ==============================
+Groups                                     105
+Spare cell area                            18,670 um^2
+Share of the routed cell area (914,820     2.04%
+um^2 in run 13)
+Largest distance from a cell to a group    110.4 um
+Mean distance from a cell to a group       55.2 um
+=========================================  ==============================
+
+Spare instances are named spare_gNNN_ with the cell kind and an index
+(spare_g012_nand2_0, spare_g012_flop_0, spare_g012_tie_0), the groups
+numbered row by row from the south-west. Their tie nets are named
+spare_gNNN_low_K. Every input of a spare cell is tied low, and no tie
+drives more than eight pins, the fanout limit of the kit's Liberty. One tie
+serves the flop alone, so its clock is held at 0 and the flop stays in
+reset. Outputs are left open. Every spare cell carries dont_touch except
+the flop, because the tree builder stops on a dont_touch flop (ODB-0370).
+Its clock pin is on a tie net, so the tree does not reach it.
+
+A change that uses a spare flop connects it as listed below.
+
+=========  ===================================================================
+Pin        Connection in a metal-only change
+=========  ===================================================================
+CLK        a leaf net of the clock tree with fewer than eight loads, or the
+           group's sg13g2_buf_2 driven from such a net where the leaf is full
+RESET_B    the buffered output of the domain's sve_reset_sync, after its
+           scan_mode bypass (rst_out_n of u_core_reset or u_apb_reset)
+D          the new logic
+SCD, SCE   left on the tie, so the flop stays outside the scan chains
+=========  ===================================================================
+
+A change that splices the spare flop into a chain changes that chain's
+length, the pin order and the scan figures of section 10, which are then
+renewed with it.
+
 
 13 Timing
 =========
