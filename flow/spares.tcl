@@ -11,9 +11,9 @@ set core  [$block getCoreArea]
 
 set column_pitch 170.0
 set row_pitch    147.0
-set edge_gap     30.0
+set edge_gap     10.0
 set keep_out_gap 12.0
-set move_limit   0.5
+set move_limit   1.0
 set tie_limit    8
 
 set left   [expr {[ord::dbu_to_microns [$core xMin]] + $edge_gap}]

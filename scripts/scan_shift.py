@@ -83,10 +83,14 @@ class Netlist:
         if not self.masters:
             raise Failure(f"no cells found in {path}")
 
-    # Spare flops stay off the chains until a metal-only change splices one in
+    # A spare flop stays off the chains while its D is still on its tie. Once a
+    # metal-only change puts it to use, it must be on a chain like any other.
+    def idle_spare(self, name):
+        return name.startswith(SPARE) and self.pins[name].get("D", "").startswith(SPARE)
+
     def scan_flops(self):
         return [name for name, master in self.masters.items()
-                if SCAN_FLOP.match(master) and not name.startswith(SPARE)]
+                if SCAN_FLOP.match(master) and not self.idle_spare(name)]
 
     def scan_ends(self, net):
         """Scan inputs and scan_out ports reached from a net through buffers
