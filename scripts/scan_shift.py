@@ -23,6 +23,7 @@ MARGIN    = 32
 SEED      = 2
 SIM_LIMIT = 900
 Q_DELAY   = "0.1"
+SPARE     = "spare_"
 
 SCAN_FLOP  = re.compile(r"sg13g2_sdf\w+$")
 BUFFER     = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
@@ -82,8 +83,14 @@ class Netlist:
         if not self.masters:
             raise Failure(f"no cells found in {path}")
 
+    # A spare flop stays off the chains while its D is still on its tie. Once a
+    # metal-only change puts it to use, it must be on a chain like any other.
+    def idle_spare(self, name):
+        return name.startswith(SPARE) and self.pins[name].get("D", "").startswith(SPARE)
+
     def scan_flops(self):
-        return [name for name, master in self.masters.items() if SCAN_FLOP.match(master)]
+        return [name for name, master in self.masters.items()
+                if SCAN_FLOP.match(master) and not self.idle_spare(name)]
 
     def scan_ends(self, net):
         """Scan inputs and scan_out ports reached from a net through buffers
