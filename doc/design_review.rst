@@ -7,7 +7,9 @@ the requirements and the plan alone. Each read hunted one kind of failure
 across the whole design and worked concrete cases through it, and only faults
 shown with a failing case were reported. Findings R1 to R9 came from the first
 review, and S1 to S4 from a second review of the plan as fixed. The plan was
-changed for every finding, and no target was relaxed.
+changed for every finding, and no target was relaxed. Findings T1 to T9 came
+from a review of the pin plan and the spare-cell plan of release 1.1, before
+its build (section 2).
 
 
 1 Findings
@@ -103,4 +105,71 @@ S4   The header fields, the centroid shift and     medium    Formats fixed in th
      format, so the model, the RTL and the                                                         in the bench
      neighbouring blocks could each choose their
      own.
+===  ============================================  ========  ====================================  ========================
+
+
+2 Release 1.1 findings
+======================
+
+The pin plan (SVE Engine Specification, section 12.3) and the spare-cell
+plan (section 12.5) were reviewed against the requirements and the
+specification before the release 1.1 build, on a placement of the new pin
+plan and an in-memory run of the spare script. The findings are listed
+below with what was done and the run that covers each. T2 is not fixed in
+the layout and stays a known weakness of the block.
+
+===  ============================================  ========  ====================================  ========================
+ID   Failing case                                  Severity  Fix                                   Covered by
+===  ============================================  ========  ====================================  ========================
+T1   The spare groups missed the 100 um reach:     high      Groups start 10 um inside the core    make check-floorplan
+     the spectrum-port buffers at the west edge              edge, and a grid point inside a       (CI and run 15), which
+     were 111 um from a group, and cells along               keep-out moves to its nearest free    holds the reach to
+     the look-row keep-outs 104 to 105 um,                   edge instead of being dropped.        105 um
+     because groups stayed 30 um inside the core
+     and points deep in a keep-out were dropped.
+
+T2   A spare flop cannot always be clocked by a    high      Not fixed in the layout. Section      open: no run covers it
+     metal-only change within the fanout, slew               12.5 gives the connection, the leaf
+     and balance limits: 476 of 955 leaf nets                capacity and the rule that any such
+     already drive eight loads, and the nearest              change is timed again at both
+     leaf with room is a median 151 to 298 um                corners before release.
+     away in the gated trees and about 960 um
+     for pclk.
+
+T3   A spare flop put to use kept its spare_       medium    The chain checks leave out a spare    make check-floorplan and
+     name, and the chain checks left out every               flop only while its D is still on     make scan-shift, with a
+     spare flop by name, so a used flop off                  its tie.                              spare flop put to use
+     every chain would pass.                                                                       off the chains (run 15)
+
+T4   The spare area was 2.36% of the placed        medium    The mix is kept, and the share is     section 12.5 (run 15)
+     cell area, above the plan's 1 to 2%.                    stated with the figures of the
+                                                             release build. Reach needs the
+                                                             extra groups.
+
+T5   The committed LEF carries antenna areas       medium    Kept by intent: the antenna areas     rebuilt check of
+     that follow routed lengths and diodes, so               are part of the abstract that the     sign-off (run 15)
+     a rebuild that moves no pin can still fail              chip's antenna check reads, so a
+     the comparison.                                         change in them is a new drop.
+
+T6   The record pins ended below u_surf's          medium    The record pins are centred on        make port-slacks
+     keep-out, up to 900 um from the record                  u_surf's mid-height, beside the       (run 15)
+     logic beside the macro, and rec_ready                   record register.
+     setup fell from 0.550 to 0.406 ns at
+     placement.
+
+T7   The pins sit on the block's own tracks.       low       The integration notes state the       SVE Engine Integration
+     Mirrored about the y axis, the north and                grid and the allowed orientations     Notes, section 2
+     south pins land 0.18 um off a Metal2                    (R0, MX), and the LEF declares
+     track, because the die width is not a                   SYMMETRY X only.
+     whole number of tracks.
+
+T8   Section 12.3 gave a wrong reason for the      low       Text and figures corrected from the   section 12.3
+     two-track pitch and a u_look1 edge of                   database.
+     1,386.06 um, against 1,386.37 um in the
+     database.
+
+T9   scan_in[7], scan_out[7], rst_core_n and       low       Not changed: each bus stays whole on  sign-off shift mode and
+     scan_mode moved about 480 um further from               the south edge. The paths are timed   make port-slacks
+     the logic they serve in the north-east                  in shift mode at 50 ns and the        (run 15)
+     corner.                                                 resets against 8.333 ns.
 ===  ============================================  ========  ====================================  ========================

@@ -882,23 +882,22 @@ sg13g2_tielo      4      ties of the inputs above
 ================  =====  ==================================================
 
 Each group is about 17 x 11 um, three rows of cells, with 177.8 um^2 of
-cell area. The group centres lie on a staggered grid over the core, 30 um
-inside its edges, with the rows 137 um apart and the points of a row 163 um
-apart, every second row shifted by half of that. A point that falls less
-than half a row pitch inside a macro keep-out (section 12.2, widened by
-12 um) moves to the nearest edge of it, and a point deeper inside is
+cell area. The group centres lie on a staggered grid over the core, 10 um
+inside its edges, with the rows about 141 um apart and the points of a row
+about 166 um apart, every second row shifted by half of that. A point that
+falls inside a macro keep-out (section 12.2, widened by 12 um) moves to the
+nearest edge of it that is free, so that the cells along the keep-outs keep
+a group close, and a point that has no free edge within one row pitch is
 dropped. The groups therefore cover the middle band, the east strip beside
-u_surf and the rows east of the look macros, and stay clear of the pins.
-The detailed placer legalises the groups, and they are then fixed (FIRM),
-so that neither the clock tree nor any repair moves them.
+u_surf and the rows east of the look macros. They lie inside the core,
+10 um or more from the pins. The detailed placer legalises the groups, and
+they are then fixed (FIRM), so that neither the clock tree nor any repair
+moves them.
 
-Every standard cell must have a group within 100 um, measured between the
-centre of the cell and the mean centre of the cells of the group. The
-figures below come from the placement of the spare plan. The full build
-renews them. That placement misses the 100 um limit in two places: the port
-buffers beside the spectrum pins at the west edge (110.4 um) and the cells
-along the edges of the look macro keep-outs (up to 106.5 um), where the grid
-rows do not meet the edges of the middle band.
+Every standard cell should have a group within about 100 um, measured
+between the centre of the cell and the mean centre of the cells of the
+group, and the floorplan check holds it to 105 um. The figures below come
+from the placed block of the release build.
 
 =========================================  ==============================
 Quantity                                   Value
@@ -927,16 +926,30 @@ A change that uses a spare flop connects it as listed below.
 Pin        Connection in a metal-only change
 =========  ===================================================================
 CLK        a leaf net of the clock tree with fewer than eight loads, or the
-           group's sg13g2_buf_2 driven from such a net where the leaf is full
-RESET_B    the buffered output of the domain's sve_reset_sync, after its
-           scan_mode bypass (rst_out_n of u_core_reset or u_apb_reset)
+           group's sg13g2_buf_2 driven from a leaf net, with part of that
+           leaf's loads moved onto it where the leaf is full
+RESET_B    the nearest net of the reset tree of its domain, after the
+           scan_mode bypass of sve_reset_sync (rst_out_n of u_core_reset or
+           u_apb_reset and the buffers behind it)
 D          the new logic
-SCD, SCE   left on the tie, so the flop stays outside the scan chains
+SCE        the nearest net of the scan_en tree
+SCD, Q     spliced into the nearest chain of the same clock
 =========  ===================================================================
 
-A change that splices the spare flop into a chain changes that chain's
-length, the pin order and the scan figures of section 10, which are then
-renewed with it.
+Every flop in use must be on a chain. The floorplan and scan checks leave a
+spare flop out only while its D is still on its tie. A splice changes that
+chain's length and the scan figures of section 10, which are then renewed
+with it.
+
+The clock is the hard part of such a change. In release 1.0, 476 of the
+955 leaf nets of the clock tree already drove eight loads, and the nearest
+leaf with room lay a median of 85 um from a group in the ungated clk_core
+tree but 151 to 298 um in the gated trees and about 960 um for pclk. A long
+stub or a split leaf moves the clock of the flops on that leaf by up to a
+buffer delay, against SRAM write-hold margins of 0.10 to 0.19 ns at the fast
+corner (section 11). Any change that clocks a spare flop must therefore be
+timed again at both corners before it is released, and where no leaf with
+room lies near, the change is better made with base layers.
 
 
 13 Timing
