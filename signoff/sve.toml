@@ -16,6 +16,19 @@ name  = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/sve_sram_model.sv"]
 
 # -----------------------------------------------------------------------------
+# Interface contract
+# -----------------------------------------------------------------------------
+# The pin plan and the abstract of the release are committed. A rebuild that
+# moves a pin or changes the abstract must fail.
+[[rebuilt]]
+committed = "views/sve_pins.csv"
+built     = "build/views/sve_pins.csv"
+
+[[rebuilt]]
+committed = "views/sve.lef"
+built     = "build/views/sve.lef"
+
+# -----------------------------------------------------------------------------
 # Bench
 # -----------------------------------------------------------------------------
 # Requests that meet at the ports and registers. The design's own bench allows
@@ -158,8 +171,7 @@ needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/resu
            "build/views/sve_func_slow.sdc", "build/views/sve_func_fast.sdc",
            "build/views/sve_shift_slow.sdc", "build/views/sve_shift_fast.sdc",
            "build/views/sve.lef", "build/views/sve.v", "build/views/sve_power.v", "build/views/sve_pins.csv",
-           "build/views/sve.gds", "build/views/model/sve_model.py", "build/views/model/test_model.py",
-           "build/views/tests/cases"]
+           "build/views/sve.gds"]
 
 [[fault]]
 name    = "early_table_late"
@@ -175,8 +187,7 @@ needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/resu
            "build/views/sve_func_slow.sdc", "build/views/sve_func_fast.sdc",
            "build/views/sve_shift_slow.sdc", "build/views/sve_shift_fast.sdc",
            "build/views/sve.lef", "build/views/sve.v", "build/views/sve_power.v", "build/views/sve_pins.csv",
-           "build/views/sve.gds", "build/views/model/sve_model.py", "build/views/model/test_model.py",
-           "build/views/tests/cases"]
+           "build/views/sve.gds"]
 
 # -----------------------------------------------------------------------------
 # Feed points where the chip's TopMetal2 straps, 150 um apart, cross the block's
