@@ -88,8 +88,9 @@ remove_fillers
 # slew limit, so loads are repaired once more at the end. The block is routed
 # again after the repairs, and new routes came out longer: without a margin,
 # a record register drove 0.32 pF against its 0.30 pF limit after the ECO of
-# run 12. Load repair keeps the flow's 15%.
-set cap_margin 15
+# run 12, and with the flow's 15% one went from 0.25 to 0.31 pF in run 15, on
+# a wire round u_surf. Load repair keeps 25% in hand.
+set cap_margin 25
 repair_design -cap_margin $cap_margin
 
 # Clock sinks hung on a trunk: the tree builder left a few registers on an
