@@ -431,3 +431,19 @@ scan_mode is a static test pin and has no arcs in any view. It takes both
 resets straight from their pins, and the tester sets it before a test and
 holds it through shift and capture. Every view holds it by case analysis, at
 0 in the functional views and at 1 in the shift views.
+
+
+11 Spare cells
+==============
+
+The block carries 123 groups of spare cells for metal-only changes, on a
+staggered grid over its standard-cell area, so that every cell has a group
+within about 100 um (SVE Engine Specification, section 12.5). Each group
+holds two sg13g2_nand2_1, two sg13g2_nor2_1, one sg13g2_a21oi_1, one
+sg13g2_o21ai_1, one sg13g2_mux2_1, two sg13g2_inv_1, one sg13g2_buf_2 and one
+sg13g2_sdfrbpq_1, with every input tied low by sg13g2_tielo cells and every
+output open. Their instances and nets are named spare_*, and their places
+are fixed. They draw only leakage, are on no scan chain and no clock tree,
+and need no action from the chip. A change that puts a spare flop to use
+must connect its clock, reset and scan pins as the specification gives and
+be timed again at both corners, and it renews the views.

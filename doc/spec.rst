@@ -897,18 +897,24 @@ moves them.
 Every standard cell should have a group within about 100 um, measured
 between the centre of the cell and the mean centre of the cells of the
 group, and the floorplan check holds it to 105 um. The figures below come
-from the placed block of the release build.
+from the placed block of run 15, the release 1.1 build (make
+check-floorplan).
 
 =========================================  ==============================
 Quantity                                   Value
 =========================================  ==============================
-Groups                                     105
-Spare cell area                            18,670 um^2
-Share of the routed cell area (914,820     2.04%
-um^2 in run 13)
-Largest distance from a cell to a group    110.4 um
-Mean distance from a cell to a group       55.2 um
+Groups                                     123
+Grid pitch (points, rows)                  166 um, 141 um
+Spare cell area                            21,871 um^2
+Share of the other standard cells          2.66% of 821,232 um^2 placed,
+                                           SHARE_FINAL
+Largest distance from a cell to a group    103.2 um
+Mean distance from a cell to a group       54.9 um
 =========================================  ==============================
+
+The share lies above the 1% to 2% that the plan aimed at. The groups along
+the keep-out edges and the west pins, which the reach needs, add 18 to the
+105 of a plain grid.
 
 Spare instances are named spare_gNNN_ with the cell kind and an index
 (spare_g012_nand2_0, spare_g012_flop_0, spare_g012_tie_0), the groups
