@@ -907,7 +907,7 @@ Groups                                     123
 Grid pitch (points, rows)                  166 um, 141 um
 Spare cell area                            21,871 um^2
 Share of the other standard cells          2.66% of 821,232 um^2 placed,
-                                           SHARE_FINAL
+                                           2.39% of 915,682 um^2 routed
 Largest distance from a cell to a group    103.2 um
 Mean distance from a cell to a group       54.9 um
 =========================================  ==============================
