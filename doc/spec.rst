@@ -697,20 +697,26 @@ clock tree builder placed, which the clock script bypasses. Hold that the
 lead leaves open on the write inputs is repaired at both corners.
 
 The margins of the routed block are listed below, with the lead of each macro
-at both corners (run 13, make sram-hold on the SPEF views, whose wire
-capacitance is scaled for each corner as sign-off scales it). Write hold is
-the worst of the data, mask, address and control pins.
+at both corners (run 15, make sram-hold on the SPEF views, whose wire
+capacitance is scaled for each corner as sign-off scales it). The lead is the
+smaller of the leads of the macro's two clock pins, and write hold is the
+worst of the data, mask, address and control pins.
 
 =======  ==========  ==========  ==========  ==========  ===========  ===========
 Macro    Lead slow   Lead fast   Read setup  Read setup  Write hold   Write hold
          (ns)        (ns)        slow (ns)   fast (ns)   slow (ns)    fast (ns)
 =======  ==========  ==========  ==========  ==========  ===========  ===========
-u_look0  0.538       0.234       0.574       5.335       0.367        0.132
-u_look1  0.535       0.231       0.803       5.415       0.310        0.116
-u_look2  0.553       0.240       0.388       5.273       0.321        0.108
-u_look3  0.554       0.241       0.322       5.233       0.329        0.104
-u_surf   0.677       0.309       1.102       5.579       0.502        0.188
+u_look0  0.566       0.247       0.717       5.393       0.335        0.131
+u_look1  0.577       0.254       0.934       5.478       0.373        0.143
+u_look2  0.585       0.256       0.459       5.293       0.313        0.123
+u_look3  0.448       0.200       0.353       5.249       0.373        0.148
+u_surf   0.731       0.332       1.042       5.550       0.480        0.175
 =======  ==========  ==========  ==========  ==========  ===========  ===========
+
+In run 15 the B_CLK pin of u_look3 leads by only 0.448 ns at the slow corner,
+against 0.579 ns for its A_CLK pin, which is below the 0.5 ns lower bound
+above, and make clock-report fails on it. Its read paths, which that pin
+clocks, keep 0.353 ns of setup slack.
 
 
 12 Floorplan
