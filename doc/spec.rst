@@ -922,7 +922,7 @@ The share lies above the 1% to 2% that the plan aimed at. The groups along
 the keep-out edges and the west pins, which the reach needs, add 18 to the
 105 of a plain grid.
 
-Spare instances are named spare_gNNN_ with the cell kind and an index
+Spare instances are named spare_gNNN, followed by the cell kind and an index
 (spare_g012_nand2_0, spare_g012_flop_0, spare_g012_tie_0), the groups
 numbered row by row from the south-west. Their tie nets are named
 spare_gNNN_low_K. Every input of a spare cell is tied low, and no tie
@@ -958,8 +958,8 @@ The clock is the hard part of such a change. In release 1.0, 476 of the
 leaf with room lay a median of 85 um from a group in the ungated clk_core
 tree but 151 to 298 um in the gated trees and about 960 um for pclk. A long
 stub or a split leaf moves the clock of the flops on that leaf by up to a
-buffer delay, against SRAM write-hold margins of 0.10 to 0.19 ns at the fast
-corner (section 11). Any change that clocks a spare flop must therefore be
+buffer delay, against SRAM write-hold margins of 0.12 to 0.18 ns at the fast
+corner in run 15 (section 11). Any change that clocks a spare flop must therefore be
 timed again at both corners before it is released, and where no leaf with
 room lies near, the change is better made with base layers.
 
