@@ -112,18 +112,20 @@ analysed again with the block.
 The static IR drop limit is 2.5% on each rail (SVE Engine Specification,
 section 12.4), and the drops of the block and of the chip grid above it add.
 The block's share, from the crossings to the worst cell, is listed below
-(sign-off of run 13, static, with ideal supplies at the feed points).
+(sign-off of run 15, static, with ideal supplies at the feed points).
 
 =====  ========  =======  ==================================================
 Rail   Drop      Share    Worst instance
 =====  ========  =======  ==================================================
-VDD    1.14 mV   0.095%   clkbuf_leaf_159_corr_clk at (2,021.04, 575.07) um
-VSS    0.817 mV  0.068%   clkbuf_6_15_0_corr_clk at (723.12, 351.93) um
+VDD    0.804 mV  0.067%   clkbuf_3_2_0_corr_clk at (713.52, 581.61) um
+VSS    0.799 mV  0.067%   delaybuf_16_clk_core at (1,427.28, 571.17) um
 =====  ========  =======  ==================================================
 
-The chip grid may therefore drop up to 2.40% on each rail down to the
-crossings. The block draws 51.0 mW in the testbench workload at the typical
-corner (sign-off of run 13), of which 25.2 mW is in the clock tree.
+The chip grid may therefore drop up to 2.43% on each rail down to the
+crossings. The block drew 51.0 mW in the testbench workload at the typical
+corner in release 1.0 (sign-off of run 13), of which 25.2 mW was in the
+clock tree. The power check of run 15 passed, and its figure is not yet
+recorded.
 
 
 4 Clocks

@@ -13,37 +13,55 @@ The block is hardened flat on IHP SG13G2 at 120 MHz, with five two-port
 Specification, the SVE Engine Interface (ports and registers), the SVE Engine
 Integration Notes and the SVE Engine Design Review are in `doc/`.
 
-![Routed block of run 13 after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
+![Routed block of run 15 after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
 
 ## Status
 
-**Release 1.0** is the build of commit 5e0dba6, recorded as run 13 (`runs/`): from a
-fresh clone with an empty build folder, `make signoff` built the block,
-judged it with `signoff run --record` and ran the project's own checks, and
-`make release` then judged the same build at the release bars.
+**Release 1.1 candidate** is the build of commit 594d9f0, recorded as run 15
+(`runs/`). It changes the layout and views of release 1.0 in three ways:
+every signal pin has a fixed place computed from the floorplan, and the pin
+order view and LEF are committed in `views/` as the interface contract,
+which sign-off's rebuilt check holds every later build to; 123 groups of
+spare cells are placed for metal-only changes; and the Liberty views now
+cover the shift mode with scan arcs and carry early clock-to-output tables
+for hold. The RTL and the locked limits are unchanged.
 
-The sign-off run of that build printed `SIGNOFF PASS sve: 30 passed; not
-applicable: frozen, rebuilt, levels, record`, with the lock judged, and the
-project's own checks all passed on the same block. `make release` on the
-same build printed `SIGNOFF PASS sve: 31 passed; not applicable: frozen,
-rebuilt, levels`. The block is signed off.
+Its sign-off run with --record had not finished when this was written: it
+was still in DRC, with every check judged so far passed (lock, rebuilt,
+design, size, structure, equivalence, placement, bench, crossings, antenna,
+power, electrical, parasitics, slack, corners, coverage, routing,
+exceptions, constrained, clocks, sdc, grid, LVS, macros, rtl, gatesim, IR
+and mutants). DRC, goals, faults and record were not yet judged, and
+`make release` was not run on this build. The project's own checks passed
+except the clock report: u_look3's B_CLK pin leads the registers by
+0.448 ns at the slow corner, below the 0.5 ns bound of the SRAM clock lead
+(R9), because the ECO stage sets the lead from each macro's A_CLK pin
+alone. That miss stands in `signoff/pending`, so release 1.1 is not signed
+off. Its fix belongs in the ECO stage (take the later clock pin of each
+macro), followed by one more ECO stage and sign-off run.
 
-The three exit criteria of the requirements hold on that build:
+**Release 1.0** is the build of commit 5e0dba6, recorded as run 13: its
+sign-off run printed `SIGNOFF PASS sve: 30 passed`, `make release` printed
+`SIGNOFF PASS sve: 31 passed`, and every own check passed. It stays the
+signed-off release.
 
-1. Sign-off passes at the planned 14 lag units, and the stage-balance report
-   is within its limit: stage spread 1.041 ns against 1.2 ns (run 13, make
+The three exit criteria of the requirements hold on release 1.0 (run 13).
+On the release 1.1 build they stand as follows:
+
+1. Sign-off has passed every check that it judged before DRC at the planned
+   14 lag units (DRC, goals, faults and record were not yet judged), and the
+   stage-balance report is within its limit: stage spread 0.964 ns against 1.2 ns (run 15, make
    stage-balance on the final block with the slow-corner SPEF view).
 2. The testbench shows both latencies cycle-exact on the RTL and on the
-   netlist. Sign-off's bench on the RTL printed `FIGURE
-   pixel_latency_cycles 36`, `FIGURE record_latency_cycles 12414` and
-   `FIGURE chip_interval_cycles 12288`; its gate-level simulation printed
-   the same pixel and record latency on the routed netlist in all four
-   initializations, and the same chip interval on the synthesized and the
-   routed netlist (run 13, section 7).
+   netlist: pixel latency 36 and record latency 12,414 cycles on the RTL
+   and on the routed netlist in all four initializations, chip interval
+   12,288 on the RTL and both netlists (sign-off's bench and gatesim, run
+   15; release 1.0's record, run 13 section 7, gives the lines).
 3. The views are handed over: `make views`, part of `make signoff`, wrote
-   GDS, LEF, Liberty at the slow and fast corners, both netlists, SPEF, SDC
-   per mode and corner, the pin order and the model into build/views from
-   the signed-off block, and `make check-views` passed on them (run 13).
+   GDS, LEF, eight Liberty views (both modes, slow and fast, late and
+   early), both netlists, SPEF, SDC per mode and corner, the pin order and
+   the model into build/views, and `make check-views` passed on them
+   (run 15).
 
 **RTL freeze.** The RTL is frozen at commit fb874ef (the rebalanced
 arithmetic stages of run 07); no RTL file has changed since. From the freeze
@@ -57,7 +75,8 @@ Closed:
 - the self-checking testbench, passing all eleven runs on RTL and on both
   netlists (gate-level simulation) with every record compared with the model
 - mutants and coverage above their bars, coverage in CI
-- the flow to GDS (fixed outline, pins, power grid, eight scan chains, SRAMs
+- the flow to GDS (fixed outline, fixed pin plan, power grid, eight scan
+  chains, spare cells, SRAMs
   clocked early, output buffers at their pins), timed as sign-off times the
   block (functional repairs under the functional SDC, shift-mode hold under
   the shift SDC, wire capacitance per corner), with stage balancing in the
@@ -71,16 +90,30 @@ Closed:
   eight chains, the four-state reset check, the floorplan and scan check,
   the stage balance (R7), the clock report (skew, insertion delay, SRAM
   lead), the SRAM write-pin hold with read setup (R9) and the view check
-- the hand-off views (`make views`) and the integration notes, with figures
-  from run 13
+- the hand-off views (`make views`), with shift-mode and early Liberty views,
+  the committed pin order and LEF that sign-off holds each rebuild to, and
+  the integration notes, with figures from run 15
+- the review of the pin and spare plans (SVE Engine Design Review, section
+  2), each finding fixed or listed below
 
 Open:
-- The routed flow alone does not meet the stage-balance rule: 1.605 ns after
-  detailed routing in run 13, against 1.2 ns. The final block meets it only
-  through the ECO stage's balancing repair (1.041 ns). Three attempts in the
-  flow (run 14) left 1.605, 1.773 and 1.466 ns; the cause is registers of
-  the west stages placed far from their logic, on long wires that the
-  repair before routing does not see as critical.
+- The SRAM clock lead of u_look3's B_CLK pin is 0.448 ns at the slow corner
+  in run 15, below the 0.5 ns bound (R9), so make clock-report fails and
+  release 1.1 is not signed off (`signoff/pending`). The ECO stage sets the
+  lead from each macro's A_CLK pin only. The read paths it clocks keep
+  0.353 ns of setup.
+- The routed flow alone is not held to the stage-balance rule: 1.605 ns
+  after detailed routing in run 13 and 1.000 ns in run 15, against 1.2 ns.
+  The final block meets it through the ECO stage's balancing repair
+  (0.964 ns in run 15). Three attempts in the flow (run 14) left 1.605, 1.773
+  and 1.466 ns; the cause, registers of the west stages placed far from
+  their logic, was not removed, so a later build can miss it again before
+  the ECO stage.
+- A spare flop can be clocked by a metal-only change only where a clock leaf
+  with room lies near: in release 1.0 half the leaf nets drove eight loads,
+  and the nearest leaf with room lay 151 to 298 um from a group in the gated
+  trees and about 960 um for pclk (SVE Engine Design Review, T2). Any such
+  change must be timed again at both corners.
 - The sign-off run's DRC does not check density: the block has no metal
   fill, which is left to the chip.
 - Survivors of the mutant draw that no test can catch: a term of the
@@ -91,10 +124,23 @@ Open:
   saturation detect, which no 16-bit input reaches (21).
 
 Known weaknesses:
-- The SRAM read paths are the tightest margin of the block: +0.322 ns of
-  setup at the slow corner (u_look3), bought by a clock lead of 0.54 to
-  0.56 ns on the look memories.
-- Write-pin hold on the look memories keeps 0.104 ns at the fast corner.
+- The SRAM read paths are the tightest margin of the block: +0.353 ns of
+  setup at the slow corner (u_look3, run 15), bought by the clock lead of
+  the look memories.
+- Write-pin hold on the look memories keeps 0.123 ns at the fast corner
+  (run 15).
+- Some bits of the record register stand west of u_surf and reach their
+  pins round the macro (up to 0.27 pF on a wire buffer); the ECO stage keeps
+  25% of load in hand because the re-route lengthened one such wire from
+  0.25 to 0.31 pF.
+- The spare cells take 2.39% of the other cells' area, above the 1% to 2%
+  aimed at, and the floorplan check holds their reach to 105 um against the
+  plan's "about 100 um" (103.2 um in run 15).
+- The chip must time the Liberty views with propagated clocks: with ideal
+  clocks OpenSTA takes the views' clock tree paths off every arc.
+- The committed LEF carries antenna areas, which follow routing, so a
+  rebuild that moves no pin but changes an antenna figure also fails the
+  rebuilt check and needs a new drop of the LEF.
 - The Liberty views carry no OCV derate in their setup and hold arcs and
   late clock-to-output tables, only in the early tables, and give no arcs to
   scan_mode or to the 32 inputs that nothing reads. The view check times the
@@ -118,48 +164,58 @@ Known weaknesses:
 
 ## Targets and measured results
 
-All figures are from run 13 (the clean build of release 1.0) unless the row
-names another run. Timing is sign-off's: extracted parasitics scaled per
-corner, 5% OCV, setup at the slow corner and hold at every corner.
+All figures are from run 15 (the build of the release 1.1 candidate) unless
+the row names another run. Timing is sign-off's: extracted parasitics scaled
+per corner, 5% OCV, setup at the slow corner and hold at every corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core, setup | 8.333 ns at the slow corner | +0.322 ns, TNS 0 (shift mode +7.04 ns) | 13 |
-| Hold | at every corner, both modes | +0.095 ns fast, +0.174 ns typical, +0.292 ns slow | 13 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | 13 |
+| clk_core, setup | 8.333 ns at the slow corner | +0.353 ns, TNS 0 (shift mode +3.93 ns) | 15 |
+| Hold | at every corner, both modes | +0.084 ns fast, +0.176 ns typical, +0.275 ns slow | 15 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | 15 |
 | Placement slack at 120 MHz | -0.42 ns or better | +0.22 ns, TNS 0 | 03 |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations after the ECO stage's re-route | 13 |
-| DRC decks | clean (density not checked by the run) | 0 markers (862 KLayout rules) | 13 |
-| LVS, grid, placement, equivalence, crossings | clean | pass | 13 |
-| Static IR drop | 2.5% per rail | 0.095% (1.14 mV) VDD, 0.068% VSS | 13 |
-| Power in the workload | | 51.0 mW (25.2 mW in the clock tree) | 13 |
-| Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists | 13 |
-| Record latency | constant, 12,800 cycles at 14 units | 12,414 on RTL and the routed netlist, spread 0 | 13 |
-| Pixel latency | 48 cycles | 36 on RTL and the routed netlist | 13 |
-| Cells | about 30,000 (at most 90,000) | 48,759 synthesized logic cells and 5,661 registers at 14 units; 62,430 cells routed | 13 |
-| Die area | 2,966,000 um^2 | 2,037.42 x 1,455.30 um, 2,965,057 um^2 | 13 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations after the ECO stage's re-route | 15 |
+| DRC decks | clean (density not checked by the run) | not judged in run 15; 0 markers in run 13 | 13 |
+| LVS, grid, placement, equivalence, crossings | clean | pass | 15 |
+| Static IR drop | 2.5% per rail | 0.067% (0.804 mV) VDD, 0.067% (0.799 mV) VSS | 15 |
+| Power in the workload | | power check passed in run 15, figure not written; 51.0 mW (25.2 mW in the clock tree) in run 13 | 13 |
+| Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists | 15 |
+| Record latency | constant, 12,800 cycles at 14 units | 12,414 on RTL and the routed netlist, spread 0 | 15 |
+| Pixel latency | 48 cycles | 36 on RTL and the routed netlist | 15 |
+| Cells | about 30,000 (at most 90,000) | 48,759 synthesized logic cells and 5,661 registers at 14 units; 64,231 cells routed, 1,845 of them spares | 15 |
+| Die area | 2,966,000 um^2 | 2,037.42 x 1,455.30 um, 2,965,057 um^2 | 15 |
 | Starting utilization | 52% | 53.4% at the floorplan with taps and macros' halos | 13 |
-| Stage balance (R7) | spread 1.2 ns | 1.041 ns (1.605 ns before the ECO stage) | 13 |
-| Clock skew, clk_core registers | 0.7 ns | 0.406 ns slow, 0.222 ns fast; insertion delay 2.65 ns slow, 1.17 ns fast | 13 |
-| SRAM clock lead (R9) | 0.5 to 0.9 ns at the slow corner | 0.535 to 0.555 ns (looks), 0.677 ns (u_surf) | 13 |
-| SRAM write-pin hold and read setup (R9) | met at both corners | hold +0.310 ns slow, +0.104 ns fast; read setup +0.322 ns slow | 13 |
-| Scan | eight chains, no clock mixing | 8 chains, 5,661 flops, shift simulation passes on the final netlist | 13 |
-| Control outputs after reset | known | four-state check passes | 13 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 85.0% in control | 13 |
-| Coverage | 90% of lines and branches | 99.9% and 99.2% | 13 |
+| Stage balance (R7) | spread 1.2 ns | 0.964 ns (1.000 ns before the ECO stage) | 15 |
+| Clock skew, clk_core registers | 0.7 ns | 0.420 ns slow, 0.211 ns fast; insertion delay 2.70 ns slow, 1.19 ns fast | 15 |
+| SRAM clock lead (R9) | 0.5 to 0.9 ns at the slow corner | **missed**: 0.448 ns on u_look3 B_CLK; 0.566 to 0.586 ns on the other look clock pins, 0.731 ns (u_surf) | 15 |
+| SRAM write-pin hold and read setup (R9) | met at both corners | hold +0.313 ns slow, +0.123 ns fast; read setup +0.353 ns slow | 15 |
+| Scan | eight chains, no clock mixing | 8 chains, 5,661 flops, shift simulation passes on the final netlist; 123 spare flops on no chain | 15 |
+| Pin plan | fixed, as the committed pin order and LEF | rebuilt check passes | 15 |
+| Spare cells | a group within about 100 um of every cell | 123 groups, 103.2 um at most, 2.39% of the cell area | 15 |
+| Control outputs after reset | known | four-state check passes | 15 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 85.0% in control | 15 |
+| Coverage | 90% of lines and branches | 99.9% and 99.2% | 15 |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the build of commit 5e0dba6 and run 13. From a fresh clone with an empty
-build folder:
+| Release | Commit | Run | Sign-off | Own checks |
+|---|---|---|---|---|
+| 1.0 | 5e0dba6 | 13 | SIGNOFF PASS (record and release) | all passed |
+| 1.1 candidate | 594d9f0 | 15 | record run unfinished (DRC, goals, faults, record not judged); release not run | clock report fails (SRAM lead of u_look3 B_CLK, pending) |
 
-    make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 8"
+Each release is built from a fresh clone with an empty build folder and the
+locked limits present:
+
+    make signoff NUM_CORES=8 SIGNOFF_FLAGS="--record -j 12"
     make release
 
 The first builds the block, the ECO stage and the views, runs the whole
 sign-off with --record, then the project's own checks and the port slack
-report; the second judges the same build at the release bars. The views in
-build/views come from that build. Both printed SIGNOFF PASS (run 13, section 2).
+report; the second judges the same build at the release bars. The command
+refuses --record and --release in one run. For release 1.1 the clean build
+was stopped in its ECO stage, the clone moved from commit 6cee6c1 to
+594d9f0 (a change of the ECO stage's load margin only), and the ECO stage
+and views were rebuilt before sign-off; run 15, section 1, gives the steps.
 
 ## Tools
 
