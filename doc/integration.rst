@@ -122,10 +122,8 @@ VSS    0.799 mV  0.067%   delaybuf_16_clk_core at (1,427.28, 571.17) um
 =====  ========  =======  ==================================================
 
 The chip grid may therefore drop up to 2.43% on each rail down to the
-crossings. The block drew 51.0 mW in the testbench workload at the typical
-corner in release 1.0 (sign-off of run 13), of which 25.2 mW was in the
-clock tree. The power check of run 15 passed, and its figure is not yet
-recorded.
+crossings. The block draws 51.0 mW in the testbench workload at the typical
+corner (sign-off of run 15), of which 25.3 mW is in the clock tree.
 
 
 4 Clocks

@@ -47,26 +47,29 @@ order equal the ones this build wrote, which the rebuilt check confirms.
 2 Sign-off
 ==========
 
-The sign-off run with --record on the build of commit 594d9f0 was still in
-DRC (two single-threaded rule decks after 70 minutes) when this record was
-written. Every check judged until then passed:
+The sign-off run with --record on the build of commit 594d9f0 (DRC took
+4,671 s):
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed
    PASS  rebuilt      2 of 2 items passed
-   PASS  structure    7 of 7 items passed
-   PASS  equiv        6 of 6 items passed
    PASS  electrical   19 of 19 items passed
    PASS  slack        39 of 39 items passed
-   PASS  lvs          10 of 10 items passed, 635 s
+   PASS  drc          3 of 3 items passed, 4671 s
+           note: density was not checked
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR faults       7 of 8 items passed, 311 s
+           error register_on_clock_root: the command fails without the fault: make: *** [Makefile:303: clock-report] Error 1
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL sve (not signed off): 30 passed; failed: faults; not applicable: frozen, levels, record
 
-with design, size, placement, bench, crossings, antenna, power,
-parasitics, corners, coverage, routing, exceptions, constrained, clocks,
-sdc, grid, macros, rtl, gatesim, IR and mutants passed as well. DRC, goals,
-faults and record were not judged, runs/signoff.csv still holds run 13's
-figures, and make release was not run. CI (.ci/run with an empty home
-folder, 3 threads) passed on commit 1f2e3fa, which carries the same flow.
+Every other check passed. The planted fault register_on_clock_root runs
+make clock-report, which fails on the unchanged block (section 7), so the
+fault has no passing baseline. Both rows stand in signoff/pending. make
+release was not run. runs/signoff.csv holds this run's figures. CI
+(.ci/run with an empty home folder, 3 threads) passed on commit 1f2e3fa,
+which carries the same flow.
 
 3 Against run 13
 ================
@@ -92,7 +95,7 @@ Cells in the routed block                 62,430        64,231
 Cell area (um^2)                          916,424       937,553
 Static IR drop, VDD                       0.095%        0.067%
 Router violations after the ECO stage     0             0
-Power in the workload (mW)                51.0          not written
+Power in the workload (mW)                51.0          51.0
 ========================================  ============  ============
 
 Cell counts and area are scripts/cell_census.py on the final block (run
@@ -260,5 +263,4 @@ again.
 - The early views' clock-to-output tables take the early derate of 0.95 on
   the whole arrival; the setup and hold arcs and the late tables carry no
   derate.
-- The sign-off run's DRC, goals, faults and record, and make release, had
-  not finished or run when this record was written.
+- make release was not run on this build.

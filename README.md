@@ -26,13 +26,11 @@ spare cells are placed for metal-only changes; and the Liberty views now
 cover the shift mode with scan arcs and carry early clock-to-output tables
 for hold. The RTL and the locked limits are unchanged.
 
-Its sign-off run with --record had not finished when this was written: it
-was still in DRC, with every check judged so far passed (lock, rebuilt,
-design, size, structure, equivalence, placement, bench, crossings, antenna,
-power, electrical, parasitics, slack, corners, coverage, routing,
-exceptions, constrained, clocks, sdc, grid, LVS, macros, rtl, gatesim, IR
-and mutants). DRC, goals, faults and record were not yet judged, and
-`make release` was not run on this build. The project's own checks passed
+Its sign-off run with --record printed `SIGNOFF FAIL sve (not signed off):
+30 passed; failed: faults`. Every check passed, DRC with 0 markers
+(density not checked), except one planted fault: register_on_clock_root
+runs make clock-report, which already fails on the unchanged block. `make
+release` was not run on this build. The project's own checks passed
 except the clock report: u_look3's B_CLK pin leads the registers by
 0.448 ns at the slow corner, below the 0.5 ns bound of the SRAM clock lead
 (R9), because the ECO stage sets the lead from each macro's A_CLK pin
@@ -48,9 +46,9 @@ signed-off release.
 The three exit criteria of the requirements hold on release 1.0 (run 13).
 On the release 1.1 build they stand as follows:
 
-1. Sign-off has passed every check that it judged before DRC at the planned
-   14 lag units (DRC, goals, faults and record were not yet judged), and the
-   stage-balance report is within its limit: stage spread 0.964 ns against 1.2 ns (run 15, make
+1. Sign-off passes every check but one planted fault at the planned 14 lag
+   units (goals 5 of 5, DRC clean), and the stage-balance report is within
+   its limit: stage spread 0.964 ns against 1.2 ns (run 15, make
    stage-balance on the final block with the slow-corner SPEF view).
 2. The testbench shows both latencies cycle-exact on the RTL and on the
    netlist: pixel latency 36 and record latency 12,414 cycles on the RTL
@@ -175,10 +173,10 @@ per corner, 5% OCV, setup at the slow corner and hold at every corner.
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over | 15 |
 | Placement slack at 120 MHz | -0.42 ns or better | +0.22 ns, TNS 0 | 03 |
 | Routing | no overflow, no violation | 0 overflow, 0 router violations after the ECO stage's re-route | 15 |
-| DRC decks | clean (density not checked by the run) | not judged in run 15; 0 markers in run 13 | 13 |
+| DRC decks | clean (density not checked by the run) | 0 markers | 15 |
 | LVS, grid, placement, equivalence, crossings | clean | pass | 15 |
 | Static IR drop | 2.5% per rail | 0.067% (0.804 mV) VDD, 0.067% (0.799 mV) VSS | 15 |
-| Power in the workload | | power check passed in run 15, figure not written; 51.0 mW (25.2 mW in the clock tree) in run 13 | 13 |
+| Power in the workload | | 51.0 mW (25.3 mW in the clock tree) | 15 |
 | Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists | 15 |
 | Record latency | constant, 12,800 cycles at 14 units | 12,414 on RTL and the routed netlist, spread 0 | 15 |
 | Pixel latency | 48 cycles | 36 on RTL and the routed netlist | 15 |
@@ -201,7 +199,7 @@ per corner, 5% OCV, setup at the slow corner and hold at every corner.
 | Release | Commit | Run | Sign-off | Own checks |
 |---|---|---|---|---|
 | 1.0 | 5e0dba6 | 13 | SIGNOFF PASS (record and release) | all passed |
-| 1.1 candidate | 594d9f0 | 15 | record run unfinished (DRC, goals, faults, record not judged); release not run | clock report fails (SRAM lead of u_look3 B_CLK, pending) |
+| 1.1 candidate | 594d9f0 | 15 | SIGNOFF FAIL (faults: the clock-report fault has no passing baseline); release not run | clock report fails (SRAM lead of u_look3 B_CLK, pending) |
 
 Each release is built from a fresh clone with an empty build folder and the
 locked limits present:
