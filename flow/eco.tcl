@@ -124,13 +124,20 @@ dict for {net pins} $far_sinks {
 }
 
 # SRAM clock lead (R9): the five SRAMs are to be clocked about 0.7 ns ahead of
-# the registers. The clock hook bypasses six delay buffers of each macro's
-# branch, which left the looks 0.50 to 0.53 ns ahead at the slow corner and
-# u_surf, at the east end of the tree, only 0.35 ns. Here more of the delay
-# buffers that drive nothing but macros are bypassed, each worth about
-# 0.1 ns at the slow corner, until every macro leads by 0.65 ns or its branch
-# has no such buffer left. The hold repair below then mends the write pins.
+# the registers, at both clock pins. The clock hook bypasses six delay
+# buffers on each macro's A_CLK branch, which left the looks' A_CLK 0.50 to
+# 0.58 ns ahead at the slow corner, u_surf, at the east end of the tree, only
+# 0.35 ns, and u_look3's B_CLK, on a branch of its own below the shared
+# chain, 0.13 ns behind its A_CLK (0.448 ns in run 15). Here more of the
+# delay buffers that drive nothing but macros are bypassed, each worth about
+# 0.1 ns at the slow corner, for each of the clock pins A_CLK and B_CLK, the
+# least leading pin first, until the pin leads by 0.65 ns or its branch has
+# no such buffer left. A buffer that serves several pins counts for each of
+# them, and none is taken that would move a pin that it serves past 0.85 ns,
+# so that the 0.9 ns end of the window keeps some room. The hold repair below
+# then mends the write pins.
 set lead_target    0.65
+set lead_ceiling   0.85
 set lead_per_stage 0.10
 set arrivals {}
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
@@ -140,30 +147,89 @@ foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
 }
 set register_mean [expr {[tcl::mathfunc::double [expr [join $arrivals +]]] / [llength $arrivals]}]
 
-set lead_chosen {}
+# Each clock pin's lead and its branch. The walk goes up the tree from the pin
+# through every buffer to the clock root, and keeps the delay buffers whose
+# output net serves nothing but macros and delay buffers: the tree builder
+# may put a clock buffer of the macro branch between them and the pin, and
+# the hook has bypassed some of them already.
+set pin_lead [dict create]
+set pin_chain [dict create]
 foreach macro [get_cells -hierarchical *u_macro] {
-    set pin [get_pins -of_objects $macro -filter "name == A_CLK"]
-    set lead [expr {$register_mean - [get_property $pin arrival_max_rise]}]
-    set wanted [expr {int(ceil(($lead_target - $lead) / $lead_per_stage))}]
-    set found 0
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    while {$found < $wanted} {
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            break
+    foreach pin [get_pins -of_objects $macro -filter "name == A_CLK || name == B_CLK"] {
+        set name [get_full_name $pin]
+        dict set pin_lead $name [expr {$register_mean - [get_property $pin arrival_max_rise]}]
+        set chain {}
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        for {set depth 0} {$depth < 200} {incr depth} {
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                break
+            }
+            set buffer [$driver getInst]
+            set input [$buffer findITerm A]
+            if {$input eq "NULL" || [$buffer findITerm X] eq "NULL"} {
+                break
+            }
+            if {[string match delaybuf_* [$buffer getName]] && [only_macro_loads $net]} {
+                lappend chain $buffer
+            }
+            set net [$input getNet]
+            if {$net eq "NULL"} {
+                break
+            }
         }
-        set buffer [$driver getInst]
-        if {![string match delaybuf_* [$buffer getName]] || ![only_macro_loads $net]} {
-            break
-        }
-        if {[lsearch -exact $lead_chosen $buffer] < 0} {
-            lappend lead_chosen $buffer
-        }
-        incr found
-        set net [[$buffer findITerm A] getNet]
+        dict set pin_chain $name $chain
     }
-    puts [format "ECO: %s leads by %.3f ns, %d of %d delay buffers to bypass" \
-        [get_full_name $macro] $lead $found [expr {max($wanted, 0)}]]
+}
+if {[dict size $pin_lead] != 10} {
+    error "eco.tcl: [dict size $pin_lead] SRAM clock pins found, 10 expected"
+}
+
+set lead_chosen {}
+set gained [dict create]
+dict for {name lead} $pin_lead {
+    dict set gained $name 0
+}
+foreach name [lsort -command {apply {{a b} {
+    upvar 1 pin_lead pin_lead
+    expr {[dict get $pin_lead $a] < [dict get $pin_lead $b] ? -1 : 1}
+}}} [dict keys $pin_lead]] {
+    set deficit [expr {$lead_target - [dict get $pin_lead $name]}]
+    set wanted [expr {$deficit > 0 ? int(ceil($deficit / $lead_per_stage)) : 0}]
+    foreach buffer [dict get $pin_chain $name] {
+        if {[dict get $gained $name] >= $wanted} {
+            break
+        }
+        if {[lsearch -exact $lead_chosen $buffer] >= 0} {
+            continue
+        }
+        # The pins that this buffer serves, and whether each keeps below the
+        # ceiling
+        set served {}
+        set room 1
+        dict for {other chain} $pin_chain {
+            if {[lsearch -exact $chain $buffer] >= 0} {
+                lappend served $other
+                set after [expr {[dict get $pin_lead $other]
+                    + $lead_per_stage * ([dict get $gained $other] + 1)}]
+                if {$after > $lead_ceiling} {
+                    set room 0
+                }
+            }
+        }
+        if {!$room} {
+            break
+        }
+        lappend lead_chosen $buffer
+        foreach other $served {
+            dict incr gained $other
+        }
+    }
+}
+dict for {name lead} $pin_lead {
+    puts [format "ECO: %s leads by %.3f ns, %d delay buffers on its branch, %d bypassed, about %.3f ns expected" \
+        $name $lead [llength [dict get $pin_chain $name]] [dict get $gained $name] \
+        [expr {$lead + $lead_per_stage * [dict get $gained $name]}]]
 }
 foreach buffer $lead_chosen {
     bypass_buffer $buffer
