@@ -13,12 +13,12 @@ number formats of the SVE Engine Specification, section 2, are the interface
 definition towards both neighbours, and the record latency that the refocus
 stage books its memory window from is given in its section 6.2.
 
-Every figure below comes from the routed block of run 15, the block after the
+Every figure below comes from the routed block of run 16, the block after the
 ECO stage that the hand-off views are written from, unless it names another
 run. Port slacks are from make port-slacks on that block, one corner a
 session, with the SPEF view of the corner and the mode's SDC with its 5% OCV
 derates. Against sign-off's worst port slacks of the same run, spec_ready
-setup is 1.730 ns here and 1.868 ns in sign-off, and apb_prdata hold at the
+setup is 1.717 ns here and 1.815 ns in sign-off, and apb_prdata hold at the
 fast corner is 0.172 ns here and 0.171 ns in sign-off.
 
 
@@ -112,18 +112,18 @@ analysed again with the block.
 The static IR drop limit is 2.5% on each rail (SVE Engine Specification,
 section 12.4), and the drops of the block and of the chip grid above it add.
 The block's share, from the crossings to the worst cell, is listed below
-(sign-off of run 15, static, with ideal supplies at the feed points).
+(sign-off of run 16, static, with ideal supplies at the feed points).
 
 =====  ========  =======  ==================================================
 Rail   Drop      Share    Worst instance
 =====  ========  =======  ==================================================
-VDD    0.804 mV  0.067%   clkbuf_3_2_0_corr_clk at (713.52, 581.61) um
+VDD    0.806 mV  0.067%   clkbuf_3_2_0_corr_clk at (713.52, 581.61) um
 VSS    0.799 mV  0.067%   delaybuf_16_clk_core at (1,427.28, 571.17) um
 =====  ========  =======  ==================================================
 
 The chip grid may therefore drop up to 2.43% on each rail down to the
 crossings. The block draws 51.0 mW in the testbench workload at the typical
-corner (sign-off of run 15), of which 25.3 mW is in the clock tree.
+corner (sign-off of run 16), of which 25.2 mW is in the clock tree.
 
 
 4 Clocks
@@ -137,38 +137,38 @@ in functional mode and 50 ns for both in scan shift.
 
 The chip's clock tree must balance the block's clock pins against the
 registers outside it. The insertion delay from each clock pin to the block's
-registers in run 15 is listed below, with the SRAMs left out (make
+registers in run 16 is listed below, with the SRAMs left out (make
 clock-report).
 
 =========  ======  =========  ==========  =========  =========
 Clock      Corner  Min (ns)   Mean (ns)   Max (ns)   Skew (ns)
 =========  ======  =========  ==========  =========  =========
-clk_core   slow    2.478      2.696       2.897      0.420
-clk_core   fast    1.091      1.187       1.302      0.211
-pclk       slow    0.518      0.522       0.525      0.006
-pclk       fast    0.217      0.221       0.224      0.007
+clk_core   slow    2.476      2.692       2.895      0.419
+clk_core   fast    1.087      1.183       1.301      0.214
+pclk       slow    0.519      0.522       0.525      0.006
+pclk       fast    0.217      0.221       0.225      0.008
 =========  ======  =========  ==========  =========  =========
 
 These are late arrivals, with the late derate, on the SPEF view of each
 corner. The port budgets of section 5 are counted from the register that
 sign-off's clock arrival helper takes as nearest the mean of its clock. Its
-late and early arrivals are 2.573 and 2.328 ns at the slow corner and 1.113
-and 1.007 ns at the fast corner for clk_core, and 0.521 and 0.472 ns, 0.220
-and 0.199 ns for pclk (run 15); the stand-alone SDC views carry them as the
+late and early arrivals are 2.576 and 2.330 ns at the slow corner and 1.113
+and 1.007 ns at the fast corner for clk_core, and 0.521 and 0.471 ns, 0.220
+and 0.199 ns for pclk (run 16); the stand-alone SDC views carry them as the
 latencies of their virtual clocks. If the chip clocks a neighbour's
 registers earlier or later than that, the difference comes out of the
 budget of that interface.
 
 The five SRAM macros are clocked ahead of the registers, because their
 write inputs need long hold (SVE Engine Specification, section 11). The lead
-over the mean clk_core register arrival in run 15 is listed below. It is
+over the mean clk_core register arrival in run 16 is listed below. It is
 internal to the block and needs no action from the chip.
 
 ==================  ===============  ===============
 Macros              Slow lead (ns)   Fast lead (ns)
 ==================  ===============  ===============
-u_look0 to u_look3  0.448 to 0.586   0.200 to 0.256
-u_surf              0.731            0.332
+u_look0 to u_look3  0.661 to 0.685   0.289 to 0.300
+u_surf              0.730            0.332
 ==================  ===============  ===============
 
 
@@ -179,21 +179,21 @@ Each budget is the time that the chip may use outside the block, counted from
 the mean clock arrival of section 4, at both corners. The minimum delay
 outside is 0 ns in every mode, and every input is timed with an sg13g2_buf_4
 driver and every output with a 10 fF load. The budgets of the functional
-mode are listed below with the worst slack inside the block in run 15, setup
+mode are listed below with the worst slack inside the block in run 16, setup
 at the slow corner and hold at the fast corner.
 
 ===============================  ========  ===========  =========  ========
 Ports                            Clock     Budget, in   Setup      Hold
                                            and out      slack      slack
 ===============================  ========  ===========  =========  ========
-spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.927 ns   0.182 ns
-spec_ready                       clk_core  5.4 ns       1.730 ns   0.319 ns
-rec_ready                        clk_core  3.3 ns       1.165 ns   0.289 ns
-rec_valid, rec_data              clk_core  3.3 ns       2.316 ns   0.285 ns
-apb_* inputs                     pclk      10 ns        5.384 ns   0.202 ns
+spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.874 ns   0.183 ns
+spec_ready                       clk_core  5.4 ns       1.717 ns   0.325 ns
+rec_ready                        clk_core  3.3 ns       1.194 ns   0.290 ns
+rec_valid, rec_data              clk_core  3.3 ns       2.331 ns   0.286 ns
+apb_* inputs                     pclk      10 ns        5.368 ns   0.203 ns
 apb_prdata, apb_pready,          pclk      10 ns        8.930 ns   0.172 ns
 apb_pslverr
-scan_in, scan_out                both      2.50 ns or   3.506 ns   0.175 ns
+scan_in, scan_out                both      2.50 ns or   3.484 ns   0.179 ns
                                            6.0 ns
 ===============================  ========  ===========  =========  ========
 
@@ -202,8 +202,8 @@ chains 0 to 6 on clk_core and 6.0 ns for chain 7 on pclk. scan_en and
 scan_mode are held at 0 in functional mode and are not timed there. In scan
 shift every port has a budget of 15 ns (30% of the 50 ns period) in and out,
 with scan_en and scan_mode held at 1. The worst port slack in shift is
-30.384 ns setup at the slow corner (apb_paddr) and 0.172 ns hold at the
-fast corner (apb_prdata, apb_pready and apb_pslverr) (run 15).
+30.368 ns setup at the slow corner (apb_paddr) and 0.172 ns hold at the
+fast corner (apb_prdata, apb_pready and apb_pslverr) (run 16).
 
 The reset pins have no budget. The path from each reset pin to its
 synchronizer, and in scan mode to every flop that it resets, is held to
@@ -245,7 +245,7 @@ and the tester holds both high while it shifts.
 
 The block has full scan with eight chains, stitched by location. No chain
 mixes clocks, and the SRAM macros are in no chain. The chains are listed
-below (run 15).
+below (run 16).
 
 =======  ===========  ============  ========  =====
 Chain    Scan in      Scan out      Clock     Flops
@@ -273,7 +273,7 @@ scan_en opens the three clock gates, and scan_mode takes both resets straight
 from their pins. Capture is timed under the shift constraints, at 50 ns, so
 the block has no at-speed capture. Chain 7 holds the pclk flops only, so the
 chip can join it to its own chains of the housekeeping clock. A shift
-simulation through all eight chains passed on the final netlist in run 15.
+simulation through all eight chains passed on the final netlist in run 16.
 
 
 8 Memory test pins
@@ -315,7 +315,7 @@ slow and fast RC are the kit's nominal extraction scaled by 1.12 and 0.88.
 ========
 
 The views are written by make views into build/views from the routed block
-of run 15. None of them is committed. They are listed below.
+of run 16. None of them is committed. They are listed below.
 
 ===============  ================================================================
 View             Content
@@ -386,9 +386,9 @@ tables hold the latest arrival at each output without derate, as the setup
 and hold arcs do, so the chip applies its own OCV derates to them. The early
 tables hold the earliest arrival under the block's early derate of 0.95 on
 cell and net delays, with which the block's hold was signed off. They are
-therefore 5% below the late tables, from 49 to 226 ps at the slow corner and
-from 21 to 93 ps at the fast corner at a 10 fF load. A further early derate
-that the chip applies to the early view is pessimistic only.
+therefore 5% below the late tables, from 49 to 225 ps at the slow corner
+and from 20 to 93 ps at the fast corner at a 10 fF load (run 16). A further
+early derate that the chip applies to the early view is pessimistic only.
 
 The functional views hold scan_en and scan_mode at 0, so neither has arcs
 there. The 32 inputs that nothing inside the block reads (apb_penable and
@@ -402,25 +402,25 @@ The shift views are written with scan_mode held at 1 and scan_en left free,
 because scan_en switches between shift and capture during a test. They
 therefore time shift and capture together at the 50 ns period, and scan_en
 has setup and hold arcs to both clocks. The scan arcs of the shift views are
-listed below (run 15). Each setup and hold figure is the largest over the
+listed below (run 16). Each setup and hold figure is the largest over the
 bits and both edges. Each clock-to-output figure is the latest delay of the
 late view and the earliest of the early view, at a 10 fF load.
 
 ===========================  ========  ================  ===============  ===============
 Ports                        Clock     Arc               Slow (ns)        Fast (ns)
 ===========================  ========  ================  ===============  ===============
-scan_in[0] to scan_in[6]     clk_core  setup             -0.469           -0.408
-scan_in[0] to scan_in[6]     clk_core  hold              1.218            0.650
-scan_in[7]                   pclk      setup             1.103            0.343
-scan_in[7]                   pclk      hold              -0.874           -0.264
-scan_out[0] to scan_out[6]   clk_core  clock to output   3.815 late,      1.607 late,
-                                                         2.827 early      1.239 early
-scan_out[7]                  pclk      clock to output   1.583 late,      0.645 late,
-                                                         1.448 early      0.594 early
-scan_en                      clk_core  setup             6.208            1.939
-scan_en                      clk_core  hold              -0.029           0.274
-scan_en                      pclk      setup             3.969            1.396
-scan_en                      pclk      hold              -2.660           -0.889
+scan_in[0] to scan_in[6]     clk_core  setup             -0.448           -0.424
+scan_in[0] to scan_in[6]     clk_core  hold              1.210            0.645
+scan_in[7]                   pclk      setup             1.145            0.355
+scan_in[7]                   pclk      hold              -0.909           -0.273
+scan_out[0] to scan_out[6]   clk_core  clock to output   3.767 late,      1.601 late,
+                                                         2.821 early      1.234 early
+scan_out[7]                  pclk      clock to output   1.585 late,      0.646 late,
+                                                         1.449 early      0.595 early
+scan_en                      clk_core  setup             6.085            1.907
+scan_en                      clk_core  hold              -0.035           0.263
+scan_en                      pclk      setup             3.968            1.395
+scan_en                      pclk      hold              -2.659           -0.888
 ===========================  ========  ================  ===============  ===============
 
 The figures count from the block's clock pins, so they contain the insertion

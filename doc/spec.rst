@@ -693,11 +693,15 @@ write inputs, which have over 5 ns to spare. The read paths bind the lower
 bound: their worst setup slack at the slow corner falls to zero at a lead of
 about 0.3 ns, so 0.5 ns keeps at least 0.2 ns of it. The upper bound is not
 set by timing. It keeps each macro branch within the delay buffers that the
-clock tree builder placed, which the clock script bypasses. Hold that the
-lead leaves open on the write inputs is repaired at both corners.
+clock tree builder placed, which the flow bypasses: the clock-tree hook six
+on each macro's A_CLK branch, then the ECO stage more on the branches of
+both clock pins, the least leading pin first, until each pin leads by
+0.65 ns, each bypass worth about 0.1 ns, and none that would take a pin past
+0.85 ns. Hold that the lead leaves open on the write inputs is repaired at
+both corners.
 
 The margins of the routed block are listed below, with the lead of each macro
-at both corners (run 15, make sram-hold on the SPEF views, whose wire
+at both corners (run 16, make sram-hold on the SPEF views, whose wire
 capacitance is scaled for each corner as sign-off scales it). The lead is the
 smaller of the leads of the macro's two clock pins, and write hold is the
 worst of the data, mask, address and control pins.
@@ -706,17 +710,17 @@ worst of the data, mask, address and control pins.
 Macro    Lead slow   Lead fast   Read setup  Read setup  Write hold   Write hold
          (ns)        (ns)        slow (ns)   fast (ns)   slow (ns)    fast (ns)
 =======  ==========  ==========  ==========  ==========  ===========  ===========
-u_look0  0.566       0.247       0.717       5.393       0.335        0.131
-u_look1  0.577       0.254       0.934       5.478       0.373        0.143
-u_look2  0.585       0.256       0.459       5.293       0.313        0.123
-u_look3  0.448       0.200       0.353       5.249       0.373        0.148
-u_surf   0.731       0.332       1.042       5.550       0.480        0.175
+u_look0  0.661       0.289       0.815       5.440       0.429        0.173
+u_look1  0.671       0.296       1.034       5.523       0.296        0.115
+u_look2  0.685       0.300       0.534       5.329       0.404        0.161
+u_look3  0.685       0.300       0.599       5.357       0.479        0.202
+u_surf   0.730       0.332       1.042       5.550       0.494        0.179
 =======  ==========  ==========  ==========  ==========  ===========  ===========
 
-In run 15 the B_CLK pin of u_look3 leads by only 0.448 ns at the slow corner,
-against 0.579 ns for its A_CLK pin, which is below the 0.5 ns lower bound
-above, and make clock-report fails on it. Its read paths, which that pin
-clocks, keep 0.353 ns of setup slack.
+In run 15 the ECO stage measured only the A_CLK pins, and the B_CLK pin of
+u_look3, on a branch of its own below the shared chain, kept a lead of
+0.448 ns at the slow corner, below the bound. The stage has measured both
+pins since, and both pins of every macro now arrive together.
 
 
 12 Floorplan
@@ -903,7 +907,7 @@ moves them.
 Every standard cell should have a group within about 100 um, measured
 between the centre of the cell and the mean centre of the cells of the
 group, and the floorplan check holds it to 105 um. The figures below come
-from the placed block of run 15, the release 1.1 build (make
+from the placed block of run 16, the release 1.1 build (make
 check-floorplan).
 
 =========================================  ==============================
@@ -913,7 +917,7 @@ Groups                                     123
 Grid pitch (points, rows)                  166 um, 141 um
 Spare cell area                            21,871 um^2
 Share of the other standard cells          2.66% of 821,232 um^2 placed,
-                                           2.39% of 915,682 um^2 routed
+                                           2.39% of 915,541 um^2 routed
 Largest distance from a cell to a group    103.2 um
 Mean distance from a cell to a group       54.9 um
 =========================================  ==============================
@@ -958,8 +962,8 @@ The clock is the hard part of such a change. In release 1.0, 476 of the
 leaf with room lay a median of 85 um from a group in the ungated clk_core
 tree but 151 to 298 um in the gated trees and about 960 um for pclk. A long
 stub or a split leaf moves the clock of the flops on that leaf by up to a
-buffer delay, against SRAM write-hold margins of 0.12 to 0.18 ns at the fast
-corner in run 15 (section 11). Any change that clocks a spare flop must therefore be
+buffer delay, against SRAM write-hold margins of 0.12 to 0.20 ns at the fast
+corner in run 16 (section 11). Any change that clocks a spare flop must therefore be
 timed again at both corners before it is released, and where no leaf with
 room lies near, the change is better made with base layers.
 

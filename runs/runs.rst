@@ -27,6 +27,7 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 14   routed stage balance       routing        -         -         -          0          -         746,134
 15   trial build, pins, spares  sign-off       +0.351    0         +0.082     0          -         746,134
 15   release 1.1 candidate      sign-off       +0.353    0         +0.084     0          0 decks   746,134
+16   release 1.1                sign-off       +0.534    0         +0.086     0          0 decks   746,134
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
@@ -42,4 +43,4 @@ stage. Run 12 was judged by the project's own checks on its own extraction
 with the corners' wire capacitance, not by sign-off, and run 14 by the
 stage-balance script on the routed database only. The trial build of run
 15 was judged by a sign-off run stopped before DRC, which failed one load
-limit. runs/signoff.csv holds the figures of run 15.
+limit. runs/signoff.csv holds the figures of run 16.

@@ -5,17 +5,17 @@ sve,bench_pixel_latency_cycles,36
 sve,bench_power_end_ns,445012
 sve,bench_power_start_ns,137825
 sve,bench_record_latency_cycles,12414
-sve,cell_area_um2,937553
+sve,cell_area_um2,937412
 sve,core_area_um2,2.88954e+06
 sve,die_area_um2,2.96506e+06
 sve,excepted_endpoints,1730
 sve,exceptions,10
-sve,hold_slack_ns,0.083607
+sve,hold_slack_ns,0.086042
 sve,max_delays_ns,8.333
 sve,period_ns,8.333
-sve,power_mw,51.0222
+sve,power_mw,50.9526
 sve,record_latency_spread_cycles,0
-sve,setup_slack_ns,0.353283
+sve,setup_slack_ns,0.534216
 sve,synth_cells,58965
 sve,timed_endpoints,24955
-sve,wire_length_um,2.31863e+06
+sve,wire_length_um,2.31858e+06

@@ -9,57 +9,55 @@ refocus stage. The results are bit-exact against the NumPy model in `model/`.
 
 The block is hardened flat on IHP SG13G2 at 120 MHz, with five two-port
 512 x 32 SRAM macros, 14 lag units and 48,759 synthesized logic cells
-(62,430 cells in the routed block). The SVE Engine
+(64,231 cells in the routed block of release 1.1, 1,845 of them spares). The SVE Engine
 Specification, the SVE Engine Interface (ports and registers), the SVE Engine
 Integration Notes and the SVE Engine Design Review are in `doc/`.
 
-![Routed block of run 15 after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
+![Routed block of run 16, release 1.1, after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
 
 ## Status
 
-**Release 1.1 candidate** is the build of commit 594d9f0, recorded as run 15
+**Release 1.1** is the build of commit 7843aff, recorded as run 16
 (`runs/`). It changes the layout and views of release 1.0 in three ways:
 every signal pin has a fixed place computed from the floorplan, and the pin
 order view and LEF are committed in `views/` as the interface contract,
 which sign-off's rebuilt check holds every later build to; 123 groups of
 spare cells are placed for metal-only changes; and the Liberty views now
 cover the shift mode with scan arcs and carry early clock-to-output tables
-for hold. The RTL and the locked limits are unchanged.
+for hold. The ECO stage now sets the SRAM clock lead from both clock pins
+of each macro. The RTL and the locked limits are unchanged.
 
-Its sign-off run with --record printed `SIGNOFF FAIL sve (not signed off):
-30 passed; failed: faults`. Every check passed, DRC with 0 markers
-(density not checked), except one planted fault: register_on_clock_root
-runs make clock-report, which already fails on the unchanged block. `make
-release` was not run on this build. The project's own checks passed
-except the clock report: u_look3's B_CLK pin leads the registers by
-0.448 ns at the slow corner, below the 0.5 ns bound of the SRAM clock lead
-(R9), because the ECO stage sets the lead from each macro's A_CLK pin
-alone. That miss stands in `signoff/pending`, so release 1.1 is not signed
-off. Its fix belongs in the ECO stage (take the later clock pin of each
-macro), followed by one more ECO stage and sign-off run.
+Its sign-off run with --record printed `SIGNOFF PASS sve: 31 passed`
+(DRC with 0 markers, density not checked), and every own check passed on
+the same block. `make release` on that build had not finished when this
+status was written, so the release bars are not yet judged; until they
+are, release 1.0 remains the release signed off at both steps.
+
+The release 1.1 candidate of run 15 (commit 594d9f0) failed the clock
+report: u_look3's B_CLK pin led the registers by 0.448 ns, below the 0.5 ns
+bound, because its ECO stage measured each macro's A_CLK pin alone. Run 16
+is that build with the fix.
 
 **Release 1.0** is the build of commit 5e0dba6, recorded as run 13: its
 sign-off run printed `SIGNOFF PASS sve: 30 passed`, `make release` printed
-`SIGNOFF PASS sve: 31 passed`, and every own check passed. It stays the
-signed-off release.
+`SIGNOFF PASS sve: 31 passed`, and every own check passed.
 
-The three exit criteria of the requirements hold on release 1.0 (run 13).
-On the release 1.1 build they stand as follows:
+The three exit criteria of the requirements hold on release 1.1 (run 16):
 
-1. Sign-off passes every check but one planted fault at the planned 14 lag
-   units (goals 5 of 5, DRC clean), and the stage-balance report is within
-   its limit: stage spread 0.964 ns against 1.2 ns (run 15, make
-   stage-balance on the final block with the slow-corner SPEF view).
+1. Sign-off passes at the planned 14 lag units (goals 5 of 5, DRC clean),
+   and the stage-balance report is within its limit: stage spread 0.831 ns
+   against 1.2 ns (run 16, make stage-balance on the final block with the
+   slow-corner SPEF view).
 2. The testbench shows both latencies cycle-exact on the RTL and on the
    netlist: pixel latency 36 and record latency 12,414 cycles on the RTL
    and on the routed netlist in all four initializations, chip interval
    12,288 on the RTL and both netlists (sign-off's bench and gatesim, run
-   15; release 1.0's record, run 13 section 7, gives the lines).
+   16; release 1.0's record, run 13 section 7, gives the lines).
 3. The views are handed over: `make views`, part of `make signoff`, wrote
    GDS, LEF, eight Liberty views (both modes, slow and fast, late and
    early), both netlists, SPEF, SDC per mode and corner, the pin order and
    the model into build/views, and `make check-views` passed on them
-   (run 15).
+   (run 16).
 
 **RTL freeze.** The RTL is frozen at commit fb874ef (the rebalanced
 arithmetic stages of run 07); no RTL file has changed since. From the freeze
@@ -82,7 +80,8 @@ Closed:
   every stage a scripted hook that reruns when the content of its inputs
   changes
 - the full sign-off in both modes (func, shift) at the slow, typical and fast
-  corners on the routed GDS, from a clean build with the lock judged (run 13)
+  corners on the routed GDS, from a clean build with the lock judged (runs
+  13 and 16)
 - the project's own checks on the final block, each with a planted fault in
   the sign-off configuration that makes it fail: scan shift through all
   eight chains, the four-state reset check, the floorplan and scan check,
@@ -90,20 +89,15 @@ Closed:
   lead), the SRAM write-pin hold with read setup (R9) and the view check
 - the hand-off views (`make views`), with shift-mode and early Liberty views,
   the committed pin order and LEF that sign-off holds each rebuild to, and
-  the integration notes, with figures from run 15
+  the integration notes, with figures from run 16
 - the review of the pin and spare plans (SVE Engine Design Review, section
   2), each finding fixed or listed below
 
 Open:
-- The SRAM clock lead of u_look3's B_CLK pin is 0.448 ns at the slow corner
-  in run 15, below the 0.5 ns bound (R9), so make clock-report fails and
-  release 1.1 is not signed off (`signoff/pending`). The ECO stage sets the
-  lead from each macro's A_CLK pin only. The read paths it clocks keep
-  0.353 ns of setup.
 - The routed flow alone is not held to the stage-balance rule: 1.605 ns
-  after detailed routing in run 13 and 1.000 ns in run 15, against 1.2 ns.
-  The final block meets it through the ECO stage's balancing repair
-  (0.964 ns in run 15). Three attempts in the flow (run 14) left 1.605, 1.773
+  after detailed routing in run 13 and 1.000 ns in runs 15 and 16, against
+  1.2 ns. The final block meets it through the ECO stage's balancing repair
+  (0.831 ns in run 16). Three attempts in the flow (run 14) left 1.605, 1.773
   and 1.466 ns; the cause, registers of the west stages placed far from
   their logic, was not removed, so a later build can miss it again before
   the ECO stage.
@@ -122,18 +116,22 @@ Open:
   saturation detect, which no 16-bit input reaches (21).
 
 Known weaknesses:
-- The SRAM read paths are the tightest margin of the block: +0.353 ns of
-  setup at the slow corner (u_look3, run 15), bought by the clock lead of
+- The SRAM read paths are the tightest margin of the block: +0.534 ns of
+  setup at the slow corner (u_look2, run 16), bought by the clock lead of
   the look memories.
-- Write-pin hold on the look memories keeps 0.123 ns at the fast corner
-  (run 15).
+- Write-pin hold on the look memories keeps 0.115 ns at the fast corner
+  (run 16).
+- The ECO stage sets the SRAM clock lead from an estimate of 0.1 ns a
+  bypassed delay buffer, read before its repairs, and does not measure the
+  lead again afterwards; make clock-report judges the result (0.661 to
+  0.730 ns at the slow corner in run 16).
 - Some bits of the record register stand west of u_surf and reach their
   pins round the macro (up to 0.27 pF on a wire buffer); the ECO stage keeps
   25% of load in hand because the re-route lengthened one such wire from
   0.25 to 0.31 pF.
 - The spare cells take 2.39% of the other cells' area, above the 1% to 2%
   aimed at, and the floorplan check holds their reach to 105 um against the
-  plan's "about 100 um" (103.2 um in run 15).
+  plan's "about 100 um" (103.2 um in run 16).
 - The chip must time the Liberty views with propagated clocks: with ideal
   clocks OpenSTA takes the views' clock tree paths off every arc.
 - The committed LEF carries antenna areas, which follow routing, so a
@@ -162,44 +160,45 @@ Known weaknesses:
 
 ## Targets and measured results
 
-All figures are from run 15 (the build of the release 1.1 candidate) unless
-the row names another run. Timing is sign-off's: extracted parasitics scaled
-per corner, 5% OCV, setup at the slow corner and hold at every corner.
+All figures are from run 16 (the build of release 1.1) unless the row names
+another run. Timing is sign-off's: extracted parasitics scaled per corner,
+5% OCV, setup at the slow corner and hold at every corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core, setup | 8.333 ns at the slow corner | +0.353 ns, TNS 0 (shift mode +3.93 ns) | 15 |
-| Hold | at every corner, both modes | +0.084 ns fast, +0.176 ns typical, +0.275 ns slow | 15 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | 15 |
+| clk_core, setup | 8.333 ns at the slow corner | +0.534 ns, TNS 0 (shift mode +3.90 ns) | 16 |
+| Hold | at every corner, both modes | +0.086 ns fast, +0.179 ns typical, +0.271 ns slow | 16 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | 16 |
 | Placement slack at 120 MHz | -0.42 ns or better | +0.22 ns, TNS 0 | 03 |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations after the ECO stage's re-route | 15 |
-| DRC decks | clean (density not checked by the run) | 0 markers | 15 |
-| LVS, grid, placement, equivalence, crossings | clean | pass | 15 |
-| Static IR drop | 2.5% per rail | 0.067% (0.804 mV) VDD, 0.067% (0.799 mV) VSS | 15 |
-| Power in the workload | | 51.0 mW (25.3 mW in the clock tree) | 15 |
-| Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists | 15 |
-| Record latency | constant, 12,800 cycles at 14 units | 12,414 on RTL and the routed netlist, spread 0 | 15 |
-| Pixel latency | 48 cycles | 36 on RTL and the routed netlist | 15 |
-| Cells | about 30,000 (at most 90,000) | 48,759 synthesized logic cells and 5,661 registers at 14 units; 64,231 cells routed, 1,845 of them spares | 15 |
-| Die area | 2,966,000 um^2 | 2,037.42 x 1,455.30 um, 2,965,057 um^2 | 15 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations after the ECO stage's re-route | 16 |
+| DRC decks | clean (density not checked by the run) | 0 markers | 16 |
+| LVS, grid, placement, equivalence, crossings | clean | pass | 16 |
+| Static IR drop | 2.5% per rail | 0.067% (0.806 mV) VDD, 0.067% (0.799 mV) VSS | 16 |
+| Power in the workload | | 51.0 mW (25.2 mW in the clock tree) | 16 |
+| Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists | 16 |
+| Record latency | constant, 12,800 cycles at 14 units | 12,414 on RTL and the routed netlist, spread 0 | 16 |
+| Pixel latency | 48 cycles | 36 on RTL and the routed netlist | 16 |
+| Cells | about 30,000 (at most 90,000) | 48,759 synthesized logic cells and 5,661 registers at 14 units; 64,231 cells routed, 1,845 of them spares | 16 |
+| Die area | 2,966,000 um^2 | 2,037.42 x 1,455.30 um, 2,965,057 um^2 | 16 |
 | Starting utilization | 52% | 53.4% at the floorplan with taps and macros' halos | 13 |
-| Stage balance (R7) | spread 1.2 ns | 0.964 ns (1.000 ns before the ECO stage) | 15 |
-| Clock skew, clk_core registers | 0.7 ns | 0.420 ns slow, 0.211 ns fast; insertion delay 2.70 ns slow, 1.19 ns fast | 15 |
-| SRAM clock lead (R9) | 0.5 to 0.9 ns at the slow corner | **missed**: 0.448 ns on u_look3 B_CLK; 0.566 to 0.586 ns on the other look clock pins, 0.731 ns (u_surf) | 15 |
-| SRAM write-pin hold and read setup (R9) | met at both corners | hold +0.313 ns slow, +0.123 ns fast; read setup +0.353 ns slow | 15 |
-| Scan | eight chains, no clock mixing | 8 chains, 5,661 flops, shift simulation passes on the final netlist; 123 spare flops on no chain | 15 |
-| Pin plan | fixed, as the committed pin order and LEF | rebuilt check passes | 15 |
-| Spare cells | a group within about 100 um of every cell | 123 groups, 103.2 um at most, 2.39% of the cell area | 15 |
-| Control outputs after reset | known | four-state check passes | 15 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 85.0% in control | 15 |
-| Coverage | 90% of lines and branches | 99.9% and 99.2% | 15 |
+| Stage balance (R7) | spread 1.2 ns | 0.831 ns (1.000 ns before the ECO stage) | 16 |
+| Clock skew, clk_core registers | 0.7 ns | 0.419 ns slow, 0.214 ns fast; insertion delay 2.69 ns slow, 1.18 ns fast | 16 |
+| SRAM clock lead (R9) | 0.5 to 0.9 ns at the slow corner | 0.661 to 0.685 ns on the look memories, 0.730 ns on u_surf, both clock pins of each | 16 |
+| SRAM write-pin hold and read setup (R9) | met at both corners | hold +0.296 ns slow, +0.115 ns fast; read setup +0.534 ns slow | 16 |
+| Scan | eight chains, no clock mixing | 8 chains, 5,661 flops, shift simulation passes on the final netlist; 123 spare flops on no chain | 16 |
+| Pin plan | fixed, as the committed pin order and LEF | rebuilt check passes | 16 |
+| Spare cells | a group within about 100 um of every cell | 123 groups, 103.2 um at most, 2.39% of the cell area | 16 |
+| Control outputs after reset | known | four-state check passes | 16 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 85.0% in control | 16 |
+| Coverage | 90% of lines and branches | 99.9% and 99.2% | 16 |
 
 ## Releases
 
 | Release | Commit | Run | Sign-off | Own checks |
 |---|---|---|---|---|
 | 1.0 | 5e0dba6 | 13 | SIGNOFF PASS (record and release) | all passed |
-| 1.1 candidate | 594d9f0 | 15 | SIGNOFF FAIL (faults: the clock-report fault has no passing baseline); release not run | clock report fails (SRAM lead of u_look3 B_CLK, pending) |
+| 1.1 candidate, not released | 594d9f0 | 15 | SIGNOFF FAIL (faults: the clock-report fault has no passing baseline); release not run | clock report fails (SRAM lead of u_look3 B_CLK) |
+| 1.1 | 7843aff | 16 | SIGNOFF PASS (record); release bars not yet judged | all passed |
 
 Each release is built from a fresh clone with an empty build folder and the
 locked limits present:
@@ -210,10 +209,11 @@ locked limits present:
 The first builds the block, the ECO stage and the views, runs the whole
 sign-off with --record, then the project's own checks and the port slack
 report; the second judges the same build at the release bars. The command
-refuses --record and --release in one run. For release 1.1 the clean build
-was stopped in its ECO stage, the clone moved from commit 6cee6c1 to
-594d9f0 (a change of the ECO stage's load margin only), and the ECO stage
-and views were rebuilt before sign-off; run 15, section 1, gives the steps.
+refuses --record and --release in one run. For release 1.1 the first
+sign-off run named two stale rows in `signoff/pending`; they were removed
+(commit 1064c13, that file alone), and the sign-off run, the own checks and
+`make release` were run again on the same build. Run 16, section 1, gives
+the steps.
 
 ## Tools
 
