@@ -158,15 +158,15 @@ SRAM read setup, slow (ns)                +0.322      +0.353      +0.534
 SRAM write hold, fast (ns)                +0.104      +0.123      +0.115
 Cells in the routed block                 62,430      64,231      64,231
 Cell area (um^2)                          916,424     937,553     937,412
-Wire length (um)                          -           -           2,318,583
+Wire length (um)                          2,337,170   2,318,630   2,318,580
 Static IR drop, VDD                       0.095%      0.067%      0.067%
 Router violations after the ECO stage     0           0           0
 Power in the workload (mW)                51.0        51.0        51.0
 ========================================  ==========  ==========  ==========
 
 Cell counts and area are scripts/cell_census.py on the final block (run
-13's area is sign-off's figure); the wire length is the ECO stage's router
-report. Runs 15 and 16 hold the 1,845 spare cells. Setup gained 0.18 ns
+13's area is sign-off's figure); the wire length is sign-off's figure in
+runs/signoff.csv of each run, to the six digits that the file keeps. Runs 15 and 16 hold the 1,845 spare cells. Setup gained 0.18 ns
 because the worst paths are the look memories' read paths, which gain with
 the lead; the worst is now u_look2's (section 7).
 

@@ -9,9 +9,10 @@ refocus stage. The results are bit-exact against the NumPy model in `model/`.
 
 The block is hardened flat on IHP SG13G2 at 120 MHz, with five two-port
 512 x 32 SRAM macros, 14 lag units and 48,759 synthesized logic cells
-(64,231 cells in the routed block of release 1.1, 1,845 of them spares). The SVE Engine
-Specification, the SVE Engine Interface (ports and registers), the SVE Engine
-Integration Notes and the SVE Engine Design Review are in `doc/`.
+(64,231 cells in the routed block of release 1.1, 1,845 of them spares).
+The SVE Engine Specification, the SVE Engine Interface (ports and
+registers), the SVE Engine Integration Notes and the SVE Engine Design
+Review are in `doc/`.
 
 ![Routed block of run 16, release 1.1, after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
 
