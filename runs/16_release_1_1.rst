@@ -166,9 +166,10 @@ Power in the workload (mW)                51.0        51.0        51.0
 
 Cell counts and area are scripts/cell_census.py on the final block (run
 13's area is sign-off's figure); the wire length is sign-off's figure in
-runs/signoff.csv of each run, to the six digits that the file keeps. Runs 15 and 16 hold the 1,845 spare cells. Setup gained 0.18 ns
-because the worst paths are the look memories' read paths, which gain with
-the lead; the worst is now u_look2's (section 7).
+runs/signoff.csv of each run, to the six digits that the file keeps. Runs
+15 and 16 hold the 1,845 spare cells. Setup gained 0.18 ns because the
+worst paths are the look memories' read paths, which gain with the lead;
+the worst is now u_look2's (section 7).
 
 5 Port slacks against run 13
 ============================
