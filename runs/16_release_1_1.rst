@@ -131,8 +131,23 @@ make clock-report, now fails as it should. runs/signoff.csv holds this
 run's figures: setup +0.534 ns, hold +0.086 ns, cell area 937,412 um^2,
 wire length 2,318,580 um and 51.0 mW in the workload.
 
-make release on the same build had not finished when this record was
-written.
+make release on the same build, after the run above had written
+runs/signoff.csv, then printed:
+
+.. code-block:: text
+
+   signoff run signoff/sve.toml --release
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 699 s
+           note: density was not checked
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 347 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sve: 32 passed; not applicable: frozen, levels
+
+Every other check printed PASS as in the run above. CI (.ci/run with an
+empty home folder, 3 threads) passed on commit 57398ca in 13 min 52 s.
 
 4 Against runs 13 and 15
 ========================
@@ -300,4 +315,3 @@ make port-slacks ran as well (section 5).
   derate.
 - The ECO stage does not measure the SRAM clock lead again after its
   bypasses; the clock report on the final block judges it.
-- make release had not finished when this record was written.

@@ -29,10 +29,9 @@ for hold. The ECO stage now sets the SRAM clock lead from both clock pins
 of each macro. The RTL and the locked limits are unchanged.
 
 Its sign-off run with --record printed `SIGNOFF PASS sve: 31 passed`
-(DRC with 0 markers, density not checked), and every own check passed on
-the same block. `make release` on that build had not finished when this
-status was written, so the release bars are not yet judged; until they
-are, release 1.0 remains the release signed off at both steps.
+(DRC with 0 markers, density not checked), `make release` on the same
+build printed `SIGNOFF PASS sve: 32 passed`, and every own check passed on
+that block. Release 1.1 is signed off; `signoff/pending` is empty.
 
 The release 1.1 candidate of run 15 (commit 594d9f0) failed the clock
 report: u_look3's B_CLK pin led the registers by 0.448 ns, below the 0.5 ns
@@ -199,7 +198,7 @@ another run. Timing is sign-off's: extracted parasitics scaled per corner,
 |---|---|---|---|---|
 | 1.0 | 5e0dba6 | 13 | SIGNOFF PASS (record and release) | all passed |
 | 1.1 candidate, not released | 594d9f0 | 15 | SIGNOFF FAIL (faults: the clock-report fault has no passing baseline); release not run | clock report fails (SRAM lead of u_look3 B_CLK) |
-| 1.1 | 7843aff | 16 | SIGNOFF PASS (record); release bars not yet judged | all passed |
+| 1.1 | 7843aff | 16 | SIGNOFF PASS (record and release) | all passed |
 
 Each release is built from a fresh clone with an empty build folder and the
 locked limits present:
