@@ -90,8 +90,8 @@ ECO_INPUTS       = $(STAMPS)/final.key flow/eco.tcl
 define stage_key
 $(STAMPS)/$(1).key: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $$($(2)) | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $$($(2)) | sha256sum > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
 $(eval $(call stage_key,synth,SYNTH_INPUTS))
@@ -168,7 +168,7 @@ $(STAMPS)/eco.done: $(STAMPS)/final.done $(STAMPS)/eco.key
 ECO1_SRC = build/eco1/src
 ECO1_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: eco1-sources eco1-synth eco1 eco1-views eco1-paths
+.PHONY: eco1-sources eco1-synth eco1 eco1-views eco1-paths eco1-fault
 
 eco1-sources:
 	rm -rf build/eco1/src.new
@@ -180,7 +180,7 @@ eco1-sources:
 	mv build/eco1/src.new $(ECO1_SRC)
 
 ECO1_SYNTH_INPUTS = eco/rtl.patch $(SVE_RTL) eco/design.json flow/config.mk flow/synth_keep.tcl constraints/*.sdc
-ECO1_INPUTS       = $(STAMPS)/eco.key eco/eco1.tcl
+ECO1_INPUTS       = $(STAMPS)/eco.key eco/eco1.tcl eco/eco1_route.tcl eco/eco1_splice.tcl eco/wire_shapes.tcl flow/fastroute.tcl
 
 $(eval $(call stage_key,eco1_synth,ECO1_SYNTH_INPUTS))
 $(eval $(call stage_key,eco1,ECO1_INPUTS))
@@ -199,8 +199,11 @@ $(STAMPS)/eco1_synth.done: $(STAMPS)/eco1_synth.key
 $(STAMPS)/eco1.done: $(STAMPS)/eco.done $(STAMPS)/eco1.key
 	rm -rf $(ECO1_RESULTS) build/eco1/work
 	mkdir -p $(ECO1_RESULTS) build/eco1/work
-	ECO_IN=$(ECO_RESULTS)/6_final.odb ECO_OUT=$(ECO1_RESULTS)/6_1_fill.odb ECO_WORK=build/eco1/work \
-		NUM_CORES=$(NUM_CORES) $(OPENROAD) -log build/eco1/work/eco1.log eco/eco1.tcl
+	export ECO_IN=$(ECO_RESULTS)/6_final.odb ECO_OUT=$(ECO1_RESULTS)/6_1_fill.odb ECO_WORK=build/eco1/work \
+		ECO_LEFS="$(BLOCK_LEFS)" NUM_CORES=$(NUM_CORES); \
+	$(OPENROAD) -log build/eco1/work/eco1.log eco/eco1.tcl && \
+	$(OPENROAD) -log build/eco1/work/eco1_route.log eco/eco1_route.tcl && \
+	$(OPENROAD) -log build/eco1/work/eco1_splice.log eco/eco1_splice.tcl
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds
@@ -208,6 +211,19 @@ $(STAMPS)/eco1.done: $(STAMPS)/eco.done $(STAMPS)/eco1.key
 
 eco1-views: $(STAMPS)/eco1.done
 	$(MAKE) --no-print-directory views RELEASE=1.2 NUM_CORES=$(NUM_CORES)
+
+# The ECO script on a copy of release 1.1 whose CHIPS bit-0 gate has lost the
+# clear must stop before it changes anything
+eco1-fault: $(STAMPS)/eco.done
+	rm -rf build/eco1/fault
+	mkdir -p build/eco1/fault
+	ECO_FAULT_IN=$(ECO_RESULTS)/6_final.odb ECO_FAULT_OUT=build/eco1/fault/clear_off.odb \
+		$(OPENROAD) -log build/eco1/fault/build.log tests/faults/clear_off_chips_gate.tcl
+	if ECO_IN=build/eco1/fault/clear_off.odb ECO_OUT=build/eco1/fault/out.odb ECO_WORK=build/eco1/fault \
+		NUM_CORES=$(NUM_CORES) $(OPENROAD) eco/eco1.tcl > build/eco1/fault/eco1.log 2>&1; then \
+		echo "eco1-fault: eco1.tcl went on with the clear off the CHIPS gate"; exit 1; fi
+	grep "eco1.tcl: the bit-0 nor3s share" build/eco1/fault/eco1.log
+	rm -f build/eco1/fault/*.odb
 
 # Slack of the changed paths at each corner, for the run record
 eco1-paths:
@@ -328,19 +344,19 @@ place-timing: place
 		$(OPENROAD) -log $(FLOW_WORK)/place_timing.log scripts/place_timing.tcl
 
 PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-PICTURE_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+BLOCK_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
 picture: place
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(FLOW_WORK)/sve_place.def" > $(FLOW_WORK)/write_def.tcl
 	$(OPENROAD) $(FLOW_WORK)/write_def.tcl
 	klayout -zz -r scripts/layout_picture.py -rd def=$(FLOW_WORK)/sve_place.def \
-		-rd picture=$(FLOW_WORK)/sve_place.png -rd lefs="$(PICTURE_LEFS)"
+		-rd picture=$(FLOW_WORK)/sve_place.png -rd lefs="$(BLOCK_LEFS)"
 
 # The routed block after the ECO stage, as in doc/images/sve_routed.png
 routed-picture: $(STAMPS)/eco.done
 	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_RESULTS)/6_final.def \
-		-rd picture=$(FLOW_WORK)/sve_routed.png -rd lefs="$(PICTURE_LEFS)"
+		-rd picture=$(FLOW_WORK)/sve_routed.png -rd lefs="$(BLOCK_LEFS)"
 
 power-sources: place
 	openroad -no_splash -python -exit scripts/power_sources.py $(RESULTS)/3_place.odb | grep -v ORD-
@@ -354,29 +370,41 @@ ci: model mutants check-floorplan early
 # views.
 # The port slack report for the integration notes follows them.
 # SIGNOFF_FLAGS takes --record for a recorded run. The command refuses
-# --record and --release in one run, so a release is judged afterwards, on the
-# same build, by make release.
+# --record and --release in one run, so each release is judged again at the
+# release bars on the same build once both runs are done.
+# Release 1.1 is built first, since ECO 1 starts from its final database.
+# The two releases are then judged side by side, each with SIGNOFF_JOBS
+# cores, and each branch writes its own log.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS  ?= 7
 
 signoff: clean-flow
-	$(MAKE) eco views NUM_CORES=$(NUM_CORES)
-	$(MAKE) eco1 eco1-synth NUM_CORES=$(NUM_CORES)
-	$(MAKE) views RELEASE=1.2 NUM_CORES=$(NUM_CORES)
-	status=0; for release in 1.1 1.2; do \
-		$(MAKE) --no-print-directory judge RELEASE=$$release NUM_CORES=$(NUM_CORES) || status=1; \
-	done; exit $$status
+	$(MAKE) eco NUM_CORES=$(NUM_CORES)
+	mkdir -p build/logs
+	( $(MAKE) views NUM_CORES=$(NUM_CORES) && \
+	  $(MAKE) judge RELEASE=1.1 NUM_CORES=$(NUM_CORES) ) > build/logs/signoff_1.1.log 2>&1 & first=$$!; \
+	( $(MAKE) eco1 eco1-synth NUM_CORES=$(NUM_CORES) && \
+	  $(MAKE) views RELEASE=1.2 NUM_CORES=$(NUM_CORES) && \
+	  $(MAKE) judge RELEASE=1.2 NUM_CORES=$(NUM_CORES) ) > build/logs/signoff_1.2.log 2>&1 & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; \
+	tail -n 40 build/logs/signoff_1.1.log build/logs/signoff_1.2.log; \
+	$(MAKE) release RELEASE=1.1 > build/logs/release_1.1.log 2>&1 & first=$$!; \
+	$(MAKE) release RELEASE=1.2 > build/logs/release_1.2.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -n 20 build/logs/release_1.1.log build/logs/release_1.2.log; \
+	exit $$status
 
 # Sign-off and the own checks of one release on its built block and views
 judge:
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift reset-xcheck stage-balance clock-report sram-hold check-floorplan check-views \
-		port-slacks NUM_CORES=$(NUM_CORES) RELEASE=$(RELEASE) || status=1; \
+		port-slacks $(if $(filter 1.2,$(RELEASE)),eco1-fault) NUM_CORES=$(NUM_CORES) RELEASE=$(RELEASE) || status=1; \
 	exit $$status
 
 RELEASE_FLAGS ?=
 
 release:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release $(RELEASE_FLAGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release $(RELEASE_FLAGS)
 
 # -----------------------------------------------------------------------------
 # The project's own checks on the final block

@@ -9,7 +9,8 @@ shown with a failing case were reported. Findings R1 to R9 came from the first
 review, and S1 to S4 from a second review of the plan as fixed. The plan was
 changed for every finding, and no target was relaxed. Findings T1 to T9 came
 from a review of the pin plan and the spare-cell plan of release 1.1, before
-its build (section 2).
+its build (section 2), and U1 to U5 from a review of ECO 1 for release 1.2
+(section 3).
 
 
 1 Findings
@@ -172,4 +173,61 @@ T9   scan_in[7], scan_out[7], rst_core_n and       low       Not changed: each b
      scan_mode moved about 480 um further from               the south edge. The paths are timed   make port-slacks
      the logic they serve in the north-east                  in shift mode at 50 ns and the        (run 15)
      corner.                                                 resets against 8.333 ns.
+===  ============================================  ========  ====================================  ========================
+
+
+3 Release 1.2 findings
+======================
+
+ECO 1 (SVE Engine Specification, section 14) was reviewed before the
+release 1.2 build against the requirements, the specification's sections on
+status and counting, the interface and the ECO plan: the RTL and bench
+patches, the gate mapping and spare cells of the ECO script, the frozen table
+and the goals. The review worked these cases through the plan, cycle by
+cycle, and confirmed some of them by simulating the patched RTL:
+
+- an event at the clear edge while a snapshot is captured,
+- a second clear while one is pending,
+- rst_core_n or presetn in the middle of a clear,
+- a counter at 16'hFFFF at the clear edge, with and without an event,
+- a spare whose inputs stay tied on another pin.
+
+None of these five cases showed a fault in either release. The capture
+takes the counts from before the edge, the clear pulses once for each
+handshake, both resets act on the counters and the request asynchronously,
+bits 15 to 1 load 0 through their own unchanged gates, and every input of
+the five spare cells in use is on a functional net. The findings are listed
+below with what was done and the run that covers each.
+
+===  ============================================  ========  ====================================  ========================
+ID   Failing case                                  Severity  Fix                                   Covered by
+===  ============================================  ========  ====================================  ========================
+U1   An ECO that feeds CHIPS with the record       medium    The third case of clear_events now    bench run clear_events
+     event and RECORDS with the commit event                 puts a record alone on the clear      and gatesim of sve_eco1;
+     passed the whole bench, since the only case             edge, with the commit one edge        fault
+     with either event on the clear edge had                 after it, and expects 1, 1 and 0.     counter_events_swapped
+     both of them there.                                                                           (run 18)
+
+U2   The ECO script took the clear from pin C of   low       The script finds the clear as the     make eco1-fault, which
+     each bit-0 nor3. Synthesis fixes no pin                 one nor3 input whose buffer tree      moves every input of the
+     order (the same netlist has the clear on pin            the three counters share, and stops   CHIPS gate off the clear
+     A for bits 1 to 5), so a rebuild could wire             otherwise. Equivalence and gatesim    and sees the script stop
+     an event term as the clear, found only at               of sve_eco1 catch the miswiring too.  (run 18)
+     sign-off.
+
+U3   A clear, a commit and a snapshot capture on   low       The interface's meeting points give   none (the capture edge
+     one edge: the interface said the next                   this case for both releases: the      cannot be placed from
+     snapshot holds the event, but in release 1.1            snapshot holds N, and the next one    the ports)
+     the snapshot holds the count N from before              0 in release 1.1 and 1 in release
+     the edge and the next one holds 0.                      1.2.
+
+U4   The frozen table's reason said that the       low       The reason now names what the check   make clock-report and
+     clock tree stays as released, but the                   compares. The clock wires are held    make sram-hold on
+     clock_tree check compares cells, places and             by routing the changed nets round     release 1.2, and the
+     sinks only, and run 17 rerouted 24 clock                every other wire, which left them     nets_rerouted goal
+     nets.                                                   unchanged.                            (run 18)
+
+U5   The bench comment of sve_eco1 said that the   low       Corrected.                            none
+     design's bench holds eleven runs; the
+     patched bench holds twelve.
 ===  ============================================  ========  ====================================  ========================

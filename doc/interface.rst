@@ -285,6 +285,8 @@ Read of a counter while it counts                  The read returns a value that
                                                    go back.
 Snapshot captured at the edge at which a counter   The snapshot holds the count before the event, and the next
 counts                                             snapshot holds the event.
+Snapshot captured at the clearing edge, with an    The snapshot holds the count N before the edge. The next
+event counted at that edge                         snapshot holds 0 in release 1.1 and 1 in release 1.2.
 Read of an S field while a snapshot is loaded      Order free. The read returns the old or the new snapshot, whole.
 Reads of LAST_ID, RANGE01 and RANGE2 while         Each read returns the fields of one record, the last formed when
 records are formed                                 its snapshot was taken. Two reads can return fields of two

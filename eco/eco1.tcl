@@ -14,10 +14,9 @@ file mkdir $::env(ECO_WORK)
 # Counters
 # -----------------------------------------------------------------------------
 # Bit 0 of each counter takes next = old_next | (clear & event). Synthesis
-# folded the clear into the next-state gate of bit 0, a nor3 whose third
-# input is the clear (clear_fire), so the clear net is read from that gate,
-# and old_next is 0 whenever the clear is 1. The event nets are the
-# registered event outputs.
+# folded the clear (clear_fire) into the next-state gate of bit 0, a nor3,
+# so the clear net is read from that gate, and old_next is 0 whenever the
+# clear is 1. The event nets are the registered event outputs.
 set counters {
     chips   u_status_core.chips_count\\[0\\]*   chip_committed
     records u_status_core.records_count\\[0\\]* record_taken
@@ -87,12 +86,17 @@ proc loads_of {net} {
     return $loads
 }
 
-proc buffer_tree {net} {
+proc tree_root {net} {
     set driver [driver_of $net]
     while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
         set net [[[$driver getInst] findITerm A] getNet]
         set driver [driver_of $net]
     }
+    return $net
+}
+
+proc buffer_tree {net} {
+    set net [tree_root $net]
     set tree {}
     set pending [list $net]
     while {[llength $pending]} {
@@ -193,15 +197,37 @@ proc free_structure {group} {
 # -----------------------------------------------------------------------------
 # Netlist change
 # -----------------------------------------------------------------------------
-# The incremental global router follows every pin that moves from here on
-set ::env(MIN_ROUTING_LAYER) Metal2
-set ::env(MAX_ROUTING_LAYER) Metal5
-source flow/fastroute.tcl
-global_route -start_incremental
-
 proc join_pin {inst pin net} {
     [$inst findITerm $pin] connect $net
 }
+
+# Synthesis fixes no pin order, so the clear is found as the one nor3 input
+# whose buffer tree all three counters share
+proc next_gate {pattern} {
+    set gate [[driver_of [[[find_one_inst $pattern] findITerm D] getNet]] getInst]
+    if {![string match sg13g2_nor3_* [[$gate getMaster] getName]]} {
+        error "eco1.tcl: bit 0 of $pattern is driven by [[$gate getMaster] getName], not a nor3"
+    }
+    return $gate
+}
+
+set shared {}
+foreach {counter pattern event_name} $counters {
+    set roots {}
+    foreach pin {A B C} {
+        lappend roots [[tree_root [[[next_gate $pattern] findITerm $pin] getNet]] getName]
+    }
+    if {$counter eq "chips"} {
+        set shared [lsort -unique $roots]
+    } else {
+        set shared [lmap root $shared {expr {$root in $roots ? $root : [continue]}}]
+    }
+}
+if {[llength $shared] != 1} {
+    error "eco1.tcl: the bit-0 nor3s share [llength $shared] input trees, not one clear"
+}
+set clear_root [lindex $shared 0]
+puts "ECO1: clear found as the tree of $clear_root"
 
 set changed [dict create]
 set report {}
@@ -209,11 +235,13 @@ foreach {counter pattern event_name} $counters {
     set flop [find_one_inst $pattern]
     set d_pin [$flop findITerm D]
     set old_next [$d_pin getNet]
-    set next_gate [driver_of $old_next]
-    if {![string match sg13g2_nor3_* [[[$next_gate getInst] getMaster] getName]]} {
-        error "eco1.tcl: $counter bit 0 is driven by [[[$next_gate getInst] getMaster] getName], not a nor3"
+    set gate [next_gate $pattern]
+    foreach pin {A B C} {
+        set clear [[$gate findITerm $pin] getNet]
+        if {[[tree_root $clear] getName] eq $clear_root} {
+            break
+        }
     }
-    set clear [[[$next_gate getInst] findITerm C] getNet]
     set event [$block findNet $event_name]
     if {$event eq "NULL" || ![string match sg13g2_sdf* [[[[driver_of $event] getInst] getMaster] getName]]} {
         error "eco1.tcl: event net $event_name is not a register output"
@@ -315,12 +343,21 @@ foreach line $report {
 }
 
 # -----------------------------------------------------------------------------
-# Routing
+# Changed nets unrouted
 # -----------------------------------------------------------------------------
-# The changed nets lose their wires and are routed again. The router keeps
-# every other wire for its first passes, then moves neighbours where the new
-# wires need room, the clock trunks near the counters among them. Holding the
-# clock nets as fixed metal left it with violations that it could not clear.
+# framing_error and framing_count[0] enter the same nand2 and nor2 on
+# adjacent pins. With framing_count[0] held, the new framing_error wire kept
+# one Metal2 spacing violation at the nor2 through 64 passes, so that
+# neighbour is routed again with the changed nets.
+set neighbours {u_status_core.framing_count\\[0\\]}
+foreach name $neighbours {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco1.tcl: no net $name"
+    }
+    dict set changed [$net getName] $net
+}
+
 foreach name [lsort [dict keys $changed]] {
     set net [dict get $changed $name]
     if {[$net getWire] ne "NULL"} {
@@ -328,30 +365,44 @@ foreach name [lsort [dict keys $changed]] {
     }
 }
 puts "ECO1: [dict size $changed] nets change: [lsort [dict keys $changed]]"
+set names [open [file join $::env(ECO_WORK) eco1_nets.txt] w]
+puts $names [join [lsort [dict keys $changed]] "\n"]
+close $names
+write_db [file join $::env(ECO_WORK) eco1_edited.odb]
 
-global_route -end_incremental -verbose
+# -----------------------------------------------------------------------------
+# Held wiring for the routing session
+# -----------------------------------------------------------------------------
+# Routed in place, the detailed router moved 31 neighbours of the new wires,
+# 24 of them clock trunks, and the router crashes on a database whose other
+# nets are made special. The routing therefore runs in a session of its own
+# (eco1_route.tcl) on a DEF in which every other routed net is special
+# wiring, fixed metal that the router must route round, and only the
+# changed nets' wires come back (eco1_splice.tcl).
+source eco/wire_shapes.tcl
 
-set drc_report [file join $::env(ECO_WORK) route_drc.rpt]
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-
-set violations 0
-if {[file exists $drc_report]} {
-    set drc [open $drc_report]
-    set violations [llength [regexp -all -inline {violation type} [read $drc]]]
-    close $drc
+set held 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape [wire_shapes $wire] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y
+            odb::dbSBox_create $special $via $x $y NONE
+        } else {
+            lassign $shape kind layer x0 y0 x1 y1
+            odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 NONE
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    foreach iterm [$net getITerms] {
+        $iterm setSpecial
+    }
+    incr held
 }
-puts "ECO1: $violations routing violations after detailed routing"
-if {$violations > 0} {
-    error "eco1.tcl: detailed routing left $violations violations"
-}
-if {![design_is_routed]} {
-    error "eco1.tcl: the block has unrouted nets"
-}
-
-# A diode would be a new cell, so an antenna miss stops the change
-if {[check_antennas]} {
-    error "eco1.tcl: antenna violations after routing"
-}
-
-write_db $::env(ECO_OUT)
+puts "ECO1: $held nets held as special wiring"
+write_def [file join $::env(ECO_WORK) eco1_held.def]

@@ -1,6 +1,6 @@
 --- a/tb/sve_tb.sv
 +++ b/tb/sve_tb.sv
-@@ -1601,6 +1601,192 @@
+@@ -1601,6 +1601,194 @@
      framing_expected = 0;
    endfunction
  
@@ -158,7 +158,9 @@
 +    join
 +    check_cleared("clear with a cut on its edge and a record after it", 0, 1, 1);
 +
-+    // Record one edge before the clear edge, commit one edge after it
++    // Record alone on the clear edge, commit one edge after it. With the
++    // commit and the record of the first clear on one edge, a counter wired
++    // to the other's event passed; here it fails.
 +    send_full(cases[3]);
 +    send_chip(cases[0], last_serial, CHIP_WORDS - 1);
 +    wait_record_valid();
@@ -166,11 +168,11 @@
 +    plan_clear(clear_edge);
 +    fork
 +      check_write(ADDR_CLEAR, 32'h1, 1'b0);
-+      take_record_at(clear_edge - 2);
++      take_record_at(clear_edge - 1);
 +      put_word_at(clear_edge - 1, case_input[cases[0]][CHIP_WORDS - 1][32],
 +                  case_input[cases[0]][CHIP_WORDS - 1][31:0], last_serial);
 +    join
-+    check_cleared("clear with a record before its edge and a commit after it", 1, 0, 0);
++    check_cleared("clear with a record on its edge and a commit after it", 1, 1, 0);
 +
 +    // Cuts counted one edge before and two edges after the clear edge
 +    rec_ready = 1'b1;
@@ -178,7 +180,7 @@
 +    send_chip(cases[1], serial, HEADER_WORDS + 64);
 +    send_chip(cases[2], serial, HEADER_WORDS + 64);
 +    send_chip(cases[3], serial, HEADER_WORDS + 64);
-+    check_planned("before a clear with cuts next to its edge", 1, 2, 2);
++    check_planned("before a clear with cuts next to its edge", 1, 3, 2);
 +    plan_clear(clear_edge);
 +    fork
 +      check_write(ADDR_CLEAR, 32'h1, 1'b0);
@@ -193,7 +195,7 @@
    // ===========================================================================
    // Requests that meet
    // ===========================================================================
-@@ -2140,6 +2326,7 @@
+@@ -2140,6 +2328,7 @@
        "clear_resets":        run_clear_resets();
        "resets":              run_resets();
        "crossing":            run_crossing();

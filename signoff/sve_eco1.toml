@@ -19,7 +19,7 @@ gds   = "build/flow/results/ihp-sg13g2/sve/eco1/6_final.gds"
 start  = "build/flow/results/ihp-sg13g2/sve/eco/6_final.odb"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopMetal2"]
-reason = "ECO 1 is a metal-only change on release 1.1's final block: only spare cells already placed are wired in, so every base layer, cell place, pin, port and the clock tree stay as released, and the supply grid on TopVia1 and TopMetal1 and the chip's TopMetal2 stay untouched"
+reason = "ECO 1 is a metal-only change on release 1.1's final block: only spare cells already placed are wired in, so every base layer, cell place, pin and port and the clock tree's cells, places and sinks stay as released, and the supply grid on TopVia1 and TopMetal1 and the chip's TopMetal2 stay untouched. The clock wires are held by the routing, not by this table"
 
 [[goal]]
 figure = "cells_added"
@@ -57,9 +57,10 @@ built     = "build/eco1/views/sve.lef"
 # -----------------------------------------------------------------------------
 # Bench
 # -----------------------------------------------------------------------------
-# Requests that meet at the ports and registers. The design's own bench allows
-# twelve runs and holds eleven, so these three stand here, where they count for
-# coverage and mutants but not for the bench check.
+# Requests that meet at the ports and registers. The patched bench holds
+# twelve runs, the most that the design's own bench allows, so these three
+# stand here, where they count for coverage and mutants but not for the bench
+# check.
 [[extra_bench]]
 top      = "sve_tb"
 files    = ["build/eco1/src/tb/sve_sram_monitor_pkg.sv", "build/eco1/src/tb/sve_tb.sv"]
@@ -103,6 +104,11 @@ needs   = ["build/flow/results/ihp-sg13g2/sve/eco1/6_final.v"]
 [[fault]]
 name    = "counter_rule_of_1_1"
 patch   = "tests/faults/counter_rule_of_1_1.patch"
+fails   = "bench:run/test=clear_events,seed=15"
+
+[[fault]]
+name    = "counter_events_swapped"
+patch   = "tests/faults/counter_events_swapped.patch"
 fails   = "bench:run/test=clear_events,seed=15"
 
 [[fault]]
