@@ -18,30 +18,32 @@ Review are in `doc/`.
 
 ## Status
 
-**Release 1.2** (ECO 1) is a metal-only change on release 1.1's database,
-recorded as run 17: at the clk_core edge at which a counter clear acts,
-CHIPS, RECORDS and FRAMING now load their own event of that edge instead of
-zero (SVE Engine Specification, section 8; SVE Engine Interface, sections
-6.1 and 6.3). `eco/eco1.tcl` wires five spare cells of the two groups
-nearest the counters (two sg13g2_a21oi_1, two sg13g2_inv_1 and one
-sg13g2_mux2_1) into bit 0 of each counter; no cell is added, removed, moved
-or resized, and the base layers, TopVia1, TopMetal1 and TopMetal2 are
-unchanged. The router changed 15 nets of the change and moved 31
-neighbours, 24 of them clock trunks, so Metal1 to Metal5 and Via1 to Via4
-differ from release 1.1. The Liberty views of release 1.2 carry the
-sign-off OCV derate on every arc but the clock insertion arcs.
+**Release 1.2** (ECO 1) is a metal-only change on release 1.1's database:
+at the clk_core edge at which a counter clear acts, CHIPS, RECORDS and
+FRAMING now load their own event of that edge instead of zero (SVE Engine
+Specification, section 8; SVE Engine Interface, sections 6.1 and 6.3).
+`eco/eco1.tcl` wires five spare cells of the two groups nearest the
+counters (two sg13g2_a21oi_1, two sg13g2_inv_1 and one sg13g2_mux2_1) into
+bit 0 of each counter; no cell is added, removed, moved or resized, and the
+base layers, TopVia1, TopMetal1 and TopMetal2 are unchanged. The Liberty
+views of release 1.2 carry the sign-off OCV derate on every arc but the
+clock insertion arcs.
 
-Release 1.2 is **not signed off**. Its sign-off run (sve_eco1, with
---record) passed every check but two: the goal of at most 25 rerouted nets
-(63, listed in `signoff/pending`) and two planted faults whose
-configuration was wrong and which passed once corrected (run 17, section
-5). Equivalence with the resynthesised patched RTL, DRC (0 markers), LVS,
-timing (setup +0.535 ns, hold +0.086 ns fast) and the frozen base passed,
-the committed LEF and pin order were byte-equal to the new views, and every
-own check passed. `make release RELEASE=1.2` on the same build printed
-`SIGNOFF FAIL sve_eco1: 32 passed; failed: goals`, the open goal alone.
-The figures of release 1.2 come from the build of commit 6105916 (run 17);
-its stage inputs are unchanged at the commit that records it.
+Release 1.2 is **not signed off** yet. Its first build (run 17, commit
+6105916) passed every check but the goal of at most 25 rerouted nets: the
+router moved 31 neighbours of the new wires, and sign-off counted 63. The
+ECO now routes its nets in a session of its own, in which every other
+routed net is held as fixed special wiring, and copies back only the wires
+of the 15 changed nets and one neighbour (framing_count[0], which shares
+two gates with framing_error). On a build of that method made before the
+review fixes of commit c34440c, which changed how the script finds the
+clear but not the cells or nets it wires,
+`signoff run signoff/sve_eco1.toml --only frozen,goals` counted 16 nets
+rerouted with the frozen base kept, and slack, electrical and antenna
+passed; the differing layers are Metal1 to Metal5 and Via1 to Via4. The
+review of ECO 1 (SVE Engine Design Review, section 3) is fixed in the
+same commit. The whole sign-off of both releases from a fresh clone, in
+one `make signoff`, has not yet been recorded for it.
 
 Release 1.1 was rebuilt beside it from the same, unchanged inputs: `make
 release` on that build printed `SIGNOFF PASS sve: 32 passed`, its record
@@ -130,14 +132,10 @@ Closed:
   their own
 
 Open:
-- Release 1.2's goal of at most 25 rerouted nets (15 of the change and 10
-  for the router's neighbours, run 17, section 4) is missed: the router
-  moved 31 neighbours near the counters, 24 of them clock trunks, and
-  sign-off counts 63 nets rerouted. Holding the clock nets, or
-  every net away from the changed pins, as fixed metal left the router
-  with 44 and 1,551 violations that it could not clear. The moved trunks
-  changed no clock arrival that the own checks see (clk_core skew 0.420 ns
-  against 0.419 ns slow).
+- Release 1.2 has no recorded sign-off of its current ECO script: the
+  held-wiring route was judged by frozen, goals, slack, electrical and
+  antenna alone, and DRC, LVS, the faults and the own checks of both
+  releases wait for the whole run.
 - The routed flow alone is not held to the stage-balance rule: 1.605 ns
   after detailed routing in run 13 and 1.000 ns in runs 15 and 16, against
   1.2 ns. The final block meets it through the ECO stage's balancing repair
