@@ -168,7 +168,7 @@ $(STAMPS)/eco.done: $(STAMPS)/final.done $(STAMPS)/eco.key
 ECO1_SRC = build/eco1/src
 ECO1_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: eco1-sources eco1-synth eco1 eco1-views eco1-paths eco1-fault
+.PHONY: eco1-sources eco1-synth eco1 eco1-views eco1-paths eco1-fault eco1-picture
 
 eco1-sources:
 	rm -rf build/eco1/src.new
@@ -180,7 +180,7 @@ eco1-sources:
 	mv build/eco1/src.new $(ECO1_SRC)
 
 ECO1_SYNTH_INPUTS = eco/rtl.patch $(SVE_RTL) eco/design.json flow/config.mk flow/synth_keep.tcl constraints/*.sdc
-ECO1_INPUTS       = $(STAMPS)/eco.key eco/eco1.tcl eco/eco1_route.tcl eco/eco1_splice.tcl eco/wire_shapes.tcl flow/fastroute.tcl
+ECO1_INPUTS       = $(STAMPS)/eco.key eco/eco1.tcl eco/eco1_hold.py eco/eco1_route.tcl eco/eco1_splice.tcl eco/wire_shapes.tcl flow/fastroute.tcl
 
 $(eval $(call stage_key,eco1_synth,ECO1_SYNTH_INPUTS))
 $(eval $(call stage_key,eco1,ECO1_INPUTS))
@@ -202,6 +202,7 @@ $(STAMPS)/eco1.done: $(STAMPS)/eco.done $(STAMPS)/eco1.key
 	export ECO_IN=$(ECO_RESULTS)/6_final.odb ECO_OUT=$(ECO1_RESULTS)/6_1_fill.odb ECO_WORK=build/eco1/work \
 		ECO_LEFS="$(BLOCK_LEFS)" NUM_CORES=$(NUM_CORES); \
 	$(OPENROAD) -log build/eco1/work/eco1.log eco/eco1.tcl && \
+	openroad -no_splash -python -exit eco/eco1_hold.py > build/eco1/work/eco1_hold.log 2>&1 && \
 	$(OPENROAD) -log build/eco1/work/eco1_route.log eco/eco1_route.tcl && \
 	$(OPENROAD) -log build/eco1/work/eco1_splice.log eco/eco1_splice.tcl
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
@@ -357,6 +358,13 @@ picture: place
 routed-picture: $(STAMPS)/eco.done
 	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_RESULTS)/6_final.def \
 		-rd picture=$(FLOW_WORK)/sve_routed.png -rd lefs="$(BLOCK_LEFS)"
+
+# Release 1.2's region with the nets of ECO 1 in red and its cells in blue
+eco1-picture: $(STAMPS)/eco1.done
+	SHAPES_ODB=$(ECO1_RESULTS)/6_final.odb SHAPES_NETS=build/eco1/work/eco1_nets.txt \
+		SHAPES_OUT=build/eco1/eco1_shapes.txt $(OPENROAD) scripts/eco_shapes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO1_RESULTS)/6_final.def \
+		-rd shapes=build/eco1/eco1_shapes.txt -rd picture=build/eco1/eco1_nets.png -rd lefs="$(BLOCK_LEFS)"
 
 power-sources: place
 	openroad -no_splash -python -exit scripts/power_sources.py $(RESULTS)/3_place.odb | grep -v ORD-

@@ -345,10 +345,13 @@ foreach line $report {
 # -----------------------------------------------------------------------------
 # Changed nets unrouted
 # -----------------------------------------------------------------------------
-# framing_error and framing_count[0] enter the same nand2 and nor2 on
-# adjacent pins. With framing_count[0] held, the new framing_error wire kept
-# one Metal2 spacing violation at the nor2 through 64 passes, so that
-# neighbour is routed again with the changed nets.
+# The changed nets lose their wires here and are routed in a session of
+# their own round every other wire (eco1_hold.py, eco1_route.tcl), and only
+# their new wires come back (eco1_splice.tcl). framing_error and
+# framing_count[0] enter the same nand2 and nor2 on adjacent pins. With
+# framing_count[0] held, a first version of the holding left one Metal2
+# spacing violation at the nor2 through 64 passes, so that neighbour is
+# routed again with the changed nets.
 set neighbours {u_status_core.framing_count\\[0\\]}
 foreach name $neighbours {
     set net [$block findNet $name]
@@ -369,40 +372,3 @@ set names [open [file join $::env(ECO_WORK) eco1_nets.txt] w]
 puts $names [join [lsort [dict keys $changed]] "\n"]
 close $names
 write_db [file join $::env(ECO_WORK) eco1_edited.odb]
-
-# -----------------------------------------------------------------------------
-# Held wiring for the routing session
-# -----------------------------------------------------------------------------
-# Routed in place, the detailed router moved 31 neighbours of the new wires,
-# 24 of them clock trunks, and the router crashes on a database whose other
-# nets are made special. The routing therefore runs in a session of its own
-# (eco1_route.tcl) on a DEF in which every other routed net is special
-# wiring, fixed metal that the router must route round, and only the
-# changed nets' wires come back (eco1_splice.tcl).
-source eco/wire_shapes.tcl
-
-set held 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set wire [$net getWire]
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach shape [wire_shapes $wire] {
-        if {[lindex $shape 0] eq "via"} {
-            lassign $shape kind via x y
-            odb::dbSBox_create $special $via $x $y NONE
-        } else {
-            lassign $shape kind layer x0 y0 x1 y1
-            odb::dbSBox_create $special $layer $x0 $y0 $x1 $y1 NONE
-        }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    foreach iterm [$net getITerms] {
-        $iterm setSpecial
-    }
-    incr held
-}
-puts "ECO1: $held nets held as special wiring"
-write_def [file join $::env(ECO_WORK) eco1_held.def]

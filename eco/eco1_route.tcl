@@ -28,6 +28,9 @@ set ::env(MAX_ROUTING_LAYER) Metal5
 source flow/fastroute.tcl
 global_route -verbose
 
+# A diode would be a new cell, so long runs are broken by layer jumpers only
+repair_antennas sg13g2_antennanp -jumper_only -ratio_margin 10
+
 set drc_report [file join $::env(ECO_WORK) route_drc.rpt]
 file delete $drc_report
 detailed_route -output_drc $drc_report -verbose 1
@@ -41,5 +44,8 @@ if {[file exists $drc_report]} {
 puts "ECO1: $violations routing violations after detailed routing"
 if {$violations > 0} {
     error "eco1_route.tcl: detailed routing left $violations violations"
+}
+if {[check_antennas]} {
+    error "eco1_route.tcl: antenna violations after routing"
 }
 write_db [file join $::env(ECO_WORK) eco1_routed.odb]

@@ -33,17 +33,21 @@ Release 1.2 is **not signed off** yet. Its first build (run 17, commit
 6105916) passed every check but the goal of at most 25 rerouted nets: the
 router moved 31 neighbours of the new wires, and sign-off counted 63. The
 ECO now routes its nets in a session of its own, in which every other
-routed net is held as fixed special wiring, and copies back only the wires
-of the 15 changed nets and one neighbour (framing_count[0], which shares
-two gates with framing_error). On a build of that method made before the
-review fixes of commit c34440c, which changed how the script finds the
-clear but not the cells or nets it wires,
-`signoff run signoff/sve_eco1.toml --only frozen,goals` counted 16 nets
-rerouted with the frozen base kept, and slack, electrical and antenna
-passed; the differing layers are Metal1 to Metal5 and Via1 to Via4. The
-review of ECO 1 (SVE Engine Design Review, section 3) is fixed in the
-same commit. The whole sign-off of both releases from a fresh clone, in
-one `make signoff`, has not yet been recorded for it.
+routed net is held as blockages of its exact shapes, and copies back only
+the wires of the 15 changed nets and one neighbour (framing_count[0], which
+shares two gates with framing_error); one long run of framing_error is
+broken by layer jumpers, since a diode would be a new cell. On a build of
+the commit that follows c34440c, `signoff run signoff/sve_eco1.toml --only
+routing,antenna,frozen,goals,electrical,slack` passed routing (0 router
+violations), antenna, electrical, slack (setup +0.534 ns, hold +0.086 ns)
+and frozen, and counted 16 nets rerouted with no cell added, removed, moved
+or resized. A first version that held the other nets as special wiring
+routed clean in its own session but shorted on Metal3 to wires whose
+min-area patches it had not held; the routing check of sign-off found it.
+The review of ECO 1 (SVE Engine Design Review, section 3) is fixed. DRC,
+LVS, the faults, the own checks and the whole sign-off of both releases
+from a fresh clone, in one `make signoff`, have not yet been recorded for
+this ECO.
 
 Release 1.1 was rebuilt beside it from the same, unchanged inputs: `make
 release` on that build printed `SIGNOFF PASS sve: 32 passed`, its record
