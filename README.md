@@ -37,17 +37,18 @@ routed net is held as blockages of its exact shapes, and copies back only
 the wires of the 15 changed nets and one neighbour (framing_count[0], which
 shares two gates with framing_error); one long run of framing_error is
 broken by layer jumpers, since a diode would be a new cell. On a build of
-the commit that follows c34440c, `signoff run signoff/sve_eco1.toml --only
+commit 563b18e's ECO scripts, `signoff run signoff/sve_eco1.toml --only
 routing,antenna,frozen,goals,electrical,slack` passed routing (0 router
 violations), antenna, electrical, slack (setup +0.534 ns, hold +0.086 ns)
 and frozen, and counted 16 nets rerouted with no cell added, removed, moved
 or resized. A first version that held the other nets as special wiring
 routed clean in its own session but shorted on Metal3 to wires whose
 min-area patches it had not held; the routing check of sign-off found it.
-The review of ECO 1 (SVE Engine Design Review, section 3) is fixed. DRC,
-LVS, the faults, the own checks and the whole sign-off of both releases
-from a fresh clone, in one `make signoff`, have not yet been recorded for
-this ECO.
+`--only drc,lvs` on the same build passed DRC (0 markers, density not
+checked) and LVS. The review of ECO 1 (SVE Engine Design Review, section 3)
+is fixed. The faults, the own checks and the whole sign-off of both
+releases from a fresh clone, in one `make signoff`, have not yet been
+recorded for this ECO.
 
 Release 1.1 was rebuilt beside it from the same, unchanged inputs: `make
 release` on that build printed `SIGNOFF PASS sve: 32 passed`, its record
