@@ -314,8 +314,10 @@ prints the bench's cycle figures but does not judge them. Other targets:
 | `make port-slacks` | worst setup and hold slack of each interface by mode and corner (a report for the integration notes) |
 | `make eco1-sources`, `eco1-synth`, `eco1`, `eco1-views` | release 1.2: the patched RTL and bench copy in build/eco1/src, its synthesis, ECO 1 on release 1.1's final block (flow variant `eco1`), its views in build/eco1/views |
 | `make eco1-paths` | slack of the paths through the gates of ECO 1 at both corners (a report for the run record) |
+| `make eco1-fault` | ECO 1's script on a copy of release 1.1 whose CHIPS bit-0 gate has lost the clear; passes when the script stops (one of release 1.2's own checks) |
+| `make eco1-picture` | the region of ECO 1 with its rerouted nets and cells marked, as in runs/images/18_eco1_nets.png |
 | `RELEASE=1.2` | makes `views`, the own checks, `bench`, `mutants`, `judge` and `release` work on release 1.2 (default 1.1) |
-| `make signoff` | the whole flow from a clean build, the ECO stage, ECO 1, the views of both releases, then for each release the full sign-off run (`SIGNOFF_FLAGS=--record` for a recorded run), the project's own checks and the port slack report |
+| `make signoff` | the whole flow from a clean build and the ECO stage, then two branches side by side, each with its log in build/logs: release 1.1's views, sign-off run (`SIGNOFF_FLAGS=--record` for a recorded run, `SIGNOFF_JOBS` cores, default 7), own checks and port slack report, and ECO 1 with release 1.2's synthesis, views, sign-off run and own checks; then both releases at the release bars |
 | `make judge` | one release's sign-off run and own checks on the existing build |
 | `make release` | the sign-off run at the release bars on the existing build |
 
