@@ -21,13 +21,13 @@ derates. Against sign-off's worst port slacks of the same run, spec_ready
 setup is 1.717 ns here and 1.815 ns in sign-off, and apb_prdata hold at the
 fast corner is 0.172 ns here and 0.171 ns in sign-off.
 
-Release 1.2 (run 17) is release 1.1 with a metal-only change (SVE Engine
+Release 1.2 (run 18) is release 1.1 with a metal-only change (SVE Engine
 Specification, section 8). Its outline, pins, LEF, pin order, supply and
-scan chains are the same. The change rerouted some clock trunks near the
-counters, so its clock and port figures differ from run 16 by at most 1 ps,
-except the setup slack of the APB inputs, 5.302 ns against 5.368 ns at the
-slow corner and 8.112 ns against 8.131 ns at the fast corner. Its Liberty
-views differ in their derates (section 10.1).
+scan chains are the same. The change reroutes 16 signal nets near the
+counters and no clock net, and sign-off's setup and hold figures equal
+those of release 1.1 to the picosecond (setup +0.534 ns, hold +0.086 ns
+at the fast corner). Its Liberty views differ in their derates (section
+10.1).
 
 
 1 Outline

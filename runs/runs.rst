@@ -29,6 +29,7 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 15   release 1.1 candidate      sign-off       +0.353    0         +0.084     0          0 decks   746,134
 16   release 1.1                sign-off       +0.534    0         +0.086     0          0 decks   746,134
 17   release 1.2, ECO 1         sign-off       +0.535    0         +0.086     0          0 decks   746,134
+18   releases 1.1 and 1.2       sign-off       +0.534    0         +0.086     0          0 decks   746,134
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
@@ -44,4 +45,7 @@ stage. Run 12 was judged by the project's own checks on its own extraction
 with the corners' wire capacitance, not by sign-off, and run 14 by the
 stage-balance script on the routed database only. The trial build of run
 15 was judged by a sign-off run stopped before DRC, which failed one load
-limit. Run 17 is release 1.2, a metal-only change on the rebuilt release 1.1 block, whose figures it also gives. runs/signoff.csv holds the figures of run 16 for sve and of run 17 for sve_eco1.
+limit. Run 17 is release 1.2, a metal-only change on the rebuilt release 1.1 block,
+whose figures it also gives. Run 18 builds and judges both releases in one
+make signoff, with release 1.2's figures in its row. runs/signoff.csv holds
+the figures of run 18 for sve and sve_eco1.

@@ -30,12 +30,12 @@ sve_eco1,core_area_um2,2.88954e+06
 sve_eco1,die_area_um2,2.96506e+06
 sve_eco1,excepted_endpoints,1730
 sve_eco1,exceptions,10
-sve_eco1,hold_slack_ns,0.085566
+sve_eco1,hold_slack_ns,0.086032
 sve_eco1,max_delays_ns,8.333
 sve_eco1,period_ns,8.333
-sve_eco1,power_mw,50.9537
+sve_eco1,power_mw,50.9531
 sve_eco1,record_latency_spread_cycles,0
-sve_eco1,setup_slack_ns,0.534762
+sve_eco1,setup_slack_ns,0.534216
 sve_eco1,synth_cells,59825
 sve_eco1,timed_endpoints,24955
-sve_eco1,wire_length_um,2.31951e+06
+sve_eco1,wire_length_um,2.31947e+06
