@@ -181,9 +181,20 @@ check (release 1.2: 5 spare cells in use, each wholly connected, every
 other spare on its ties) and the view check, and for release 1.2 make
 eco1-fault. The port slack reports were written for both.
 
-The release runs on the same build were still going when this record was
-first written; section 5 of a later commit gives their verdicts if they
-ended.
+Both releases were then judged at the release bars on the same build,
+side by side, and make signoff exited with 0:
+
+.. code-block:: text
+
+   signoff run signoff/sve.toml -j 7 --release
+   SIGNOFF PASS sve: 32 passed; not applicable: frozen, levels
+
+   signoff run signoff/sve_eco1.toml -j 7 --release
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sve_eco1: 33 passed; not applicable: levels
+
+The whole command took 3 hours 38 minutes.
 
 6 Timing of the changed paths
 =============================

@@ -37,8 +37,10 @@ Both releases were rebuilt and judged in run 18, one uninterrupted `make
 signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a fresh clone of commit
 563b18e with an empty build folder. Its sign-off runs printed `SIGNOFF
 PASS sve: 31 passed` and `SIGNOFF PASS sve_eco1: 32 passed` (DRC with 0
-markers, density not checked), and every own check passed on both blocks. The release runs of the same
-build (`--release`) had not ended when this was written. The figures of both releases
+markers, density not checked), and every own check passed on both blocks. At the release bars on the same
+build they printed `SIGNOFF PASS sve: 32 passed` and `SIGNOFF PASS
+sve_eco1: 33 passed`, and the command exited with 0. Both releases are
+signed off. The figures of both releases
 come from that build (run 18). Run 17 (commit 6105916) was release 1.2's
 first build, which missed the rerouted-net goal with 63.
 
@@ -246,7 +248,7 @@ another run. Run 18 rebuilt release 1.1 with the same figures, and release
 | 1.1 candidate, not released | 594d9f0 | 15 | SIGNOFF FAIL (faults: the clock-report fault has no passing baseline); release not run | clock report fails (SRAM lead of u_look3 B_CLK) |
 | 1.1 | 7843aff | 16 | SIGNOFF PASS (record and release) | all passed |
 | 1.2 (ECO 1), first build, not released | 6105916 | 17 | SIGNOFF FAIL (goal nets_rerouted 63 against 25); release: FAIL on that goal alone | all passed |
-| 1.1 rebuilt and 1.2 (ECO 1) | 563b18e | 18 | SIGNOFF PASS for sve and sve_eco1 (record); release: running at this commit | all passed |
+| 1.1 rebuilt and 1.2 (ECO 1) | 563b18e | 18 | SIGNOFF PASS for sve and sve_eco1 (record); release: SIGNOFF PASS for both (32 and 33 passed) | all passed |
 
 Both releases are built and judged from a fresh clone with an empty build
 folder and the locked limits present, in one command:
