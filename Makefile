@@ -14,32 +14,16 @@ RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/sve/base
 # The ECO stage writes a flow variant of its own; its 6_final files are the
 # block that sign-off judges and that the views come from.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/sve/eco
-ECO1_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/sve/eco1
 LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/sve/base
 REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/sve/base
 STAMPS  = $(FLOW_WORK)/stamps
 
-# Release that the views and the own checks judge: 1.1 is the ECO stage's
-# block, 1.2 the same block after ECO 1 (eco/eco1.tcl)
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.2)
-BLOCK_RESULTS = $(ECO1_RESULTS)
-BLOCK_DONE    = $(STAMPS)/eco1.done
-SIGNOFF_CONFIG = signoff/sve_eco1.toml
-SCRATCH       = build/eco1
-VIEWS         = build/eco1/views
-VIEWS_WORK    = build/eco1/views_work
-VIEWS_OCV     = 1
-CHECK_LOGS    = build/eco1/checks
-else ifeq ($(RELEASE),1.1)
-BLOCK_RESULTS = $(ECO_RESULTS)
-BLOCK_DONE    = $(STAMPS)/eco.done
+# The block that the views and the own checks judge
+BLOCK_RESULTS  = $(ECO_RESULTS)
+BLOCK_DONE     = $(STAMPS)/eco.done
 SIGNOFF_CONFIG = signoff/sve.toml
-SCRATCH       = build
-CHECK_LOGS    = $(FLOW_WORK)
-else
-$(error RELEASE is 1.1 or 1.2, not $(RELEASE))
-endif
+SCRATCH        = build
+CHECK_LOGS     = $(FLOW_WORK)
 
 # Port budgets in the SDC use the clock-arrival helper that ships with signoff
 SIGNOFF_SDC_TCL := $(abspath $(dir $(realpath $(shell command -v $(SIGNOFF))))/../sdc.tcl)
@@ -55,7 +39,7 @@ ORFS_RTL = $(SVE_RTL)
 OPENROAD = openroad -no_splash -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: all release judge model cases synth floorplan place cts groute route final views bench mutants \
-	eco early check-floorplan place-timing picture routed-picture power-sources ci signoff clean-flow FORCE
+	eco early check-floorplan place-timing picture routed-picture clock-picture power-sources ci signoff clean-flow FORCE
 
 all: place
 
@@ -159,82 +143,6 @@ $(STAMPS)/eco.done: $(STAMPS)/final.done $(STAMPS)/eco.key
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	@touch $@
 
-# -----------------------------------------------------------------------------
-# ECO 1, release 1.2
-# -----------------------------------------------------------------------------
-# The RTL and bench changes are patches applied to a copy, and the change
-# itself is a metal-only script on release 1.1's final block. Release 1.1's
-# sources and stages stay as they are.
-ECO1_SRC = build/eco1/src
-ECO1_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-
-.PHONY: eco1-sources eco1-synth eco1 eco1-views eco1-paths eco1-fault eco1-picture
-
-eco1-sources:
-	rm -rf build/eco1/src.new
-	mkdir -p build/eco1/src.new
-	cp -r rtl tb build/eco1/src.new/
-	patch -s -p1 -d build/eco1/src.new < eco/rtl.patch
-	patch -s -p1 -d build/eco1/src.new < eco/tb.patch
-	rm -rf $(ECO1_SRC)
-	mv build/eco1/src.new $(ECO1_SRC)
-
-ECO1_SYNTH_INPUTS = eco/rtl.patch $(SVE_RTL) eco/design.json flow/config.mk flow/synth_keep.tcl constraints/*.sdc
-ECO1_INPUTS       = $(STAMPS)/eco.key eco/eco1.tcl eco/eco1_hold.py eco/eco1_route.tcl eco/eco1_splice.tcl eco/wire_shapes.tcl flow/fastroute.tcl
-
-$(eval $(call stage_key,eco1_synth,ECO1_SYNTH_INPUTS))
-$(eval $(call stage_key,eco1,ECO1_INPUTS))
-
-eco1-synth: $(STAMPS)/eco1_synth.done
-eco1: $(STAMPS)/eco1.done
-
-# The patched RTL synthesised alone: sign-off proves the changed block
-# against this netlist
-$(STAMPS)/eco1_synth.done: ORFS_RTL = $(ECO1_RTL)
-$(STAMPS)/eco1_synth.done: $(STAMPS)/eco1_synth.key
-	$(MAKE) --no-print-directory eco1-sources
-	$(ORFS) FLOW_VARIANT=eco1_synth do-yosys-canonicalize do-yosys
-	@touch $@
-
-$(STAMPS)/eco1.done: $(STAMPS)/eco.done $(STAMPS)/eco1.key
-	rm -rf $(ECO1_RESULTS) build/eco1/work
-	mkdir -p $(ECO1_RESULTS) build/eco1/work
-	export ECO_IN=$(ECO_RESULTS)/6_final.odb ECO_OUT=$(ECO1_RESULTS)/6_1_fill.odb ECO_WORK=build/eco1/work \
-		ECO_LEFS="$(BLOCK_LEFS)" NUM_CORES=$(NUM_CORES); \
-	$(OPENROAD) -log build/eco1/work/eco1.log eco/eco1.tcl && \
-	openroad -no_splash -python -exit eco/eco1_hold.py > build/eco1/work/eco1_hold.log 2>&1 && \
-	$(OPENROAD) -log build/eco1/work/eco1_route.log eco/eco1_route.tcl && \
-	$(OPENROAD) -log build/eco1/work/eco1_splice.log eco/eco1_splice.tcl
-	cp $(ECO_RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report do-gds
-	@touch $@
-
-eco1-views: $(STAMPS)/eco1.done
-	$(MAKE) --no-print-directory views RELEASE=1.2 NUM_CORES=$(NUM_CORES)
-
-# The ECO script on a copy of release 1.1 whose CHIPS bit-0 gate has lost the
-# clear must stop before it changes anything
-eco1-fault: $(STAMPS)/eco.done
-	rm -rf build/eco1/fault
-	mkdir -p build/eco1/fault
-	ECO_FAULT_IN=$(ECO_RESULTS)/6_final.odb ECO_FAULT_OUT=build/eco1/fault/clear_off.odb \
-		$(OPENROAD) -log build/eco1/fault/build.log tests/faults/clear_off_chips_gate.tcl
-	if ECO_IN=build/eco1/fault/clear_off.odb ECO_OUT=build/eco1/fault/out.odb ECO_WORK=build/eco1/fault \
-		NUM_CORES=$(NUM_CORES) $(OPENROAD) eco/eco1.tcl > build/eco1/fault/eco1.log 2>&1; then \
-		echo "eco1-fault: eco1.tcl went on with the clear off the CHIPS gate"; exit 1; fi
-	grep "eco1.tcl: the bit-0 nor3s share" build/eco1/fault/eco1.log
-	rm -f build/eco1/fault/*.odb
-
-# Slack of the changed paths at each corner, for the run record
-eco1-paths:
-	mkdir -p build/eco1/checks
-	status=0; for corner in slow fast; do \
-		PATHS_CORNER=$$corner PATHS_ODB=$(ECO1_RESULTS)/6_final.odb PATHS_SPEF=build/eco1/views/sve_$$corner.spef \
-		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
-		$(OPENROAD) -log build/eco1/checks/eco1_paths_$$corner.log eco/eco1_paths.tcl || status=1; \
-	done; exit $$status
-
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
@@ -246,7 +154,7 @@ FINAL_ODB  = $(BLOCK_RESULTS)/6_final.odb
 
 # 1 writes the late clock-to-output tables and the setup and hold arcs under
 # the sign-off OCV derates, as the early tables are. Release 1.1 used 0.
-VIEWS_OCV ?= 0
+VIEWS_OCV ?= 1
 
 .PHONY: check-views check-views-fault
 
@@ -304,7 +212,7 @@ check-views:
 # model, and one scan_in setup arc left out of a shift model. Views written
 # with VIEWS_OCV=1 also get late tables without the derate. Each copy must
 # fail the check.
-VIEW_FAULTS = lef-pin liberty-arc early-as-late scan-in-arc $(if $(filter 1,$(VIEWS_OCV)),late-underated)
+VIEW_FAULTS = lef-pin liberty-arc early-as-late scan-in-arc $(if $(filter 1,$(VIEWS_OCV)),late-underated insertion-underated)
 
 check-views-fault:
 	for fault in $(VIEW_FAULTS); do \
@@ -325,12 +233,10 @@ check-views-fault:
 # The goals are left to the whole run: the die area goal needs the routed
 # block, and with it unmeasured the goals check fails.
 bench:
-	$(if $(filter 1.2,$(RELEASE)),$(MAKE) --no-print-directory eco1-sources)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SCRATCH)/signoff/bench
 
 # From the RTL freeze on, coverage runs with the mutants in CI
 mutants:
-	$(if $(filter 1.2,$(RELEASE)),$(MAKE) --no-print-directory eco1-sources)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SCRATCH)/signoff/mutants
 
 early: place
@@ -338,7 +244,7 @@ early: place
 
 check-floorplan: place
 	openroad -no_splash -python -exit scripts/check_floorplan.py \
-		$(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(if $(filter 1.2,$(RELEASE)),$(BLOCK_RESULTS)/6_final.odb)
+		$(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 
 place-timing: place
 	PLACED_ODB=$(RESULTS)/3_place.odb SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) REPAIR=1 \
@@ -359,60 +265,129 @@ routed-picture: $(STAMPS)/eco.done
 	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_RESULTS)/6_final.def \
 		-rd picture=$(FLOW_WORK)/sve_routed.png -rd lefs="$(BLOCK_LEFS)"
 
-# Release 1.2's region with the nets of ECO 1 in red and its cells in blue
-eco1-picture: $(STAMPS)/eco1.done
-	SHAPES_ODB=$(ECO1_RESULTS)/6_final.odb SHAPES_NETS=build/eco1/work/eco1_nets.txt \
-		SHAPES_OUT=build/eco1/eco1_shapes.txt $(OPENROAD) scripts/eco_shapes.tcl
-	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO1_RESULTS)/6_final.def \
-		-rd shapes=build/eco1/eco1_shapes.txt -rd picture=build/eco1/eco1_nets.png -rd lefs="$(BLOCK_LEFS)"
+# The routed block's clock tree: its wires in red and its buffers, dummy
+# loads and gates in blue
+clock-picture: $(STAMPS)/eco.done
+	SHAPES_ODB=$(ECO_RESULTS)/6_final.odb SHAPES_OUT=$(FLOW_WORK)/clock_shapes.txt \
+		$(OPENROAD) scripts/clock_shapes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_RESULTS)/6_final.def \
+		-rd shapes=$(FLOW_WORK)/clock_shapes.txt -rd picture=$(FLOW_WORK)/sve_clock_tree.png -rd lefs="$(BLOCK_LEFS)"
 
 power-sources: place
 	openroad -no_splash -python -exit scripts/power_sources.py $(RESULTS)/3_place.odb | grep -v ORD-
 
-# Release 1.2 adds its own lock, design and bench checks
-ci: model mutants check-floorplan early
-	$(MAKE) --no-print-directory bench RELEASE=1.2
+ci: model mutants check-floorplan early lockstep lockstep-fault spec-ready-probe
 
 # The project's own checks follow the sign-off run: scan shift through every
-# chain, the four-state reset check, the stage balance, the floorplan and the
-# views.
-# The port slack report for the integration notes follows them.
-# SIGNOFF_FLAGS takes --record for a recorded run. The command refuses
-# --record and --release in one run, so each release is judged again at the
-# release bars on the same build once both runs are done.
-# Release 1.1 is built first, since ECO 1 starts from its final database.
-# The two releases are then judged side by side, each with SIGNOFF_JOBS
-# cores, and each branch writes its own log.
+# chain, the four-state reset check, the stage balance, the clock report, SRAM
+# hold, the floorplan, the views and the lockstep comparison with release 1.2.
+# The port slacks, the stage spread before the ECO stage and the power report
+# follow them as records. SIGNOFF_FLAGS takes --record for a recorded run; the
+# command refuses --record and --release in one run, so make release judges
+# the same build at the release bars afterwards.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  ?= 7
+SIGNOFF_JOBS  ?= 12
 
 signoff: clean-flow
 	$(MAKE) eco NUM_CORES=$(NUM_CORES)
-	mkdir -p build/logs
-	( $(MAKE) views NUM_CORES=$(NUM_CORES) && \
-	  $(MAKE) judge RELEASE=1.1 NUM_CORES=$(NUM_CORES) ) > build/logs/signoff_1.1.log 2>&1 & first=$$!; \
-	( $(MAKE) eco1 eco1-synth NUM_CORES=$(NUM_CORES) && \
-	  $(MAKE) views RELEASE=1.2 NUM_CORES=$(NUM_CORES) && \
-	  $(MAKE) judge RELEASE=1.2 NUM_CORES=$(NUM_CORES) ) > build/logs/signoff_1.2.log 2>&1 & second=$$!; \
-	status=0; wait $$first || status=1; wait $$second || status=1; \
-	tail -n 40 build/logs/signoff_1.1.log build/logs/signoff_1.2.log; \
-	$(MAKE) release RELEASE=1.1 > build/logs/release_1.1.log 2>&1 & first=$$!; \
-	$(MAKE) release RELEASE=1.2 > build/logs/release_1.2.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	tail -n 20 build/logs/release_1.1.log build/logs/release_1.2.log; \
-	exit $$status
+	$(MAKE) views NUM_CORES=$(NUM_CORES)
+	$(MAKE) judge NUM_CORES=$(NUM_CORES)
 
-# Sign-off and the own checks of one release on its built block and views
+# Sign-off and the own checks on the built block and views
 judge:
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift reset-xcheck stage-balance clock-report sram-hold check-floorplan check-views \
-		port-slacks $(if $(filter 1.2,$(RELEASE)),eco1-fault) NUM_CORES=$(NUM_CORES) RELEASE=$(RELEASE) || status=1; \
+		lockstep lockstep-fault spec-ready-probe port-slacks stage-balance-routed power-report NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status
 
 RELEASE_FLAGS ?=
 
 release:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release $(RELEASE_FLAGS)
+
+# -----------------------------------------------------------------------------
+# Lockstep comparison with release 1.2
+# -----------------------------------------------------------------------------
+# Release 1.2 is rtl/ of its release commit with ECO 1's RTL patch applied,
+# both taken from the history. The check runs it beside the working tree's RTL
+# on one seeded stimulus and stops at the first cycle in which an output
+# differs. The patch goes through a file because patch takes empty input
+# without an error.
+LOCKSTEP_WORK  ?= build/lockstep
+LOCKSTEP_BASE  ?= 55bc4ed
+LOCKSTEP_SEED  ?= 1
+LOCKSTEP_CHIPS ?= 200
+LOCKSTEP_FAULT ?= tests/faults/record_skid_late.patch
+
+LOCKSTEP = $(PYTHON) tests/lockstep/lockstep.py --reference $(LOCKSTEP_WORK)/release_1.2 \
+	--reference-name 1.2 --design-name 2.0 --seed $(LOCKSTEP_SEED) --chips $(LOCKSTEP_CHIPS) --jobs 4
+
+.PHONY: lockstep lockstep-reference lockstep-fault
+
+lockstep-reference:
+	rm -rf $(LOCKSTEP_WORK)/release_1.2
+	mkdir -p $(LOCKSTEP_WORK)/release_1.2
+	git archive $(LOCKSTEP_BASE) design.json rtl | tar -x -C $(LOCKSTEP_WORK)/release_1.2
+	git show $(LOCKSTEP_BASE):eco/rtl.patch > $(LOCKSTEP_WORK)/release_1.2.patch
+	patch -s -p1 -d $(LOCKSTEP_WORK)/release_1.2 < $(LOCKSTEP_WORK)/release_1.2.patch
+
+lockstep: lockstep-reference
+	$(LOCKSTEP) --design . --work $(LOCKSTEP_WORK)/run
+
+# A copy of the working tree's RTL with a planted one-cycle difference must
+# stop the check at a differing port
+lockstep-fault: lockstep-reference
+	rm -rf $(LOCKSTEP_WORK)/fault
+	mkdir -p $(LOCKSTEP_WORK)/fault
+	cp -r rtl design.json $(LOCKSTEP_WORK)/fault/
+	patch -s -p1 -d $(LOCKSTEP_WORK)/fault < $(LOCKSTEP_FAULT)
+	if $(LOCKSTEP) --design $(LOCKSTEP_WORK)/fault --work $(LOCKSTEP_WORK)/fault_run \
+		> $(LOCKSTEP_WORK)/fault.log 2>&1; then \
+		tail -n 12 $(LOCKSTEP_WORK)/fault.log; \
+		echo "lockstep-fault: the check passed with $(LOCKSTEP_FAULT) applied"; exit 1; \
+	fi
+	grep "^LOCKSTEP FAIL at" $(LOCKSTEP_WORK)/fault.log
+
+# -----------------------------------------------------------------------------
+# spec_ready probe
+# -----------------------------------------------------------------------------
+# spec_ready around a spec_sop into an idle engine and one that cuts a chip.
+# PROBE_FLAGS=+low_edge=N moves the edge at which spec_ready must be low.
+PROBE_WORK  ?= build/probes
+PROBE_FLAGS ?=
+
+.PHONY: spec-ready-probe
+
+spec-ready-probe:
+	rm -rf $(PROBE_WORK)/spec_ready
+	mkdir -p $(PROBE_WORK)/spec_ready
+	verilator --binary --timing -j 4 -Wno-fatal --top-module spec_ready_probe -Mdir $(PROBE_WORK)/spec_ready \
+		$(SVE_RTL) tb/sve_sram_monitor_pkg.sv tb/sve_sram_model.sv \
+		tests/models/sg13g2_slgcp_1.sv tests/probes/spec_ready_probe.sv
+	$(PROBE_WORK)/spec_ready/Vspec_ready_probe $(PROBE_FLAGS) > $(PROBE_WORK)/spec_ready.log 2>&1; \
+		status=$$?; cat $(PROBE_WORK)/spec_ready.log; test $$status -eq 0
+	grep -q '^PROBE PASS' $(PROBE_WORK)/spec_ready.log
+	! grep -q 'PROBE FAIL' $(PROBE_WORK)/spec_ready.log
+
+# -----------------------------------------------------------------------------
+# Power report
+# -----------------------------------------------------------------------------
+# Tables from a finished sign-off run: groups, clock tree levels and domains,
+# register banks, SRAMs, the largest cells and the buffer count of the tree
+POWER_SIGNOFF ?= build/signoff/sve
+POWER_CTS_LOG ?= $(LOGS)/4_1_cts.log
+POWER_REPORT  ?= build/power_report
+
+.PHONY: power-report
+
+power-report:
+	mkdir -p $(POWER_REPORT)
+	rm -f $(POWER_REPORT)/netlist.tsv
+	openroad -no_splash -python -exit scripts/power_tree.py $(POWER_SIGNOFF)/layout/final.odb \
+		$(POWER_REPORT)/netlist.tsv > $(POWER_REPORT)/power_tree.log 2>&1 || \
+		{ cat $(POWER_REPORT)/power_tree.log; exit 1; }
+	$(PYTHON) scripts/power_report.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_REPORT)/netlist.tsv \
+		--cts-log $(POWER_CTS_LOG) --flow-config flow/config.mk --out $(POWER_REPORT)
 
 # -----------------------------------------------------------------------------
 # The project's own checks on the final block
@@ -422,19 +397,28 @@ NETLIST ?= $(BLOCK_RESULTS)/6_final.v
 # The own checks read the SPEF views, whose wire capacitance is scaled for
 # each corner as sign-off scales it
 
-.PHONY: scan-shift reset-xcheck stage-balance clock-report sram-hold port-slacks
+.PHONY: scan-shift reset-xcheck stage-balance stage-balance-routed clock-report sram-hold port-slacks
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --work $(SCRATCH)/scan
 
 reset-xcheck:
-	$(PYTHON) scripts/reset_xcheck.py --work $(SCRATCH)/reset \
-		$(if $(filter 1.2,$(RELEASE)),$(foreach file,$(SVE_RTL),--replace $(file)=$(ECO1_SRC)/$(file)))
+	$(PYTHON) scripts/reset_xcheck.py --work $(SCRATCH)/reset
 
 stage-balance:
 	mkdir -p $(CHECK_LOGS)
 	STAGE_ODB=$(BLOCK_RESULTS)/6_final.odb STAGE_SPEF=$(VIEWS)/sve_slow.spef SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 		$(OPENROAD) -log $(CHECK_LOGS)/stage_balance.log scripts/stage_balance.tcl
+
+# The routed flow's block before the ECO stage, as a record: the rule is met
+# only after the ECO stage, so its verdict is printed and not judged here
+stage-balance-routed:
+	mkdir -p $(CHECK_LOGS)
+	SPEF_ODB=$(RESULTS)/6_final.odb SPEF_CORNER=slow SPEF_OUT=$(CHECK_LOGS)/routed_slow.spef \
+		$(OPENROAD) -log $(CHECK_LOGS)/routed_spef.log scripts/views_spef.tcl
+	-STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SPEF=$(CHECK_LOGS)/routed_slow.spef SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
+		$(OPENROAD) -log $(CHECK_LOGS)/stage_balance_routed.log scripts/stage_balance.tcl
+	grep -e "^spread" -e "^STAGE BALANCE" $(CHECK_LOGS)/stage_balance_routed.log
 
 # Insertion delay, skew and SRAM clock lead, one corner a session
 clock-report:

@@ -69,7 +69,8 @@
       "+test=registers",
       "+test=clear_resets +seed=9",
       "+test=resets +seed=10",
-      "+test=crossing +seed=11"
+      "+test=crossing +seed=11",
+      "+test=clear_events +seed=15"
     ]
   },
   "spec": "doc/spec.rst",

@@ -82,9 +82,17 @@ export CAP_MARGIN                    = 15
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
-# The kit's fanout limit of 8 binds the tree too
+# The kit's fanout limit of 8 binds the tree too. Given no buffer list, the
+# tree builder took sg13g2_buf_16 for every buffer, which drew 16.6 mW of
+# internal power in run 18; sg13g2_buf_8 keeps the skew (0.56 ns at the clock
+# tree stage) for about 10 mW less. Buffer distances of 150 and 200 um left
+# pclk's root driving 32 sinks, so the distance stays at 100 um.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_LIST           = sg13g2_buf_8
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 # Sign-off's extracted hold at the SRAM write pins came out 0.11 ns below the

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 # Run as: klayout -zz -r scripts/layout_picture.py -rd def=FILE -rd picture=FILE
 #        -rd lefs="TECH.lef CELLS.lef ..." [-rd shapes=FILE]
-# With shapes (from scripts/eco_shapes.tcl), the picture shows the region of
+# With shapes (from scripts/clock_shapes.tcl), the picture shows the region of
 # those wires and cells over the dimmed cell outlines.
 
 import pya
@@ -40,8 +40,8 @@ while not node.at_end():
     view.set_layer_properties(node, props)
     node.next()
 
-wires = layout.layer(pya.LayerInfo(1000, 0, "ECO_WIRES"))
-cells = layout.layer(pya.LayerInfo(1001, 0, "ECO_CELLS"))
+wires = layout.layer(pya.LayerInfo(1000, 0, "SHAPE_WIRES"))
+cells = layout.layer(pya.LayerInfo(1001, 0, "SHAPE_CELLS"))
 scale = 1.0 / layout.dbu
 region = None
 with open(shapes) as source:
@@ -51,7 +51,7 @@ with open(shapes) as source:
         top.shapes(wires if kind == "wire" else cells).insert(box)
         region = box if region is None else region + box
 if region is None:
-    raise SystemExit("eco_picture.py: no shapes in " + shapes)
+    raise SystemExit("layout_picture.py: no shapes in " + shapes)
 
 for layer, colour in ((cells, 0x1f5fbf), (wires, 0xd01010)):
     props = pya.LayerPropertiesNode()

@@ -12,6 +12,19 @@ odb   = "build/flow/results/ihp-sg13g2/sve/eco/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/sve/eco/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Power goals of release 2.0
+# -----------------------------------------------------------------------------
+# Judged as every power figure is: functional mode, typical corner, the
+# bench's workload window
+[[goal]]
+figure = "power_mw"
+max    = 45.0
+
+[[goal]]
+figure = "clock_power_mw"
+max    = 19.0
+
+# -----------------------------------------------------------------------------
 # Interface contract
 # -----------------------------------------------------------------------------
 # The pin plan and the abstract of the release are committed. A rebuild that
@@ -27,9 +40,9 @@ built     = "build/views/sve.lef"
 # -----------------------------------------------------------------------------
 # Bench
 # -----------------------------------------------------------------------------
-# Requests that meet at the ports and registers. The design's own bench allows
-# twelve runs and holds eleven, so these three stand here, where they count for
-# coverage and mutants but not for the bench check.
+# Requests that meet at the ports and registers. The design's own bench holds
+# twelve runs, the most that it allows, so these three stand here, where they
+# count for coverage and mutants but not for the bench check.
 [[extra_bench]]
 top      = "sve_tb"
 files    = ["tb/sve_sram_monitor_pkg.sv", "tb/sve_tb.sv"]
@@ -71,6 +84,16 @@ says    = "not pclk alone"
 needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.v"]
 
 [[fault]]
+name    = "counter_rule_of_1_1"
+patch   = "tests/faults/counter_rule_of_1_1.patch"
+fails   = "bench:run/test=clear_events,seed=15"
+
+[[fault]]
+name    = "counter_events_swapped"
+patch   = "tests/faults/counter_events_swapped.patch"
+fails   = "bench:run/test=clear_events,seed=15"
+
+[[fault]]
 name    = "pslverr_without_reset"
 patch   = "tests/faults/pslverr_without_reset.patch"
 command = "make reset-xcheck"
@@ -102,6 +125,22 @@ needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/resu
 [[fault]]
 name    = "early_table_late"
 build   = "python3 scripts/views_fault.py early-as-late build/views"
+command = "make check-views NUM_CORES=4"
+says    = "check-views: FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.def",
+           "build/views/sve_slow.spef", "build/views/sve_fast.spef",
+           "build/views/sve_slow.lib", "build/views/sve_slow_early.lib",
+           "build/views/sve_fast.lib", "build/views/sve_fast_early.lib",
+           "build/views/sve_shift_slow.lib", "build/views/sve_shift_slow_early.lib",
+           "build/views/sve_shift_fast.lib", "build/views/sve_shift_fast_early.lib",
+           "build/views/sve_func_slow.sdc", "build/views/sve_func_fast.sdc",
+           "build/views/sve_shift_slow.sdc", "build/views/sve_shift_fast.sdc",
+           "build/views/sve.lef", "build/views/sve.v", "build/views/sve_power.v", "build/views/sve_pins.csv",
+           "build/views/sve.gds"]
+
+[[fault]]
+name    = "late_table_underated"
+build   = "python3 scripts/views_fault.py late-underated build/views"
 command = "make check-views NUM_CORES=4"
 says    = "check-views: FAIL"
 needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.def",

@@ -2,11 +2,7 @@
 # late_sram_clock.tcl  u_look3 write clock on the latest leaf net
 # -----------------------------------------------------------------------------
 
-# FAULT_VARIANT names the judged block: eco (release 1.1) or eco1 (release 1.2)
 set variant eco
-if {[info exists ::env(FAULT_VARIANT)]} {
-    set variant $::env(FAULT_VARIANT)
-}
 set odb_file build/flow/results/ihp-sg13g2/sve/$variant/6_final.odb
 read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib

@@ -2,11 +2,7 @@
 # register_on_clock_root.tcl  One clk_core register taken off its leaf net
 # -----------------------------------------------------------------------------
 
-# FAULT_VARIANT names the judged block: eco (release 1.1) or eco1 (release 1.2)
 set variant eco
-if {[info exists ::env(FAULT_VARIANT)]} {
-    set variant $::env(FAULT_VARIANT)
-}
 set odb_file build/flow/results/ihp-sg13g2/sve/$variant/6_final.odb
 read_db $odb_file
 set block [ord::get_db_block]

@@ -2,11 +2,7 @@
 # slow_stage_group.tcl  Weakest drive on the ifft_s1 input cone
 # -----------------------------------------------------------------------------
 
-# FAULT_VARIANT names the judged block: eco (release 1.1) or eco1 (release 1.2)
 set variant eco
-if {[info exists ::env(FAULT_VARIANT)]} {
-    set variant $::env(FAULT_VARIANT)
-}
 set odb_file build/flow/results/ihp-sg13g2/sve/$variant/6_final.odb
 read_db $odb_file
 set block [ord::get_db_block]

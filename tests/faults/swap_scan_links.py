@@ -3,14 +3,11 @@
 # swap_scan_links.py  Scan inputs of a pclk and a clk_core flop swapped
 # -----------------------------------------------------------------------------
 
-import os
 import re
 import sys
 from pathlib import Path
 
-# FAULT_VARIANT names the judged block: eco (release 1.1) or eco1 (release 1.2)
-VARIANT = os.environ.get("FAULT_VARIANT", "eco")
-NETLIST = Path(f"build/flow/results/ihp-sg13g2/sve/{VARIANT}/6_final.v")
+NETLIST = Path("build/flow/results/ihp-sg13g2/sve/eco/6_final.v")
 
 text = NETLIST.read_text()
 flop = re.compile(r"^\s*sg13g2_sdf\w+\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
