@@ -152,8 +152,9 @@ clean-flow:
 VIEWS_WORK ?= $(FLOW_WORK)/views
 FINAL_ODB  = $(BLOCK_RESULTS)/6_final.odb
 
-# 1 writes the late clock-to-output tables and the setup and hold arcs under
-# the sign-off OCV derates, as the early tables are. Release 1.1 used 0.
+# 1 writes the late clock-to-output tables, the setup and hold arcs and the
+# clock insertion arcs under the sign-off OCV derates, as the early tables
+# are. Release 1.1 used 0.
 VIEWS_OCV ?= 1
 
 .PHONY: check-views check-views-fault
@@ -210,8 +211,8 @@ check-views:
 # The view check on copies of the views with a known fault: one LEF pin left
 # out, one Liberty arc scaled, the late clock-to-output tables in an early
 # model, and one scan_in setup arc left out of a shift model. Views written
-# with VIEWS_OCV=1 also get late tables without the derate. Each copy must
-# fail the check.
+# with VIEWS_OCV=1 also get late tables and clock insertion arcs without the
+# derate. Each copy must fail the check.
 VIEW_FAULTS = lef-pin liberty-arc early-as-late scan-in-arc $(if $(filter 1,$(VIEWS_OCV)),late-underated insertion-underated)
 
 check-views-fault:

@@ -65,6 +65,18 @@ from the header of a chip to its last sample, and is low between chips under
 the conditions of section 6.1 of the specification. Out-of-place and missing
 spec_sop are handled as in section 7 of the specification.
 
+A spec_sop that cuts an open chip is the one exception. The engine frames
+each word at the edge after the edge that accepts it, and a cutting spec_sop
+is then held in the input buffer while the open chip is closed. With
+CTRL.ENABLE at 1, spec_ready is therefore low at the second clk_core rising
+edge after the edge that accepts the cutting spec_sop, and no word is taken at
+that edge. It is high again from the third edge, and the new chip then runs
+as any other. A chip opened by spec_sop is open from the next edge, so a
+spec_sop on the word right after another spec_sop also cuts and gives the
+same low edge. A spec_sop accepted while no chip is open, including the word
+after sample 4,095, leaves spec_ready high. Section 8 lists this as a known
+departure.
+
 
 3 Record port
 =============
@@ -198,15 +210,8 @@ A write of 1 to CLEAR clears the three counters at one clk_core edge, the
 third after the first pclk edge that follows the writing edge. In silicon it
 can be the fourth, as the synchronizer resolves. Events counted before that
 edge are cleared and events counted after it are kept. An event counted at
-that edge is treated as listed below for each release.
-
-=======  ======================================================================
-Release  Event counted at the clearing edge
-=======  ======================================================================
-1.1      Lost. The counter is 0 after the edge.
-1.2      Kept as the first event of the new count. The counter is 1 after the
-         edge.
-=======  ======================================================================
+that edge is kept as the first event of the new count, so the counter is 1
+after the edge. Release 1.1 lost such an event and left the counter at 0.
 
 A snapshot is captured at one clk_core edge and holds the counters as they
 were counted before that edge, so an event counted at the capture edge goes
@@ -231,7 +236,9 @@ spec_sop inside a chip                             The chip is cut and discarded
                                                    word (specification, section 7). No pixel of the cut chip is
                                                    written after the second clk_core rising edge that follows the
                                                    edge accepting the new spec_sop. Frames of an earlier complete
-                                                   chip still in the pipeline are kept.
+                                                   chip still in the pipeline are kept. spec_ready is low at the
+                                                   second edge after the edge accepting the new spec_sop
+                                                   (section 2).
 spec_sop on the word that would be sample 4,095    The chip is cut as above and nothing is committed. The word is
                                                    header word 0 of the new chip.
 Chip sent without spec_sop                         Its words are dropped up to the next spec_sop, counted as one
@@ -274,9 +281,8 @@ is 1
 Write to CTRL or CLEAR within three pclk cycles    Order free. The write may complete without error. A CLEAR so
 after rst_core_n falls                             written has no effect, and a CTRL value so written is kept and
                                                    used by the core after its reset.
-Counter clear and counter increment at the same    In release 1.1 the clear wins. The event is lost and the counter
-clk_core edge                                      is zero. In release 1.2 both act and the counter is one
-                                                   (section 6.1).
+Counter clear and counter increment at the same    Both act and the counter is one (section 6.1). In release 1.1
+clk_core edge                                      the clear won and the counter was zero.
 Write of 1 to CLEAR while STATUS.CLEAR_PENDING     Completes without error. A second clear follows the one pending,
 is 1                                               so the counters are also cleared after the later write, and
                                                    CLEAR_PENDING stays 1 until the second clear is done.
@@ -286,7 +292,7 @@ Read of a counter while it counts                  The read returns a value that
 Snapshot captured at the edge at which a counter   The snapshot holds the count before the event, and the next
 counts                                             snapshot holds the event.
 Snapshot captured at the clearing edge, with an    The snapshot holds the count N before the edge. The next
-event counted at that edge                         snapshot holds 0 in release 1.1 and 1 in release 1.2.
+event counted at that edge                         snapshot holds 1 (0 in release 1.1).
 Read of an S field while a snapshot is loaded      Order free. The read returns the old or the new snapshot, whole.
 Reads of LAST_ID, RANGE01 and RANGE2 while         Each read returns the fields of one record, the last formed when
 records are formed                                 its snapshot was taken. Two reads can return fields of two
@@ -347,3 +353,22 @@ rec_ready held low across rst_core_n               The records held and the chip
                                                    return, so four chips are held again before spec_ready stays low.
 Read of an S field while STATUS.CORE_RESET is 1    The read returns zero (section 5.3).
 =================================================  =================================================================
+
+
+8 Known departures
+==================
+
+The departures of the block from the rules above are listed below. Each is
+kept in release 2.0, whose function is release 1.2's.
+
+=================================  ==============================================================
+Departure                          Behaviour and remedy
+=================================  ==============================================================
+spec_ready low inside a chip's     A spec_sop that cuts an open chip makes spec_ready low at the
+header after a cut                 second clk_core edge after it is accepted (section 2), against
+                                   the rule that spec_ready stays high from the header of a chip
+                                   to its last sample. A later release can close the open chip and
+                                   open the new one at the same edge, so that the cutting word is
+                                   taken without entering the input buffer. The context queue must
+                                   then release and reuse one entry at a single edge.
+=================================  ==============================================================

@@ -508,7 +508,7 @@ example) never fill the context queue. A cut acts whatever the value of
 CTRL.ENABLE, which is looked at only between chips.
 
 A commit or framing error counted at the edge at which a counter clear acts
-is lost in release 1.1 and kept in release 1.2 (section 8).
+is kept as the first event of the new count (section 8).
 
 
 8 Control and status
@@ -536,21 +536,10 @@ that time completes with apb_pslverr and has no effect.
 A write of 1 to CLEAR clears the counters CHIPS, RECORDS and FRAMING in the
 core. The request crosses to clk_core by handshake (section 9.4) and acts at
 one clk_core edge, given with the edge of each counted event in the SVE Engine
-Interface, section 6.1. At that edge each 16-bit counter loads the value
-listed below.
-
-=======  =========  ==================================================
-Release  Bits 15:1  Bit 0
-=======  =========  ==================================================
-1.1      0          0, and an event counted at that edge is lost
-1.2      0          the counter's event of that edge (1 or 0)
-=======  =========  ==================================================
-
-In release 1.2 a clear and an event at the same edge therefore leave a count
-of one. Only bit 0 of each counter differs between the releases. Its next
-state in release 1.2 is the release 1.1 next state ORed with the AND of the
-clear and the event. The request, its acknowledge, STATUS.CLEAR_PENDING and
-the snapshot are the same in both releases.
+Interface, section 6.1. At that edge each 16-bit counter loads the counter's
+own event of that edge (1 or 0), so a clear and an event at the same edge
+leave a count of one. Release 1.1 loaded 0 there and lost the event; release
+1.2 brought in the present rule.
 
 
 9 Clocks, resets and crossings
@@ -584,15 +573,16 @@ Gate                       Registers                               Enabled while
 =========================  ======================================  ===============================
 Look former datapath       sve_ifft16, sve_intensity,              a sample, a frame or an energy
                            sve_look_writer, sve_doppler            is in flight
-Correlator datapath        sve_corr_ctrl, sve_corr_window,         a chip is being correlated or
-                           sve_lag_unit, sve_corr_results,         its last surface is in the
-                           sve_peak_search                         peak search
+Correlator datapath        sve_corr_window, sve_lag_unit,          a chip is being correlated or
+                           sve_corr_results, sve_peak_search       its last surface is in the
+                                                                   peak search
 Estimator datapath         sve_lsq_fit                             surface results wait or a fit
                                                                    runs
 =========================  ======================================  ===============================
 
 The port registers, skid buffers, chip context queue, record register and
-credits, APB slave, synchronizers and handshake flops stay on the free clock.
+credits, correlator control (sve_corr_ctrl, which makes the correlator's
+enable), APB slave, synchronizers and handshake flops stay on the free clock.
 They must see a transfer or a request before anything else is awake. The flags
 that wake a group (the count of written chips, credits and pending results)
 are kept on the free clock for the same reason.
@@ -657,6 +647,21 @@ states have crossed, so a reset of either domain alone never creates a false
 request. The core side of the ENABLE synchronizer resets to 0, so after a core
 reset no chip is taken until the value of CTRL.ENABLE has crossed.
 
+
+9.5 Clock tree
+--------------
+
+The clock tree is built by the flow's tree builder from sg13g2_buf_8 alone,
+root included, with clusters of at most eight sinks and a buffer every 100 um
+of wire. The fanout limit of eight in the kit's Liberty binds the tree as it
+binds the logic. The register arrivals of clk_core must lie within 0.7 ns of
+each other at the slow corner (section 13.3), and the SRAM clock pins lead
+them as given in section 11. Releases 1.0 to 1.2 had a tree of sg13g2_buf_16,
+which the builder chose when given no buffer list. It drew 25.2 mW of the
+block's 51.0 mW in the bench workload (run 19), 17.3 mW of it as the buffers'
+own internal power. A wider buffer spacing took pclk's sink clusters away,
+and sg13g2_buf_4 at the leaves spread the arrivals past 0.7 ns, so neither
+is used.
 
 10 Test
 =======
@@ -958,7 +963,7 @@ reset. Outputs are left open. Every spare cell carries dont_touch except
 the flop, because the tree builder stops on a dont_touch flop (ODB-0370).
 Its clock pin is on a tie net, so the tree does not reach it.
 
-Release 1.2 (ECO 1, section 8) uses five spare cells of two groups, listed
+Release 1.2 (ECO 1, section 8) used five spare cells of two groups, listed
 below with the counter whose bit 0 they serve. Each counter takes its term
 from the group nearest its flop. The group nearest CHIPS and FRAMING holds
 one sg13g2_a21oi_1, so FRAMING takes the sg13g2_mux2_1 of the same group.
@@ -1087,4 +1092,7 @@ Release  Content
          shift-mode Liberty views. The RTL is unchanged (run 16).
 1.2      ECO 1, the counter clear rule of section 8. It is a metal-only change
          made with spare cells on the release 1.1 database.
+2.0      A new base-layer build with release 1.2's function, outline, pins and
+         interface. The counter clear rule is in the RTL, and the clock tree
+         is built of sg13g2_buf_8 for lower power (section 9.5).
 =======  ======================================================================

@@ -129,8 +129,8 @@ dict for {net pins} $far_sinks {
 # 0.58 ns ahead at the slow corner, u_surf, at the east end of the tree, only
 # 0.35 ns, and u_look3's B_CLK, on a branch of its own below the shared
 # chain, 0.13 ns behind its A_CLK (0.448 ns in run 15). Here more of the
-# delay buffers that drive nothing but macros are bypassed, each worth about
-# 0.1 ns at the slow corner, for each of the clock pins A_CLK and B_CLK, the
+# delay buffers that drive nothing but macros are bypassed, each worth its own
+# delay at the slow corner as the timer gives it (0.1 to 0.21 ns), for each of the clock pins A_CLK and B_CLK, the
 # least leading pin first, until the pin leads by 0.65 ns or its branch has
 # no such buffer left. A buffer that serves several pins counts for each of
 # them, and none is taken that would move a pin that it serves past 0.85 ns,
@@ -138,7 +138,6 @@ dict for {net pins} $far_sinks {
 # then mends the write pins.
 set lead_target    0.65
 set lead_ceiling   0.85
-set lead_per_stage 0.10
 set arrivals {}
 foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
     if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
@@ -185,19 +184,24 @@ if {[dict size $pin_lead] != 10} {
     error "eco.tcl: [dict size $pin_lead] SRAM clock pins found, 10 expected"
 }
 
+# Each bypass gains the buffer's own delay, read from the timer
+proc buffer_delay {buffer} {
+    set name [$buffer getName]
+    expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}
+}
+
 set lead_chosen {}
 set gained [dict create]
 dict for {name lead} $pin_lead {
-    dict set gained $name 0
+    dict set gained $name 0.0
 }
 foreach name [lsort -command {apply {{a b} {
     upvar 1 pin_lead pin_lead
     expr {[dict get $pin_lead $a] < [dict get $pin_lead $b] ? -1 : 1}
 }}} [dict keys $pin_lead]] {
     set deficit [expr {$lead_target - [dict get $pin_lead $name]}]
-    set wanted [expr {$deficit > 0 ? int(ceil($deficit / $lead_per_stage)) : 0}]
     foreach buffer [dict get $pin_chain $name] {
-        if {[dict get $gained $name] >= $wanted} {
+        if {[dict get $gained $name] >= $deficit} {
             break
         }
         if {[lsearch -exact $lead_chosen $buffer] >= 0} {
@@ -207,11 +211,11 @@ foreach name [lsort -command {apply {{a b} {
         # ceiling
         set served {}
         set room 1
+        set delay [buffer_delay $buffer]
         dict for {other chain} $pin_chain {
             if {[lsearch -exact $chain $buffer] >= 0} {
                 lappend served $other
-                set after [expr {[dict get $pin_lead $other]
-                    + $lead_per_stage * ([dict get $gained $other] + 1)}]
+                set after [expr {[dict get $pin_lead $other] + [dict get $gained $other] + $delay}]
                 if {$after > $lead_ceiling} {
                     set room 0
                 }
@@ -222,14 +226,14 @@ foreach name [lsort -command {apply {{a b} {
         }
         lappend lead_chosen $buffer
         foreach other $served {
-            dict incr gained $other
+            dict set gained $other [expr {[dict get $gained $other] + $delay}]
         }
     }
 }
 dict for {name lead} $pin_lead {
-    puts [format "ECO: %s leads by %.3f ns, %d delay buffers on its branch, %d bypassed, about %.3f ns expected" \
+    puts [format "ECO: %s leads by %.3f ns, %d delay buffers on its branch, %.3f ns bypassed, about %.3f ns expected" \
         $name $lead [llength [dict get $pin_chain $name]] [dict get $gained $name] \
-        [expr {$lead + $lead_per_stage * [dict get $gained $name]}]]
+        [expr {$lead + [dict get $gained $name]}]]
 }
 foreach buffer $lead_chosen {
     bypass_buffer $buffer

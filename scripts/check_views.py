@@ -25,6 +25,11 @@ CENTRE_TOLERANCE_UM = 0.005
 # between 1 and 23.4 fF, which reads up to 6 ps fast at the slow corner.
 MARGIN_TOLERANCE_NS = 0.010
 
+# The clock insertion arcs are scalars taken from the same register clock
+# arrivals as the block's, so they match to 1 ps. The 10 ps above is near the
+# whole derate on pclk at the fast corner.
+INSERTION_TOLERANCE_NS = 0.001
+
 # An early table may exceed its late one only by the rounding of the tables
 EARLY_TOLERANCE_NS = 0.0001
 
@@ -328,7 +333,12 @@ ARC_OF = {
     "setup_derated": ("setup_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}),
     "hold_derated": ("hold_rising", {"rise": "rise_constraint", "fall": "fall_constraint"}),
     "clock_to_output_derated": ("rising_edge", {"rise": "cell_rise", "fall": "cell_fall"}),
+    "insertion_min": ("min_clock_tree_path", {"rise": "cell_rise", "fall": "cell_fall"}),
+    "insertion_max": ("max_clock_tree_path", {"rise": "cell_rise", "fall": "cell_fall"}),
+    "insertion_min_derated": ("min_clock_tree_path", {"rise": "cell_rise", "fall": "cell_fall"}),
+    "insertion_max_derated": ("max_clock_tree_path", {"rise": "cell_rise", "fall": "cell_fall"}),
 }
+CLOCK_TREE_TYPES = ["min_clock_tree_path", "max_clock_tree_path"]
 
 # Views written with the OCV derates carry them on the late tables and on the
 # constraint arcs of both views
@@ -336,8 +346,13 @@ KINDS = {"late": ["setup", "hold", "clock_to_output"], "early": ["setup", "hold"
 DERATED_KINDS = {"late": ["setup_derated", "hold_derated", "clock_to_output_derated"],
                  "early": ["setup_derated", "hold_derated", "clock_to_output_early"]}
 
+# Both views of a mode and corner carry the same insertion arcs, the latest
+# arrival as max_clock_tree_path and the earliest as min_clock_tree_path
+INSERTION_KINDS = {delay: ["insertion_min", "insertion_max"] for delay in DELAYS}
+DERATED_INSERTION_KINDS = {delay: ["insertion_min_derated", "insertion_max_derated"] for delay in DELAYS}
 
-def compare_timing(views, mode, corner, delay, kinds):
+
+def compare_timing(views, mode, corner, delay, kinds, tolerance, noun):
     load, margins = views[("margins", mode, corner)]
     arcs = views[(mode, corner, delay)]["arcs"]
     label = liberty_file(mode, corner, delay)
@@ -348,7 +363,8 @@ def compare_timing(views, mode, corner, delay, kinds):
         if kind not in kinds[delay]:
             continue
         timing_type, tables = ARC_OF[kind]
-        table = arcs.get((port, timing_type, clock), {}).get(tables[edge])
+        related = "" if timing_type in CLOCK_TREE_TYPES else clock
+        table = arcs.get((port, timing_type, related), {}).get(tables[edge])
         if measured is None and table is None:
             continue
         if measured is None:
@@ -362,13 +378,13 @@ def compare_timing(views, mode, corner, delay, kinds):
         compared += 1
         if abs(difference) > abs(worst[0]):
             worst = (difference, f"{kind} {port} {edge} {clock}")
-        if abs(difference) > MARGIN_TOLERANCE_NS:
+        if abs(difference) > tolerance:
             problems.append(f"{kind} {port} {edge} to {clock}: Liberty {modelled:.4f} ns, block {measured:.4f} ns")
     for kind in kinds[delay]:
         count = sum(1 for key, value in margins.items() if key[0] == kind and value is not None)
         check(count > 0, f"{label}: the block has {count} {kind} margins in {mode} at {corner}")
     check(not problems and compared > 0,
-          f"{label}: {compared} Liberty arcs within {MARGIN_TOLERANCE_NS * 1000:.0f} ps"
+          f"{label}: {compared} {noun} within {tolerance * 1000:.0f} ps"
           f" of the block in {mode} at {corner} (largest {worst[0] * 1000:+.1f} ps, {worst[1]})"
           + (f", {len(problems)} not: {problems[:4]}" if problems else ""))
 
@@ -462,6 +478,7 @@ def main():
     parser.add_argument("--ocv", choices=["0", "1"], required=True)
     args = parser.parse_args()
     kinds = DERATED_KINDS if args.ocv == "1" else KINDS
+    insertion_kinds = DERATED_INSERTION_KINDS if args.ocv == "1" else INSERTION_KINDS
 
     try:
         views = {
@@ -480,7 +497,8 @@ def main():
         compare_ports(views)
         compare_lef(views)
         for view in liberty_views():
-            compare_timing(views, *view, kinds)
+            compare_timing(views, *view, kinds, MARGIN_TOLERANCE_NS, "Liberty arcs")
+            compare_timing(views, *view, insertion_kinds, INSERTION_TOLERANCE_NS, "clock insertion arcs")
         for mode in MODES:
             for corner in CORNERS:
                 compare_early_late(views, mode, corner)

@@ -11,7 +11,10 @@
 # and clock to output) or the negative hold slack. The early clock to output
 # is timed next, under the sign-off early derate, and is the hold slack itself
 # since the output delay is 0. With CHECK_OCV the clock to output, setup and
-# hold margins are timed last under both sign-off derates.
+# hold margins are timed last under both sign-off derates. The insertion of
+# each clock is the earliest and the latest arrival at its register clock
+# pins, the SRAMs included, read without derate and with CHECK_OCV again under
+# both derates.
 
 source scripts/views_corner.tcl
 
@@ -70,6 +73,35 @@ proc constraint_rows {setup_kind hold_kind} {
     }
 }
 
+# A pin that no clock reaches reads as empty or infinite
+proc reached {arrival} {
+    return [expr {[string is double -strict $arrival] && abs($arrival) < 1e9}]
+}
+
+# The falling edge of each clock is at half the period
+proc insertion_rows {suffix} {
+    foreach clock {clk_core pclk} {
+        set pins [all_registers -clock $clock -clock_pins]
+        foreach edge {rise fall} {
+            set offset [expr {$edge eq "fall" ? $::check_period / 2 : 0.0}]
+            set early ""
+            set late ""
+            foreach pin $pins {
+                set min [get_property $pin arrival_min_$edge]
+                set max [get_property $pin arrival_max_$edge]
+                if {[reached $min] && ($early eq "" || $min < $early)} {
+                    set early $min
+                }
+                if {[reached $max] && ($late eq "" || $max > $late)} {
+                    set late $max
+                }
+            }
+            add_row insertion_min$suffix $clock $clock $edge [expr {$early eq "" ? "" : $early - $offset}]
+            add_row insertion_max$suffix $clock $clock $edge [expr {$late eq "" ? "" : $late - $offset}]
+        }
+    }
+}
+
 # -----------------------------------------------------------------------------
 # Clock to output
 # -----------------------------------------------------------------------------
@@ -79,6 +111,11 @@ clock_to_output_rows clock_to_output
 # Setup and hold at the inputs
 # -----------------------------------------------------------------------------
 constraint_rows setup hold
+
+# -----------------------------------------------------------------------------
+# Clock insertion
+# -----------------------------------------------------------------------------
+insertion_rows ""
 
 # -----------------------------------------------------------------------------
 # Early clock to output
@@ -106,6 +143,7 @@ if {$check_ocv} {
     set_timing_derate -late $late_derate -net_delay
     clock_to_output_rows clock_to_output_derated
     constraint_rows setup_derated hold_derated
+    insertion_rows _derated
 }
 
 set out [open $::env(CHECK_OUT) w]

@@ -8,8 +8,11 @@
 # in sve_fast_early.lib the late tables of sve_fast.lib. scan-in-arc leaves the
 # setup arc of scan_in[3] out of sve_shift_slow.lib. late-underated divides
 # every clock-to-output table of the four late models by the late derate, as
-# views written without VIEWS_OCV would have them. Each must make check-views
-# fail, late-underated only on views written with VIEWS_OCV=1.
+# views written without VIEWS_OCV would have them. insertion-underated divides
+# the max_clock_tree_path tables of all eight models by the late derate and the
+# min_clock_tree_path tables by the early derate, as VIEWS_OCV=0 writes them.
+# Each must make check-views fail, late-underated and insertion-underated only
+# on views written with VIEWS_OCV=1.
 
 import re
 import sys
@@ -21,7 +24,12 @@ SCALE = 1.2
 EARLY_PIN = "spec_ready"
 SCAN_PIN = "scan_in[3]"
 LATE_DERATE = 1.05
+EARLY_DERATE = 0.95
 LATE_MODELS = ["sve_slow.lib", "sve_fast.lib", "sve_shift_slow.lib", "sve_shift_fast.lib"]
+ALL_MODELS = LATE_MODELS + [name.replace(".lib", "_early.lib") for name in LATE_MODELS]
+
+# Two clocks, each with a min and a max tree path of a rise and a fall table
+INSERTION_TABLES = 8
 
 
 def drop_lef_pin(views):
@@ -88,8 +96,33 @@ def late_underated(views):
     return edits
 
 
+# One edit for each model, which must hold all eight insertion tables
+def insertion_underated(views):
+    derates = {"max_clock_tree_path": LATE_DERATE, "min_clock_tree_path": EARLY_DERATE}
+    values = re.compile(r'^(\s*values\(")([-\d.]+)("\);)$')
+    edits = []
+    for name in ALL_MODELS:
+        path = views / name
+        lines = path.read_text().split("\n")
+        derate = None
+        count = 0
+        for number, line in enumerate(lines):
+            timing_type = re.match(r"\s*timing_type : (\w+);", line)
+            found = values.match(line)
+            if timing_type:
+                derate = derates.get(timing_type.group(1))
+            elif re.match(r"\s*timing\(\) \{", line):
+                derate = None
+            elif derate and found:
+                lines[number] = f"{found.group(1)}{float(found.group(2)) / derate:.5f}{found.group(3)}"
+                count += 1
+        edits.append((path, "\n".join(lines), 1 if count == INSERTION_TABLES else 0))
+    return edits
+
+
 FAULTS = {"lef-pin": drop_lef_pin, "liberty-arc": scale_liberty_arc, "early-as-late": early_as_late,
-          "scan-in-arc": drop_scan_in_arc, "late-underated": late_underated}
+          "scan-in-arc": drop_scan_in_arc, "late-underated": late_underated,
+          "insertion-underated": insertion_underated}
 
 if len(sys.argv) != 3 or sys.argv[1] not in FAULTS:
     sys.exit(f"usage: views_fault.py {'|'.join(FAULTS)} VIEWS_DIR")

@@ -4,7 +4,8 @@
 # Run from the repository root with LIB_MODE (func or shift), LIB_CORNER (slow
 # or fast), LIB_ODB, LIB_SPEF, LIB_SDC (the standalone SDC of that mode and
 # corner), LIB_WORK, LIB_OUT (the late model), LIB_EARLY_OUT and LIB_OCV (1
-# for late tables and constraint arcs under the SDC's derates, else 0).
+# for late tables, constraint arcs and clock insertion under the SDC's
+# derates, else 0).
 
 source scripts/views_corner.tcl
 
@@ -153,6 +154,66 @@ if {$ocv} {
         incr number
     }
     puts "views_liberty.tcl: $derated setup and hold arcs timed under the derates"
+}
+
+# -----------------------------------------------------------------------------
+# Clock insertion under OCV
+# -----------------------------------------------------------------------------
+# write_timing_model times the clock tree paths without the derates as well.
+# With LIB_OCV each max_clock_tree_path takes the latest register clock
+# arrival under the late derate and each min_clock_tree_path the earliest
+# under the early derate, in the late and the early model alike, as sign-off
+# derates the block's own clock paths.
+if {$ocv} {
+    with_output_to_variable report {
+        report_clock_latency -clock [get_clocks {clk_core pclk}] -include_internal_latency -digits 5
+    }
+    set latencies [dict create]
+    foreach line [split $report \n] {
+        if {[regexp {^Clock (\S+)$} $line -> clock_name]} {
+            set pair ""
+        } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+            set pair "$from $to"
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency$} $line -> early late]} {
+            dict set latencies "$clock_name $pair min_clock_tree_path" $early
+            dict set latencies "$clock_name $pair max_clock_tree_path" $late
+        }
+    }
+
+    set type ""
+    set sense ""
+    set edge ""
+    set inserted 0
+    set number 0
+    foreach line $lines {
+        regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+        regexp {^\s*timing_sense\s*:\s*(\w+);} $line -> sense
+        regexp {^\s*cell_(rise|fall)\(} $line -> edge
+        if {[regexp {^\s*timing\(\)} $line]} {
+            set type ""
+            set sense ""
+            set edge ""
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+_clock_tree_path);} $line -> type]} {
+            set edge ""
+        } elseif {$type ne "" && $edge ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+            # A negative_unate tree path would need the opposite source edge
+            if {$sense ne "positive_unate"} {
+                error "views_liberty.tcl: $type of $pin is $sense, expected positive_unate"
+            }
+            set key "$pin $edge $edge $type"
+            if {![dict exists $latencies $key]} {
+                error "views_liberty.tcl: report_clock_latency gives no $edge latency of $pin for $type"
+            }
+            lset lines $number "${indent}values(\"[format %.5f [dict get $latencies $key]]\");"
+            incr inserted
+            set edge ""
+        }
+        incr number
+    }
+    if {$inserted != 8} {
+        error "views_liberty.tcl: $inserted clock insertion tables timed, expected 8"
+    }
+    puts "views_liberty.tcl: $inserted clock insertion tables timed under the derates"
 }
 
 # -----------------------------------------------------------------------------

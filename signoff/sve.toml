@@ -153,3 +153,19 @@ needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/resu
            "build/views/sve_shift_slow.sdc", "build/views/sve_shift_fast.sdc",
            "build/views/sve.lef", "build/views/sve.v", "build/views/sve_power.v", "build/views/sve_pins.csv",
            "build/views/sve.gds"]
+
+[[fault]]
+name    = "insertion_underated"
+build   = "python3 scripts/views_fault.py insertion-underated build/views"
+command = "make check-views NUM_CORES=4"
+says    = "check-views: FAIL"
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/flow/results/ihp-sg13g2/sve/eco/6_final.def",
+           "build/views/sve_slow.spef", "build/views/sve_fast.spef",
+           "build/views/sve_slow.lib", "build/views/sve_slow_early.lib",
+           "build/views/sve_fast.lib", "build/views/sve_fast_early.lib",
+           "build/views/sve_shift_slow.lib", "build/views/sve_shift_slow_early.lib",
+           "build/views/sve_shift_fast.lib", "build/views/sve_shift_fast_early.lib",
+           "build/views/sve_func_slow.sdc", "build/views/sve_func_fast.sdc",
+           "build/views/sve_shift_slow.sdc", "build/views/sve_shift_fast.sdc",
+           "build/views/sve.lef", "build/views/sve.v", "build/views/sve_power.v", "build/views/sve_pins.csv",
+           "build/views/sve.gds"]

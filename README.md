@@ -18,31 +18,43 @@ Review are in `doc/`.
 
 ## Status
 
+**Release 2.0** is in progress: a new base-layer build with release 1.2's
+function, outline, pins and interface, and lower power. Its changes and
+checks are at the head of `main`; its recorded build and its verdicts are
+not yet in, so no figure below comes from it, and the figures of the
+targets table are those of releases 1.1 and 1.2 (runs 16 and 18).
+
+- Run 19 found where release 1.2's 50.95 mW go (`make power-report` on
+  run 18's sign-off folder): 25.2 mW in the clock tree, 17.3 mW of it the
+  internal power of 1,368 tree buffers that were all sg13g2_buf_16,
+  because the tree builder was given no buffer list. Trials on run 18's
+  placed block estimated 41.5 mW in all and 15.7 mW in the clock with a
+  tree of sg13g2_buf_8, at the same skew, against the goals of 45.0 mW and
+  19.0 mW.
+- ECO 1's counter rule is an ordinary RTL change in `rtl/`, and the bench
+  is release 1.2's. `eco/`, `sve_eco1.toml` and the RELEASE switch have
+  left the head; commit 55bc4ed keeps them.
+- A lockstep comparison (`make lockstep`) runs release 1.2's RTL, taken
+  from the history, beside the head's RTL on the test chips with random
+  stalls, APB traffic and resets, and compares every output at every
+  edge. `make lockstep-fault` shows it stop on a one-cycle difference.
+- The spec_ready drop that a bench probe saw in run 17 is explained: a
+  spec_sop that cuts an open chip waits one cycle in the input buffer
+  (SVE Engine Interface, sections 2 and 8). `make spec-ready-probe`
+  shows it and fails if it moves.
+
 **Release 1.2** (ECO 1) is a metal-only change on release 1.1's database:
 at the clk_core edge at which a counter clear acts, CHIPS, RECORDS and
-FRAMING now load their own event of that edge instead of zero (SVE Engine
-Specification, section 8; SVE Engine Interface, sections 6.1 and 6.3).
-`eco/eco1.tcl` wires five spare cells of the two groups nearest the
-counters (two sg13g2_a21oi_1, two sg13g2_inv_1 and one sg13g2_mux2_1) into
-bit 0 of each counter; no cell is added, removed, moved or resized, and the
-base layers, TopVia1, TopMetal1 and TopMetal2 are unchanged. The changed
-nets are routed in a session of their own in which every other wire is
-held as blockages, and only their wires are copied back: 16 nets are
-rerouted (the 15 of the change and framing_count[0]) against the goal of
-25, and no clock net moves. Metal1 to Metal5 and Via1 to Via4 differ from
-release 1.1. The Liberty views of release 1.2 carry the sign-off OCV
-derate on every arc but the clock insertion arcs.
-
-Both releases were rebuilt and judged in run 18, one uninterrupted `make
-signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a fresh clone of commit
-563b18e with an empty build folder. Its sign-off runs printed `SIGNOFF
-PASS sve: 31 passed` and `SIGNOFF PASS sve_eco1: 32 passed` (DRC with 0
-markers, density not checked), and every own check passed on both blocks. At the release bars on the same
-build they printed `SIGNOFF PASS sve: 32 passed` and `SIGNOFF PASS
-sve_eco1: 33 passed`, and the command exited with 0. Both releases are
-signed off. The figures of both releases
-come from that build (run 18). Run 17 (commit 6105916) was release 1.2's
-first build, which missed the rerouted-net goal with 63.
+FRAMING load their own event of that edge instead of zero (SVE Engine
+Specification, section 8; SVE Engine Interface, section 6.1). Five spare
+cells of the two groups nearest the counters were wired into bit 0 of each
+counter; no cell was added, removed, moved or resized, and 16 nets were
+rerouted against the goal of 25. Both release 1.1 and release 1.2 were
+rebuilt and judged in run 18, one uninterrupted `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record` from a fresh clone of commit 563b18e,
+which printed `SIGNOFF PASS sve: 31 passed` and `SIGNOFF PASS sve_eco1: 32
+passed`, every own check passing on both blocks, and at the release bars
+`SIGNOFF PASS sve: 32 passed` and `SIGNOFF PASS sve_eco1: 33 passed`.
 
 **Release 1.1** is the build of commit 7843aff, recorded as run 16
 (`runs/`). It changes the layout and views of release 1.0 in three ways:
@@ -249,27 +261,32 @@ another run. Run 18 rebuilt release 1.1 with the same figures, and release
 | 1.1 | 7843aff | 16 | SIGNOFF PASS (record and release) | all passed |
 | 1.2 (ECO 1), first build, not released | 6105916 | 17 | SIGNOFF FAIL (goal nets_rerouted 63 against 25); release: FAIL on that goal alone | all passed |
 | 1.1 rebuilt and 1.2 (ECO 1) | 563b18e | 18 | SIGNOFF PASS for sve and sve_eco1 (record); release: SIGNOFF PASS for both (32 and 33 passed) | all passed |
+| 2.0 | in progress | - | not yet run | not yet run |
 
-Both releases are built and judged from a fresh clone with an empty build
-folder and the locked limits present, in one command:
+Each release is rebuilt from a fresh clone of its commit, with an empty
+build folder and the locked limits present. The bench of an older release
+is the `tb/` committed at its commit: release 1.2's bench patch applies to
+release 1.1's `tb/`, so the head's `tb/` must not be copied into those
+checkouts.
 
-    make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record
+| Release | Commands |
+|---|---|
+| 1.0 | `git checkout 5e0dba6`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release` |
+| 1.1 and 1.2 | `git checkout 55bc4ed`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, which builds and judges both and judges both at the release bars |
+| 2.0 | the head: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, then `make release` |
 
-It builds release 1.1 to its ECO stage, then judges release 1.1 and builds
-and judges release 1.2 side by side (sign-off with --record, own checks
-and port slack report), and finally judges both at the release bars on the
-same build. The command refuses --record and --release in one run, so the
-release bars need the second pair of runs. Run 18 was made so, with no
-step between the verdicts. Runs 16 and 17 needed steps of their own, which
-their records give.
+At the head, `make signoff` builds the block from synthesis to the ECO
+stage, writes the views, and judges the block with sign-off and the own
+checks. The command refuses --record and --release in one run, so `make
+release` judges the same build at the release bars afterwards.
 
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off.
 Only its SIGNOFF PASS verdict signs the block off. It also needs
 OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys, the IHP SG13G2
-kit (`$PDK_ROOT/ihp-sg13g2`), Verilator, Icarus Verilog, KLayout, patch, and
-Python 3 with NumPy and pytest.
+kit (`$PDK_ROOT/ihp-sg13g2`), Verilator, Icarus Verilog, KLayout, git,
+patch, and Python 3 with NumPy and pytest.
 
 ## Use
 
@@ -277,14 +294,13 @@ The test command, as CI runs it:
 
     .ci/run
 
-It runs `make ci`: the model tests, the testbench with coverage and mutants,
-the flow through placement with the floorplan and scan check, the early
-sign-off run on the placed database, and the lock, design and bench checks
-of release 1.2 on the patched copy. CI leaves out release 1.2's coverage and
-mutants, which only the whole run judges (`make mutants RELEASE=1.2` runs
-them alone). The goals are judged only by the whole
-run (`make signoff`), because the die area goal needs the routed block; CI
-prints the bench's cycle figures but does not judge them. Other targets:
+It runs `make ci`: the model tests, the testbench with coverage and
+mutants, the flow through placement with the floorplan and scan check, the
+early sign-off run on the placed database, the lockstep comparison with its
+fault, and the spec_ready probe. The goals are judged only by the whole run
+(`make signoff`), because the die area and power goals need the routed
+block; CI prints the bench's cycle figures but does not judge them. Other
+targets:
 
 | Target | Result |
 |---|---|
@@ -292,17 +308,17 @@ prints the bench's cycle figures but does not judge them. Other targets:
 | `make bench`, `make mutants` | sign-off's bench checks; with coverage and mutants |
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | flow stages in build/flow, each rerun when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed block, with its final report and GDS (flow variant `eco`) |
-| `make check-floorplan`, `early`, `place-timing`, `picture`, `routed-picture` | checks and layout pictures |
+| `make check-floorplan`, `early`, `place-timing`, `picture`, `routed-picture`, `clock-picture` | checks and layout pictures |
 | `make scan-shift`, `reset-xcheck`, `stage-balance`, `clock-report`, `sram-hold` | the project's own checks and reports on the final block |
+| `make stage-balance-routed` | the stage spread of the routed flow's block before the ECO stage (a record; the rule is judged on the final block) |
+| `make lockstep`, `lockstep-fault` | release 1.2's RTL from commit 55bc4ed against the head's RTL, every output at every edge; the same with a planted one-cycle difference, which must fail |
+| `make spec-ready-probe` | spec_ready around an accepted spec_sop into an idle engine and one that cuts a chip |
+| `make power-report` | power tables from a finished sign-off run: groups, clock tree by level and domain, register banks, SRAMs, the largest cells and the tree's buffer count |
 | `make views` | GDS, LEF, late and early Liberty of both modes at the slow and fast corners, netlist, SPEF, SDC, pin order and model in build/views |
+| `make check-views`, `check-views-fault` | the views against the block, and the same on copies with known faults, each of which must fail |
 | `make port-slacks` | worst setup and hold slack of each interface by mode and corner (a report for the integration notes) |
-| `make eco1-sources`, `eco1-synth`, `eco1`, `eco1-views` | release 1.2: the patched RTL and bench copy in build/eco1/src, its synthesis, ECO 1 on release 1.1's final block (flow variant `eco1`), its views in build/eco1/views |
-| `make eco1-paths` | slack of the paths through the gates of ECO 1 at both corners (a report for the run record) |
-| `make eco1-fault` | ECO 1's script on a copy of release 1.1 whose CHIPS bit-0 gate has lost the clear; passes when the script stops (one of release 1.2's own checks) |
-| `make eco1-picture` | the region of ECO 1 with its rerouted nets and cells marked, as in runs/images/18_eco1_nets.png |
-| `RELEASE=1.2` | makes `views`, the own checks, `bench`, `mutants`, `judge` and `release` work on release 1.2 (default 1.1) |
-| `make signoff` | the whole flow from a clean build and the ECO stage, then two branches side by side, each with its log in build/logs: release 1.1's views, sign-off run (`SIGNOFF_FLAGS=--record` for a recorded run, `SIGNOFF_JOBS` cores, default 7), own checks and port slack report, and ECO 1 with release 1.2's synthesis, views, sign-off run and own checks; then both releases at the release bars |
-| `make judge` | one release's sign-off run and own checks on the existing build |
+| `make signoff` | the whole flow from a clean build and the ECO stage, the views, then the sign-off run (`SIGNOFF_FLAGS=--record` for a recorded run, `SIGNOFF_JOBS` cores, default 12) and the own checks and reports |
+| `make judge` | the sign-off run and own checks on the existing build |
 | `make release` | the sign-off run at the release bars on the existing build |
 
 `NUM_CORES` sets the thread count of every flow stage (default 8); the
