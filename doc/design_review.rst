@@ -137,7 +137,7 @@ T2   A spare flop cannot always be clocked by a    high      Not fixed in the la
      away in the gated trees and about 960 um
      for pclk.
 
-T3   A spare flop put to use kept its spare_       medium    The chain checks leave out a spare    make check-floorplan and
+T3   A spare flop put to use kept its ``spare_``   medium    The chain checks leave out a spare    make check-floorplan and
      name, and the chain checks left out every               flop only while its D is still on     make scan-shift, with a
      spare flop by name, so a used flop off                  its tie.                              spare flop put to use
      every chain would pass.                                                                       off the chains (run 15)
@@ -230,4 +230,79 @@ U4   The frozen table's reason said that the       low       The reason now name
 U5   The bench comment of sve_eco1 said that the   low       Corrected.                            none
      design's bench holds eleven runs; the
      patched bench holds twelve.
+===  ============================================  ========  ====================================  ========================
+
+
+4 Release 2.0 findings
+======================
+
+Release 2.0's plan was reviewed before its full build against the
+requirements, the specification's sections on clocking, gating, scan and
+memories, the power analysis of run 19 and the plan of changes: the RTL
+with release 1.2's counter rule, a clock tree of sg13g2_buf_8, no new
+register-bank gate, derated insertion arcs and the lockstep comparison. The
+review worked these cases through the plan against the RTL and the flow:
+
+- a gate that opens in the cycle in which its data arrives,
+- scan shift and capture, with scan_en opening every gate,
+- rst_core_n or presetn while a gate is closed, and the first cycle after,
+- a CLEAR or a snapshot at the edge at which a gate opens,
+- the enable's setup at the slow corner from a gate clocked early, and its
+  hold at the fast corner,
+- a spare flop's clock.
+
+None of the six showed a fault. Each enable comes from flops that reset to
+0, and its latch is open while the clock is low, so the edge at which the
+group's first data is captured passes. The signals that leave a group keep
+its gate open for the edge that clears them. scan_en opens all three gates,
+the tree adds only non-inverting buffers after the chains are stitched, and
+no register has a clock other than clk_core, pclk or a gate output. The
+counters and the snapshot request are on the free clock. Sign-off times the
+gate enables at both corners (run 18: setup 1.92 ns or more at the slow
+corner, hold 0.67 ns or more at the fast corner), and the spare flops keep
+their clock on a tie. The findings are listed below with what was done and
+the run that covers each.
+
+===  ============================================  ========  ====================================  ========================
+ID   Failing case                                  Severity  Fix                                   Covered by
+===  ============================================  ========  ====================================  ========================
+V1   The plan gave a buffer distance of 150 or     medium    The tree keeps 100 um. The power      sign-off's electrical
+     200 um, but at either distance pclk's root              margin is the one estimated at        check and the power
+     buffer drives 32 sinks against the fanout               100 um (41.5 mW and 15.7 mW).         goals (run 20)
+     limit of 8.
+
+V2   With the buf_8 tree, the clock-tree stage's   medium    None in the flow. The rule is judged  make stage-balance on
+     stage balancing left a spread of 1.405 ns               on the final block after the ECO      the final block and make
+     on run 18's placed block, against 0.996 ns              stage's balancing repair, and the     stage-balance-routed
+     with buf_16 (u_ifft.ifft_s1 lagging).                   spread before that stage is           before the ECO stage
+                                                             recorded.                             (run 20)
+
+V3   Specification section 9.2 put sve_corr_ctrl   low       Corrected: it is on the free clock,   none
+     behind the correlator gate, but it is                   where it makes the correlator's
+     clocked by clk_core, as it must be to make              enable.
+     corr_active.
+
+V4   The ECO stage counted 0.10 ns for each        medium    Each bypass now counts the buffer's   make clock-report and
+     bypassed SRAM delay buffer. The buf_8 delay             own delay from the timer.             make sram-hold (run 20)
+     buffers take 0.10 to 0.21 ns at the slow
+     corner, so three bypasses could carry a
+     lead past the 0.9 ns end of its window.
+
+V5   scan_en is held by case analysis in both      low       Not changed in this release. The      none; listed in the
+     modes, so the SCE pins and scan muxes are               switch happens with the clocks        README
+     never timed for the switch from shift to                stopped on the tester, which the
+     capture.                                                shift mode's 50 ns period covers.
+
+V6   The buf_8 tree keeps the tree builder's 515   low       Not tried in this release, since the  none; listed in run 19
+     dummy loads (1.37 mW in run 18).                        estimate met both goals without it.
+
+V7   The lockstep comparison runs both releases    low       The check's scope is stated: it       sign-off's timing,
+     with the same behavioural clock gate and                proves the function only. The tree,   gatesim, make
+     ideal clocks, so it says nothing about the              the SRAM lead and the gate timing     clock-report and make
+     new tree.                                               rest on the checks listed.            sram-hold (run 20)
+
+V8   The clock insertion delay changes with the    low       The views are written again from the  sign-off's rebuilt check
+     tree (slow 2.934 to 2.979 ns, fast 1.474 to             release 2.0 block, and the            of the LEF and pin
+     1.427 ns at the clock-tree stage), so the               integration notes give its figures.   order, make check-views
+     release 1.2 views and notes no longer hold.                                                   (run 20)
 ===  ============================================  ========  ====================================  ========================

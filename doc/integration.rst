@@ -21,6 +21,23 @@ derates. Against sign-off's worst port slacks of the same run, spec_ready
 setup is 1.717 ns here and 1.815 ns in sign-off, and apb_prdata hold at the
 fast corner is 0.172 ns here and 0.171 ns in sign-off.
 
+Release 2.0 is a new base-layer build with release 1.2's function, outline,
+pins, pin order and scan chains, and a clock tree of sg13g2_buf_8 in place of
+sg13g2_buf_16 (SVE Engine Specification, section 9.5). The chip takes a new
+GDS, netlist, Liberty, SPEF and SDC from it. Its LEF differs from release
+1.2's only in the antenna areas of 25 pins, because the cells at those pins
+changed with the new build. The clock roots are now sg13g2_buf_8, which
+halves the gate area at clk_core (2.9016 to 1.4508 um2) and pclk (1.4508 to
+0.7254 um2). Repair chose a larger input buffer on 16 inputs (spec_data,
+spec_sop and scan_in bits, 0.1092 to 0.1807 um2, and rst_core_n, 0.1807 to
+0.7254 um2), and scan_en now reaches two buffer inputs (0.3614 um2). The
+antenna diodes moved with the routes: spec_data[0] and spec_data[7] gained
+6.0462 um2 of diode area and scan_en 8.0616 um2, while rst_core_n and
+spec_data[24] lost their 2.0154 um2. Three outputs are driven by a cell of
+another size (scan_out[5], scan_out[7] and spec_ready). Every
+pin shape, the outline and the obstructions are unchanged, and the pin order
+view is the same byte for byte.
+
 Release 1.2 (run 18) is release 1.1 with a metal-only change (SVE Engine
 Specification, section 8). Its outline, pins, LEF, pin order, supply and
 scan chains are the same. The change reroutes 16 signal nets near the
