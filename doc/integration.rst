@@ -13,13 +13,13 @@ number formats of the SVE Engine Specification, section 2, are the interface
 definition towards both neighbours, and the record latency that the refocus
 stage books its memory window from is given in its section 6.2.
 
-Every figure below comes from the routed block of run 16, the block after the
-ECO stage that the hand-off views are written from, unless it names another
-run. Port slacks are from make port-slacks on that block, one corner a
+Every figure below comes from the routed block of run 20 (release 2.0), the
+block after the ECO stage that the hand-off views are written from, unless
+it names another run. Port slacks are from make port-slacks on that block, one corner a
 session, with the SPEF view of the corner and the mode's SDC with its 5% OCV
-derates. Against sign-off's worst port slacks of the same run, spec_ready
-setup is 1.717 ns here and 1.815 ns in sign-off, and apb_prdata hold at the
-fast corner is 0.172 ns here and 0.171 ns in sign-off.
+derates. Against sign-off's worst port slacks of run 16, this report gave
+spec_ready setup 1.717 ns against 1.815 ns, and apb_prdata hold at the fast
+corner 0.172 ns against 0.171 ns.
 
 Release 2.0 is a new base-layer build with release 1.2's function, outline,
 pins, pin order and scan chains, and a clock tree of sg13g2_buf_8 in place of
@@ -137,18 +137,20 @@ analysed again with the block.
 The static IR drop limit is 2.5% on each rail (SVE Engine Specification,
 section 12.4), and the drops of the block and of the chip grid above it add.
 The block's share, from the crossings to the worst cell, is listed below
-(sign-off of run 16, static, with ideal supplies at the feed points).
+(sign-off of run 20, static, with ideal supplies at the feed points).
 
 =====  ========  =======  ==================================================
 Rail   Drop      Share    Worst instance
 =====  ========  =======  ==================================================
-VDD    0.806 mV  0.067%   clkbuf_3_2_0_corr_clk at (713.52, 581.61) um
-VSS    0.799 mV  0.067%   delaybuf_16_clk_core at (1,427.28, 571.17) um
+VDD    0.580 mV  0.048%   clkbuf_2_1_1_corr_clk at (718.04, 575.01) um
+VSS    0.675 mV  0.056%   delaybuf_20_clk_core at (1,431.32, 570.48) um
 =====  ========  =======  ==================================================
 
-The chip grid may therefore drop up to 2.43% on each rail down to the
-crossings. The block draws 51.0 mW in the testbench workload at the typical
-corner (sign-off of run 16), of which 25.2 mW is in the clock tree.
+The chip grid may therefore drop up to 2.44% on each rail down to the
+crossings. Release 2.0 draws 41.3 mW in the testbench workload at the
+typical corner (sign-off of run 20), of which 15.6 mW is in the clock tree,
+21.4 mW in the registers, 3.9 mW in the logic and 0.45 mW in the SRAMs.
+Releases 1.1 and 1.2 drew 51.0 mW, 25.2 mW of it in the clock tree (run 18).
 
 
 4 Clocks
@@ -162,38 +164,38 @@ in functional mode and 50 ns for both in scan shift.
 
 The chip's clock tree must balance the block's clock pins against the
 registers outside it. The insertion delay from each clock pin to the block's
-registers in run 16 is listed below, with the SRAMs left out (make
+registers in run 20 is listed below, with the SRAMs left out (make
 clock-report).
 
 =========  ======  =========  ==========  =========  =========
 Clock      Corner  Min (ns)   Mean (ns)   Max (ns)   Skew (ns)
 =========  ======  =========  ==========  =========  =========
-clk_core   slow    2.476      2.692       2.895      0.419
-clk_core   fast    1.087      1.183       1.301      0.214
-pclk       slow    0.519      0.522       0.525      0.006
-pclk       fast    0.217      0.221       0.225      0.008
+clk_core   slow    2.634      2.838       3.083      0.449
+clk_core   fast    1.092      1.179       1.301      0.209
+pclk       slow    0.529      0.541       0.548      0.019
+pclk       fast    0.215      0.219       0.223      0.008
 =========  ======  =========  ==========  =========  =========
 
 These are late arrivals, with the late derate, on the SPEF view of each
 corner. The port budgets of section 5 are counted from the register that
 sign-off's clock arrival helper takes as nearest the mean of its clock. Its
-late and early arrivals are 2.576 and 2.330 ns at the slow corner and 1.113
-and 1.007 ns at the fast corner for clk_core, and 0.521 and 0.471 ns, 0.220
-and 0.199 ns for pclk (run 16); the stand-alone SDC views carry them as the
+late and early arrivals are 2.958 and 2.676 ns at the slow corner and 1.231
+and 1.114 ns at the fast corner for clk_core, and 0.540 and 0.489 ns, 0.218
+and 0.197 ns for pclk (run 20); the stand-alone SDC views carry them as the
 latencies of their virtual clocks. If the chip clocks a neighbour's
 registers earlier or later than that, the difference comes out of the
 budget of that interface.
 
 The five SRAM macros are clocked ahead of the registers, because their
 write inputs need long hold (SVE Engine Specification, section 11). The lead
-over the mean clk_core register arrival in run 16 is listed below. It is
+over the mean clk_core register arrival in run 20 is listed below. It is
 internal to the block and needs no action from the chip.
 
 ==================  ===============  ===============
 Macros              Slow lead (ns)   Fast lead (ns)
 ==================  ===============  ===============
-u_look0 to u_look3  0.661 to 0.685   0.289 to 0.300
-u_surf              0.730            0.332
+u_look0 to u_look3  0.654 to 0.726   0.261 to 0.292
+u_surf              0.629            0.279
 ==================  ===============  ===============
 
 
@@ -204,21 +206,21 @@ Each budget is the time that the chip may use outside the block, counted from
 the mean clock arrival of section 4, at both corners. The minimum delay
 outside is 0 ns in every mode, and every input is timed with an sg13g2_buf_4
 driver and every output with a 10 fF load. The budgets of the functional
-mode are listed below with the worst slack inside the block in run 16, setup
+mode are listed below with the worst slack inside the block in run 20, setup
 at the slow corner and hold at the fast corner.
 
 ===============================  ========  ===========  =========  ========
 Ports                            Clock     Budget, in   Setup      Hold
                                            and out      slack      slack
 ===============================  ========  ===========  =========  ========
-spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.874 ns   0.183 ns
-spec_ready                       clk_core  5.4 ns       1.717 ns   0.325 ns
-rec_ready                        clk_core  3.3 ns       1.194 ns   0.290 ns
-rec_valid, rec_data              clk_core  3.3 ns       2.331 ns   0.286 ns
-apb_* inputs                     pclk      10 ns        5.368 ns   0.203 ns
-apb_prdata, apb_pready,          pclk      10 ns        8.930 ns   0.172 ns
+spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.399 ns   0.141 ns
+spec_ready                       clk_core  5.4 ns       1.061 ns   0.403 ns
+rec_ready                        clk_core  3.3 ns       0.559 ns   0.404 ns
+rec_valid, rec_data              clk_core  3.3 ns       2.826 ns   0.188 ns
+apb_* inputs                     pclk      10 ns        5.155 ns   0.210 ns
+apb_prdata, apb_pready,          pclk      10 ns        8.957 ns   0.169 ns
 apb_pslverr
-scan_in, scan_out                both      2.50 ns or   3.484 ns   0.179 ns
+scan_in, scan_out                both      2.50 ns or   3.461 ns   0.177 ns
                                            6.0 ns
 ===============================  ========  ===========  =========  ========
 
@@ -227,8 +229,8 @@ chains 0 to 6 on clk_core and 6.0 ns for chain 7 on pclk. scan_en and
 scan_mode are held at 0 in functional mode and are not timed there. In scan
 shift every port has a budget of 15 ns (30% of the 50 ns period) in and out,
 with scan_en and scan_mode held at 1. The worst port slack in shift is
-30.368 ns setup at the slow corner (apb_paddr) and 0.172 ns hold at the
-fast corner (apb_prdata, apb_pready and apb_pslverr) (run 16).
+30.155 ns setup at the slow corner (apb_paddr) and 0.141 ns hold at the
+fast corner (spec_data) (run 20).
 
 The reset pins have no budget. The path from each reset pin to its
 synchronizer, and in scan mode to every flop that it resets, is held to
@@ -270,7 +272,7 @@ and the tester holds both high while it shifts.
 
 The block has full scan with eight chains, stitched by location. No chain
 mixes clocks, and the SRAM macros are in no chain. The chains are listed
-below (run 16).
+below (run 20).
 
 =======  ===========  ============  ========  =====
 Chain    Scan in      Scan out      Clock     Flops
@@ -298,7 +300,7 @@ scan_en opens the three clock gates, and scan_mode takes both resets straight
 from their pins. Capture is timed under the shift constraints, at 50 ns, so
 the block has no at-speed capture. Chain 7 holds the pclk flops only, so the
 chip can join it to its own chains of the housekeeping clock. A shift
-simulation through all eight chains passed on the final netlist in run 16.
+simulation through all eight chains passed on the final netlist in run 20.
 
 
 8 Memory test pins
@@ -340,7 +342,7 @@ slow and fast RC are the kit's nominal extraction scaled by 1.12 and 0.88.
 ========
 
 The views are written by make views into build/views from the routed block
-of run 16. None of them is committed. They are listed below.
+of run 20. None of them is committed. They are listed below.
 
 ===============  ================================================================
 View             Content
@@ -428,13 +430,23 @@ Release  Late clock-to-output tables, setup and hold arcs
          late data against the early clock for setup and early data against
          the late clock for hold. A further derate that the chip applies is
          pessimistic only.
+2.0      As release 1.2, and the clock insertion arcs carry the derate too.
 =======  ======================================================================
 
-The clock insertion arcs (min_clock_tree_path and max_clock_tree_path)
-carry no derate in either release. With VIEWS_OCV=1 the view check compares
-the late tables and the setup and hold arcs with the block's own derated
-timing, and make check-views-fault adds a fifth fault, the late tables
-written without the derate, which fails the check (run 17).
+In release 2.0 max_clock_tree_path holds the latest arrival at the block's
+register and SRAM clock pins under the late derate of 1.05, and
+min_clock_tree_path the earliest under the early derate of 0.95, in both
+views of a mode and corner, counted from the clock pin without a driving
+cell. For clk_core on the rising edge they read 1.681 and 2.806 ns at the
+slow corner and 0.740 and 1.232 ns at the fast corner (run 20). The chip must apply no further derate to them. A chip
+tree builder that balances to max_clock_tree_path then targets the derated
+figure, and must divide it by 1.05 to balance to the nominal one. The
+figures differ from those of section 4, which count from an sg13g2_buf_4
+driver and give the mean. In releases 1.1 and 1.2 the insertion arcs carry
+no derate. With VIEWS_OCV=1 the view check compares the late tables, the
+setup and hold arcs and the insertion arcs with the block's own derated
+timing, and make check-views-fault adds two faults, the late tables and the
+insertion arcs written without the derate, each of which fails the check.
 
 The functional views hold scan_en and scan_mode at 0, so neither has arcs
 there. The 32 inputs that nothing inside the block reads (apb_penable and

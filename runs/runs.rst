@@ -30,6 +30,8 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 16   release 1.1                sign-off       +0.534    0         +0.086     0          0 decks   746,134
 17   release 1.2, ECO 1         sign-off       +0.535    0         +0.086     0          0 decks   746,134
 18   releases 1.1 and 1.2       sign-off       +0.534    0         +0.086     0          0 decks   746,134
+19   power analysis, trials     clock tree     +1.53     0         +0.20      -          -         -
+20   release 2.0, buf_8 tree    sign-off       +0.520    0         +0.068     0          0 decks   -
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
@@ -47,5 +49,9 @@ stage-balance script on the routed database only. The trial build of run
 15 was judged by a sign-off run stopped before DRC, which failed one load
 limit. Run 17 is release 1.2, a metal-only change on the rebuilt release 1.1 block,
 whose figures it also gives. Run 18 builds and judges both releases in one
-make signoff, with release 1.2's figures in its row. runs/signoff.csv holds
-the figures of run 18 for sve and sve_eco1.
+make signoff, with release 1.2's figures in its row. Run 19 times trial
+clock trees on run 18's placed block with placement parasitics at the
+typical corner (slack and hold at that corner), and its cell area column is
+left empty, as is run 20's, whose synthesis now holds release 1.2's counter
+rule. runs/signoff.csv holds run 20's figures for sve and run 18's for
+sve_eco1, whose configuration has left the head.

@@ -5,20 +5,20 @@ sve,bench_pixel_latency_cycles,36
 sve,bench_power_end_ns,445012
 sve,bench_power_start_ns,137825
 sve,bench_record_latency_cycles,12414
-sve,cell_area_um2,937412
+sve,cell_area_um2,907483
 sve,core_area_um2,2.88954e+06
 sve,die_area_um2,2.96506e+06
-sve,excepted_endpoints,1730
+sve,excepted_endpoints,1728
 sve,exceptions,10
-sve,hold_slack_ns,0.086042
+sve,hold_slack_ns,0.067705
 sve,max_delays_ns,8.333
 sve,period_ns,8.333
-sve,power_mw,50.9526
+sve,power_mw,41.3245
 sve,record_latency_spread_cycles,0
-sve,setup_slack_ns,0.534216
-sve,synth_cells,58965
-sve,timed_endpoints,24955
-sve,wire_length_um,2.31858e+06
+sve,setup_slack_ns,0.519563
+sve,synth_cells,59825
+sve,timed_endpoints,24954
+sve,wire_length_um,2.359e+06
 sve_eco1,bench_chip_interval_cycles,12288
 sve_eco1,bench_cycles,53726
 sve_eco1,bench_pixel_latency_cycles,36

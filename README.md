@@ -8,40 +8,48 @@ correlation peaks, and emits one 80-bit velocity record per chip for the
 refocus stage. The results are bit-exact against the NumPy model in `model/`.
 
 The block is hardened flat on IHP SG13G2 at 120 MHz, with five two-port
-512 x 32 SRAM macros, 14 lag units and 48,759 synthesized logic cells
-(64,231 cells in the routed block of release 1.1, 1,845 of them spares).
+512 x 32 SRAM macros, 14 lag units and 49,434 synthesized logic cells
+(64,751 cells in the routed block of release 2.0).
 The SVE Engine Specification, the SVE Engine Interface (ports and
 registers), the SVE Engine Integration Notes and the SVE Engine Design
 Review are in `doc/`.
 
-![Routed block of run 16, release 1.1, after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
+![Routed block of run 20, release 2.0, after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
 
 ## Status
 
-**Release 2.0** is in progress: a new base-layer build with release 1.2's
-function, outline, pins and interface, and lower power. Its changes and
-checks are at the head of `main`; its recorded build and its verdicts are
-not yet in, so no figure below comes from it, and the figures of the
-targets table are those of releases 1.1 and 1.2 (runs 16 and 18).
+**Release 2.0** is a new base-layer build with release 1.2's function,
+outline, pins and interface, and lower power. It was built and judged in
+run 20, one uninterrupted `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`
+from a fresh clone of commit 3d613c2 with an empty build folder, followed
+by `make release` on the same build. Sign-off printed `SIGNOFF PASS sve: 31
+passed` (DRC with 0 markers, density not checked, faults 12 of 12 caught),
+every own check passed, including the lockstep comparison with release 1.2
+and its fault, and the release bars printed `SIGNOFF PASS sve: 32 passed`.
+Release 2.0 is signed off, and the figures of the targets table come from
+run 20 unless a row names another run.
 
-- Run 19 found where release 1.2's 50.95 mW go (`make power-report` on
-  run 18's sign-off folder): 25.2 mW in the clock tree, 17.3 mW of it the
-  internal power of 1,368 tree buffers that were all sg13g2_buf_16,
-  because the tree builder was given no buffer list. Trials on run 18's
-  placed block estimated 41.5 mW in all and 15.7 mW in the clock with a
-  tree of sg13g2_buf_8, at the same skew, against the goals of 45.0 mW and
-  19.0 mW.
-- ECO 1's counter rule is an ordinary RTL change in `rtl/`, and the bench
-  is release 1.2's. `eco/`, `sve_eco1.toml` and the RELEASE switch have
-  left the head; commit 55bc4ed keeps them.
-- A lockstep comparison (`make lockstep`) runs release 1.2's RTL, taken
-  from the history, beside the head's RTL on the test chips with random
-  stalls, APB traffic and resets, and compares every output at every
-  edge. `make lockstep-fault` shows it stop on a one-cycle difference.
-- The spec_ready drop that a bench probe saw in run 17 is explained: a
-  spec_sop that cuts an open chip waits one cycle in the input buffer
-  (SVE Engine Interface, sections 2 and 8). `make spec-ready-probe`
-  shows it and fails if it moves.
+- Power in the bench workload is 41.3 mW against the goal of 45.0 mW, and
+  the clock group 15.6 mW against 19.0 mW (50.95 and 25.2 mW in release
+  1.2). Run 19 found the cause with `make power-report`: the tree builder
+  had been given no buffer list and built all 1,368 tree buffers of
+  sg13g2_buf_16, whose own internal power was 17.3 mW. The tree is now of
+  sg13g2_buf_8 (9.0 mW), at the same cluster size and buffer spacing.
+- The RTL holds ECO 1's counter rule as an ordinary change, and the bench is
+  release 1.2's. `eco/`, `sve_eco1.toml` and the RELEASE switch have left
+  the head; commit 55bc4ed keeps them.
+- The LEF is a new drop: the antenna areas of 25 pins changed with the
+  build, while every pin, the outline, the obstructions and the pin order
+  are unchanged (SVE Engine Integration Notes).
+- The Liberty views carry the sign-off derate on every arc, the clock
+  insertion arcs included, and make check-views checks them.
+- Setup at the slow corner is +0.520 ns and hold at the fast corner
+  +0.068 ns, 14 and 18 ps below release 1.2's. The stage spread is 0.809
+  ns after the ECO stage and 1.183 ns before it.
+- A spec_sop that cuts an open chip makes spec_ready low for one edge;
+  the cause is now known and stated (SVE Engine Interface, sections 2 and
+  8), and the behaviour is kept, since release 2.0 keeps release 1.2's
+  function.
 
 **Release 1.2** (ECO 1) is a metal-only change on release 1.1's database:
 at the clk_core edge at which a counter clear acts, CHIPS, RECORDS and
@@ -80,27 +88,29 @@ is that build with the fix.
 sign-off run printed `SIGNOFF PASS sve: 30 passed`, `make release` printed
 `SIGNOFF PASS sve: 31 passed`, and every own check passed.
 
-The three exit criteria of the requirements hold on release 1.1 (run 16):
+The three exit criteria of the requirements hold on release 2.0 (run 20):
 
-1. Sign-off passes at the planned 14 lag units (goals 5 of 5, DRC clean),
-   and the stage-balance report is within its limit: stage spread 0.831 ns
-   against 1.2 ns (run 16, make stage-balance on the final block with the
+1. Sign-off passes at the planned 14 lag units (goals 7 of 7, DRC clean),
+   and the stage-balance report is within its limit: stage spread 0.809 ns
+   against 1.2 ns (run 20, make stage-balance on the final block with the
    slow-corner SPEF view).
 2. The testbench shows both latencies cycle-exact on the RTL and on the
    netlist: pixel latency 36 and record latency 12,414 cycles on the RTL
    and on the routed netlist in all four initializations, chip interval
    12,288 on the RTL and both netlists (sign-off's bench and gatesim, run
-   16; release 1.0's record, run 13 section 7, gives the lines).
+   20; release 1.0's record, run 13 section 7, gives the lines).
 3. The views are handed over: `make views`, part of `make signoff`, wrote
    GDS, LEF, eight Liberty views (both modes, slow and fast, late and
    early), both netlists, SPEF, SDC per mode and corner, the pin order and
    the model into build/views, and `make check-views` passed on them
-   (run 16).
+   (run 20).
 
-**RTL freeze.** The RTL is frozen at commit fb874ef (the rebalanced
-arithmetic stages of run 07); no RTL file has changed since. From the freeze
-on, an RTL change needs a reason from a report, a review or a failing test,
-recorded in `runs/`, and coverage runs in CI with the mutants.
+**RTL freeze.** The RTL was frozen at commit fb874ef (the rebalanced
+arithmetic stages of run 07). Since then only ECO 1's counter rule has
+entered it, for release 2.0, with its reason in the SVE Engine Design
+Review, section 3. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, recorded in `runs/`, and coverage runs
+in CI with the mutants.
 
 Closed:
 - the specification, interface, design review and integration notes
@@ -127,21 +137,23 @@ Closed:
   lead), the SRAM write-pin hold with read setup (R9) and the view check
 - the hand-off views (`make views`), with shift-mode and early Liberty views,
   the committed pin order and LEF that sign-off holds each rebuild to, and
-  the integration notes, with figures from run 16
+  the integration notes, with figures from run 20
 - the review of the pin and spare plans (SVE Engine Design Review, section
   2), each finding fixed or listed below
-- ECO 1 (release 1.2): the RTL and bench patches in `eco/`, applied by make
-  to a copy, the metal-only script on release 1.1's final block, its own
-  sign-off configuration with the frozen base and the cell goals met, the
-  clear_events run that fails on the release 1.1 rule, and Liberty views
-  with the sign-off derate, checked by make check-views with a fault of
-  their own
+- ECO 1 (release 1.2, commit 55bc4ed): the metal-only change on release
+  1.1's final block, its frozen base and cell goals met, the clear_events
+  run that fails on the release 1.1 rule, and Liberty views with the
+  sign-off derate
+- release 2.0's analysis and checks: the power report (run 19), the
+  lockstep comparison with release 1.2 and its fault, the spec_ready
+  probe, derated clock insertion arcs with their view-check fault, and the
+  review of the plan (SVE Engine Design Review, section 4)
 
 Open:
 - The routed flow alone is not held to the stage-balance rule: 1.605 ns
-  after detailed routing in run 13 and 1.000 ns in runs 15 and 16, against
-  1.2 ns. The final block meets it through the ECO stage's balancing repair
-  (0.831 ns in run 16). Three attempts in the flow (run 14) left 1.605, 1.773
+  after detailed routing in run 13, 1.000 ns in runs 15 and 16 and 1.183 ns
+  in run 20, against 1.2 ns. The final block meets it through the ECO
+  stage's balancing repair (0.809 ns in run 20). Three attempts in the flow (run 14) left 1.605, 1.773
   and 1.466 ns; the cause, registers of the west stages placed far from
   their logic, was not removed, so a later build can miss it again before
   the ECO stage.
@@ -160,22 +172,26 @@ Open:
   saturation detect, which no 16-bit input reaches (21).
 
 Known weaknesses:
-- The SRAM read paths are the tightest margin of the block: +0.534 ns of
-  setup at the slow corner (u_look2, run 16), bought by the clock lead of
-  the look memories.
-- Write-pin hold on the look memories keeps 0.115 ns at the fast corner
-  (run 16).
-- The ECO stage sets the SRAM clock lead from an estimate of 0.1 ns a
-  bypassed delay buffer, read before its repairs, and does not measure the
-  lead again afterwards; make clock-report judges the result (0.661 to
-  0.730 ns at the slow corner in run 16).
+- The SRAM read paths are the tightest margin of the block: +0.520 ns of
+  setup at the slow corner (run 20), bought by the clock lead of the look
+  memories.
+- Hold at the fast corner keeps +0.068 ns, and write-pin hold on the look
+  memories 0.128 ns (run 20).
+- The ECO stage sets the SRAM clock lead from each bypassed delay buffer's
+  delay read before its repairs, and does not measure the lead again
+  afterwards; make clock-report judges the result (0.629 to 0.726 ns at
+  the slow corner in run 20).
+- The clock tree still holds 1,381 buffers and 541 dummy loads (0.88 mW)
+  against the 821 buffers of a fanout-8 tree; a wider buffer spacing broke
+  pclk's fanout limit (run 19). No register bank has a gate of its own;
+  run 19 lists the candidates.
 - Some bits of the record register stand west of u_surf and reach their
   pins round the macro (up to 0.27 pF on a wire buffer); the ECO stage keeps
   25% of load in hand because the re-route lengthened one such wire from
   0.25 to 0.31 pF.
-- The spare cells take 2.39% of the other cells' area, above the 1% to 2%
+- The spare cells take 2.65% of the other cells' area, above the 1% to 2%
   aimed at, and the floorplan check holds their reach to 105 um against the
-  plan's "about 100 um" (103.2 um in run 16).
+  plan's "about 100 um" (104.7 um in run 20).
 - The chip must time the Liberty views with propagated clocks: with ideal
   clocks OpenSTA takes the views' clock tree paths off every arc.
 - The committed LEF carries antenna areas, which follow routing, so a
@@ -185,7 +201,7 @@ Known weaknesses:
   hold arcs and late clock-to-output tables, only in the early tables; the
   SVE Engine Integration Notes, section 10.1, give what a chip must add to
   them. Release 1.2's views carry the derate on every arc but the clock
-  insertion arcs. No view gives arcs to scan_mode or to the 32 inputs that
+  insertion arcs, and release 2.0's on every arc. No view gives arcs to scan_mode or to the 32 inputs that
   nothing reads. The view check times the
   block on the same SPEF views that the Liberty views are written from, so it
   does not check the extraction itself.
@@ -198,59 +214,63 @@ Known weaknesses:
 - Behaviours of the frozen RTL that the SVE Engine Interface states as they
   are: STATUS.BUSY does not cover a chip being received, a write to a look
   memory or a record waiting on rec_ready; the register decode is
-  word-aligned; in release 1.1 an event counted in the cycle in which CLEAR
-  acts is lost (release 1.2 keeps it);
+  word-aligned;
   writes to CTRL and CLEAR across a presetn assertion are refused; and stray
   words on the spectrum port are held while CTRL.ENABLE is 0.
 - The collision runs of the bench (port, register and reset collisions)
   count for coverage and mutants in a whole run, but not at the release bars,
   which do not run them. Their CLEAR-while-counting case accepts both
-  counter rules, so only release 1.2's clear_events run tells them apart.
-- ID reads 0x53564501 in releases 1.1 and 1.2, so software cannot tell
-  which counter rule the block has.
-- A probe of the bench (run 17, section 11) saw spec_ready low for one
-  cycle two edges after an accepted spec_sop with every resource free,
-  where the SVE Engine Interface, section 2, says that it stays high from
-  the header to the last sample. It was seen on the release 1.2 RTL, whose
-  change does not touch the spectrum port, and was not checked further.
+  counter rules, so only the clear_events run tells them apart.
+- ID reads 0x53564501 in releases 1.1, 1.2 and 2.0, so software cannot
+  tell which counter rule the block has.
+- A spec_sop that cuts an open chip makes spec_ready low at the second
+  clk_core edge after it is accepted, against the rule that spec_ready
+  stays high from a header to its last sample (SVE Engine Interface,
+  sections 2 and 8; make spec-ready-probe). Release 2.0 keeps release
+  1.2's function, so the departure stays for a later release.
+- scan_en is held by case analysis in both modes, so the scan-enable pins
+  and muxes are not timed for the switch between shift and capture (SVE
+  Engine Design Review, V5).
+- The lockstep comparison is two-state with ideal clocks and the same
+  behavioural clock gate in both releases; it proves the function only.
 
 ## Targets and measured results
 
-All figures are from run 16 (the build of release 1.1) unless the row names
-another run. Run 18 rebuilt release 1.1 with the same figures, and release
-1.2 in run 18 differs from them only where its own rows say so. Timing is sign-off's: extracted parasitics scaled per corner,
+All figures are from run 20 (the build of release 2.0, commit 3d613c2)
+unless the row names another run. Timing is sign-off's: extracted parasitics scaled per corner,
 5% OCV, setup at the slow corner and hold at every corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core, setup | 8.333 ns at the slow corner | +0.534 ns, TNS 0 (shift mode +3.90 ns) | 16 |
-| Hold | at every corner, both modes | +0.086 ns fast, +0.179 ns typical, +0.271 ns slow | 16 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | 16 |
+| clk_core, setup | 8.333 ns at the slow corner | +0.520 ns, TNS 0 (shift mode +4.18 ns) | 20 |
+| Hold | at every corner, both modes | +0.068 ns fast, +0.149 ns typical, +0.213 ns slow | 20 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | 20 |
 | Placement slack at 120 MHz | -0.42 ns or better | +0.22 ns, TNS 0 | 03 |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations after the ECO stage's re-route | 16 |
-| DRC decks | clean (density not checked by the run) | 0 markers | 16 |
-| LVS, grid, placement, equivalence, crossings | clean | pass | 16 |
-| Static IR drop | 2.5% per rail | 0.067% (0.806 mV) VDD, 0.067% (0.799 mV) VSS | 16 |
-| Power in the workload | | 51.0 mW (25.2 mW in the clock tree) | 16 |
-| Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists | 16 |
-| Record latency | constant, 12,800 cycles at 14 units | 12,414 on RTL and the routed netlist, spread 0 | 16 |
-| Pixel latency | 48 cycles | 36 on RTL and the routed netlist | 16 |
-| Cells | about 30,000 (at most 90,000) | 48,759 synthesized logic cells and 5,661 registers at 14 units; 64,231 cells routed, 1,845 of them spares | 16 |
-| Die area | 2,966,000 um^2 | 2,037.42 x 1,455.30 um, 2,965,057 um^2 | 16 |
-| Starting utilization | 52% | 53.4% at the floorplan with taps and macros' halos | 13 |
-| Stage balance (R7) | spread 1.2 ns | 0.831 ns (1.000 ns before the ECO stage) | 16 |
-| Clock skew, clk_core registers | 0.7 ns | 0.419 ns slow, 0.214 ns fast; insertion delay 2.69 ns slow, 1.18 ns fast | 16 |
-| SRAM clock lead (R9) | 0.5 to 0.9 ns at the slow corner | 0.661 to 0.685 ns on the look memories, 0.730 ns on u_surf, both clock pins of each | 16 |
-| SRAM write-pin hold and read setup (R9) | met at both corners | hold +0.296 ns slow, +0.115 ns fast; read setup +0.534 ns slow | 16 |
-| Scan | eight chains, no clock mixing | 8 chains, 5,661 flops, shift simulation passes on the final netlist; 123 spare flops on no chain | 16 |
-| Pin plan | fixed, as the committed pin order and LEF | rebuilt check passes | 16 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations after the ECO stage's re-route | 20 |
+| DRC decks | clean (density not checked by the run) | 0 markers | 20 |
+| LVS, grid, placement, equivalence, crossings | clean | pass | 20 |
+| Static IR drop | 2.5% per rail | 0.048% (0.580 mV) VDD, 0.056% (0.675 mV) VSS | 20 |
+| Power in the workload | goal of release 2.0: 45.0 mW | 41.3 mW (50.95 mW in release 1.2, run 18) | 20 |
+| Clock power in the workload | goal of release 2.0: 19.0 mW | 15.6 mW (25.2 mW in release 1.2, run 18) | 20 |
+| Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists | 20 |
+| Record latency | constant, 12,800 cycles at 14 units | 12,414 on RTL and the routed netlist, spread 0 | 20 |
+| Pixel latency | 48 cycles | 36 on RTL and the routed netlist | 20 |
+| Cells | about 30,000 (at most 90,000) | 49,434 synthesized logic cells and 5,661 registers at 14 units; 64,751 cells routed | 20 |
+| Die area | 2,966,000 um^2 | 2,037.42 x 1,455.30 um, 2,965,057 um^2 | 20 |
+| Starting utilization | 52% | 53.6% at the floorplan with taps and macros' halos | 20 |
+| Stage balance (R7) | spread 1.2 ns | 0.809 ns (1.183 ns before the ECO stage) | 20 |
+| Clock skew, clk_core registers | 0.7 ns | 0.449 ns slow, 0.209 ns fast; insertion delay 2.84 ns slow, 1.18 ns fast | 20 |
+| SRAM clock lead (R9) | 0.5 to 0.9 ns at the slow corner | 0.654 to 0.726 ns on the look memories, 0.629 ns on u_surf, both clock pins of each | 20 |
+| SRAM write-pin hold and read setup (R9) | met at both corners | hold +0.311 ns slow, +0.128 ns fast; read setup +0.545 ns slow | 20 |
+| Scan | eight chains, no clock mixing | 8 chains, 5,661 flops, shift simulation passes on the final netlist; 123 spare flops on no chain | 20 |
+| Pin plan | fixed, as the committed pin order and LEF | rebuilt check passes; the LEF is a new drop whose antenna areas alone differ | 20 |
+| Function against release 1.2 | every output in every cycle | lockstep comparison passes on 200 chips, fails on a planted one-cycle difference | 20 |
 | ECO 1 cells (release 1.2) | 0 added, removed, moved or resized | 0 of each | 18 |
 | ECO 1 rerouted nets (release 1.2) | at most 25 | 16 | 18 |
-| ECO 1 changed paths (release 1.2) | met at both corners | setup 4.643 ns slow at least, hold 0.325 ns fast at least | 18 |
-| Spare cells | a group within about 100 um of every cell | 123 groups, 103.2 um at most, 2.39% of the cell area | 16 |
-| Control outputs after reset | known | four-state check passes | 16 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 85.0% in control | 16 |
-| Coverage | 90% of lines and branches | 99.9% and 99.2% | 16 |
+| Spare cells | a group within about 100 um of every cell | 123 groups, 104.7 um at most, 2.65% of the cell area | 20 |
+| Control outputs after reset | known | four-state check passes | 20 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 85.0% in control | 20 |
+| Coverage | 90% of lines and branches | 99.9% and 99.2% | 20 |
 
 ## Releases
 
@@ -261,7 +281,7 @@ another run. Run 18 rebuilt release 1.1 with the same figures, and release
 | 1.1 | 7843aff | 16 | SIGNOFF PASS (record and release) | all passed |
 | 1.2 (ECO 1), first build, not released | 6105916 | 17 | SIGNOFF FAIL (goal nets_rerouted 63 against 25); release: FAIL on that goal alone | all passed |
 | 1.1 rebuilt and 1.2 (ECO 1) | 563b18e | 18 | SIGNOFF PASS for sve and sve_eco1 (record); release: SIGNOFF PASS for both (32 and 33 passed) | all passed |
-| 2.0 | in progress | - | not yet run | not yet run |
+| 2.0 | 3d613c2 | 20 | SIGNOFF PASS (record and release) | all passed |
 
 Each release is rebuilt from a fresh clone of its commit, with an empty
 build folder and the locked limits present. The bench of an older release
