@@ -161,7 +161,9 @@ Open:
   with room lies near: in release 1.0 half the leaf nets drove eight loads,
   and the nearest leaf with room lay 151 to 298 um from a group in the gated
   trees and about 960 um for pclk (SVE Engine Design Review, T2). Any such
-  change must be timed again at both corners.
+  change must be timed again at both corners. The specification's leaf
+  counts are release 1.0's and were not measured again on release 2.0's
+  buf_8 tree.
 - The sign-off run's DRC does not check density: the block has no metal
   fill, which is left to the chip.
 - Survivors of the mutant draw that no test can catch: a term of the
