@@ -266,8 +266,8 @@ routed-picture: $(STAMPS)/eco.done
 	klayout -zz -r scripts/layout_picture.py -rd def=$(ECO_RESULTS)/6_final.def \
 		-rd picture=$(FLOW_WORK)/sve_routed.png -rd lefs="$(BLOCK_LEFS)"
 
-# The routed block's clock tree: its wires in red and its buffers, dummy
-# loads and gates in blue
+# The routed block's clock tree, its cells and wires coloured by kind (trunk,
+# gates, branches, leaves and dummy loads) with a legend
 clock-picture: $(STAMPS)/eco.done
 	SHAPES_ODB=$(ECO_RESULTS)/6_final.odb SHAPES_OUT=$(FLOW_WORK)/clock_shapes.txt \
 		$(OPENROAD) scripts/clock_shapes.tcl
@@ -311,17 +311,17 @@ release:
 # -----------------------------------------------------------------------------
 # Release 1.2 is rtl/ of its release commit with ECO 1's RTL patch applied,
 # both taken from the history. The check runs it beside the working tree's RTL
-# on one seeded stimulus and stops at the first cycle in which an output
-# differs. The patch goes through a file because patch takes empty input
-# without an error.
+# on one seeded stimulus and stops at the first cycle in which an output or a
+# register bank with a clock gate of its own differs. The patch goes through
+# a file because patch takes empty input without an error.
 LOCKSTEP_WORK  ?= build/lockstep
 LOCKSTEP_BASE  ?= 55bc4ed
 LOCKSTEP_SEED  ?= 1
 LOCKSTEP_CHIPS ?= 200
-LOCKSTEP_FAULT ?= tests/faults/record_skid_late.patch
+LOCKSTEP_FAULT ?= tests/faults/record_skid_late.patch tests/faults/results_gate_lost_load.patch
 
 LOCKSTEP = $(PYTHON) tests/lockstep/lockstep.py --reference $(LOCKSTEP_WORK)/release_1.2 \
-	--reference-name 1.2 --design-name 2.0 --seed $(LOCKSTEP_SEED) --chips $(LOCKSTEP_CHIPS) --jobs 4
+	--reference-name 1.2 --design-name 2.1 --seed $(LOCKSTEP_SEED) --chips $(LOCKSTEP_CHIPS) --jobs 4
 
 .PHONY: lockstep lockstep-reference lockstep-fault
 
@@ -335,19 +335,25 @@ lockstep-reference:
 lockstep: lockstep-reference
 	$(LOCKSTEP) --design . --work $(LOCKSTEP_WORK)/run
 
-# A copy of the working tree's RTL with a planted one-cycle difference must
-# stop the check at a differing port
+# Each fault is a copy of the working tree's RTL with a planted one-cycle
+# difference, which must stop the check at a differing port or register bank
 lockstep-fault: lockstep-reference
-	rm -rf $(LOCKSTEP_WORK)/fault
-	mkdir -p $(LOCKSTEP_WORK)/fault
-	cp -r rtl design.json $(LOCKSTEP_WORK)/fault/
-	patch -s -p1 -d $(LOCKSTEP_WORK)/fault < $(LOCKSTEP_FAULT)
-	if $(LOCKSTEP) --design $(LOCKSTEP_WORK)/fault --work $(LOCKSTEP_WORK)/fault_run \
-		> $(LOCKSTEP_WORK)/fault.log 2>&1; then \
-		tail -n 12 $(LOCKSTEP_WORK)/fault.log; \
-		echo "lockstep-fault: the check passed with $(LOCKSTEP_FAULT) applied"; exit 1; \
-	fi
-	grep "^LOCKSTEP FAIL at" $(LOCKSTEP_WORK)/fault.log
+	status=0; for fault in $(LOCKSTEP_FAULT); do \
+		name=$$(basename $$fault .patch); \
+		rm -rf $(LOCKSTEP_WORK)/fault_$$name $(LOCKSTEP_WORK)/fault_$${name}_run; \
+		mkdir -p $(LOCKSTEP_WORK)/fault_$$name; \
+		cp -r rtl design.json $(LOCKSTEP_WORK)/fault_$$name/; \
+		patch -s -p1 -d $(LOCKSTEP_WORK)/fault_$$name < $$fault \
+			|| { echo "lockstep-fault: $$fault does not apply"; status=1; continue; }; \
+		if $(LOCKSTEP) --design $(LOCKSTEP_WORK)/fault_$$name --work $(LOCKSTEP_WORK)/fault_$${name}_run \
+			> $(LOCKSTEP_WORK)/fault_$$name.log 2>&1; then \
+			tail -n 12 $(LOCKSTEP_WORK)/fault_$$name.log; \
+			echo "lockstep-fault: the check passed with $$fault applied"; status=1; \
+		elif ! grep "^LOCKSTEP FAIL at" $(LOCKSTEP_WORK)/fault_$$name.log; then \
+			tail -n 12 $(LOCKSTEP_WORK)/fault_$$name.log; \
+			echo "lockstep-fault: $$fault stopped the check without a difference"; status=1; \
+		fi; \
+	done; exit $$status
 
 # -----------------------------------------------------------------------------
 # spec_ready probe
@@ -373,8 +379,9 @@ spec-ready-probe:
 # -----------------------------------------------------------------------------
 # Power report
 # -----------------------------------------------------------------------------
-# Tables from a finished sign-off run: groups, clock tree levels and domains,
-# register banks, SRAMs, the largest cells and the buffer count of the tree
+# Tables from a finished sign-off run: groups, clock tree levels, kinds,
+# domains and gates, register banks, SRAMs, the largest cells and the buffer
+# count of the tree
 POWER_SIGNOFF ?= build/signoff/sve
 POWER_CTS_LOG ?= $(LOGS)/4_1_cts.log
 POWER_REPORT  ?= build/power_report
@@ -421,7 +428,8 @@ stage-balance-routed:
 		$(OPENROAD) -log $(CHECK_LOGS)/stage_balance_routed.log scripts/stage_balance.tcl
 	grep -e "^spread" -e "^STAGE BALANCE" $(CHECK_LOGS)/stage_balance_routed.log
 
-# Insertion delay, skew and SRAM clock lead, one corner a session
+# Insertion delay, skew, SRAM clock lead, tree cells by level and dummy
+# loads, one corner a session
 clock-report:
 	mkdir -p $(CHECK_LOGS)
 	status=0; for corner in slow fast; do \

@@ -7,6 +7,7 @@ module sve_corr_ctrl #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             chip_ready,
   input  logic             credit_available,
@@ -205,9 +206,29 @@ module sve_corr_ctrl #(
   end
 
   // Read data straight into flops: the macro output arrives late in the cycle.
+  // The macro holds its output between reads, so the bank needs a clock only
+  // at the edge after a read. The flag sets in reset so that a read cut by a
+  // reset is still captured and the bank follows the macro from reset on.
   logic [3:0][31:0] look_rdata_q;
+  logic             look_read_done;
+  logic             look_rdata_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      look_read_done <= 1'b1;
+    end else begin
+      look_read_done <= |look_rd_en;
+    end
+  end
+
+  sve_clock_gate u_look_rdata_q_gate (
+    .clk_in      (clk),
+    .enable      (look_read_done),
+    .test_enable (scan_en),
+    .clk_out     (look_rdata_clk)
+  );
+
+  always_ff @(posedge look_rdata_clk) begin
     look_rdata_q <= look_rd_data;
   end
 

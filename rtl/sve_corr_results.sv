@@ -7,6 +7,9 @@ module sve_corr_results #(
   localparam int WINDOW_LENGTH = 103
 ) (
   input  logic                         clk,
+  input  logic                         free_clk,
+  input  logic                         clock_enable,
+  input  logic                         scan_en,
   input  logic                         rst_n,
 
   input  logic [WINDOW_LENGTH*8-1:0]   window_taps,
@@ -55,8 +58,33 @@ module sve_corr_results #(
   // ---------------------------------------------------------------------------
 
   logic [LAG_UNITS-1:0][25:0] results_shift;
+  logic [4:0]                 results_pending;
+  logic                       results_shift_enable;
+  logic                       results_clk;
 
-  always_ff @(posedge clk) begin
+  // Shifts left before the register is all zero, after which a shift changes
+  // nothing and the bank clock can stop. It resets to a full count because a
+  // reset can cut a hand-over with sums still in the register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      results_pending <= 5'(LAG_UNITS);
+    end else if (results_load) begin
+      results_pending <= 5'(LAG_UNITS);
+    end else if (results_pending != 5'd0) begin
+      results_pending <= results_pending - 5'd1;
+    end
+  end
+
+  assign results_shift_enable = clock_enable & (results_load | (results_pending != 5'd0));
+
+  sve_clock_gate u_results_shift_gate (
+    .clk_in      (free_clk),
+    .enable      (results_shift_enable),
+    .test_enable (scan_en),
+    .clk_out     (results_clk)
+  );
+
+  always_ff @(posedge results_clk) begin
     if (results_load) begin
       results_shift <= lag_sum;
     end else begin

@@ -5,6 +5,7 @@
 module sve_record_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        record_valid,
   input  logic [79:0] record_data,
@@ -53,10 +54,21 @@ module sve_record_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_valid && (skid_valid || (rec_valid && !take))) begin
-      skid_data <= record_data;
-    end
+  // Skid bank gate
+  logic skid_data_enable;
+  logic skid_clk;
+
+  assign skid_data_enable = record_valid & (skid_valid | (rec_valid & ~rec_ready));
+
+  sve_clock_gate u_skid_data_gate (
+    .clk_in      (clk),
+    .enable      (skid_data_enable),
+    .test_enable (scan_en),
+    .clk_out     (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= record_data;
   end
 
   // ---------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module sve_spec_in (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               spec_valid,
   output logic               spec_ready,
@@ -264,19 +265,59 @@ module sve_spec_in (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      entry_chip_id[tail_entry] <= head_data[15:0];
-    end
-    if (header && header_count == 2'd2) begin
-      entry_along_scale[open_entry] <= head_data[15:0];
-    end
-    if (header && header_count == 2'd3) begin
-      entry_cross_scale[open_entry] <= head_data[15:0];
-    end
-    if (centroid_valid) begin
-      entry_centroid[centroid_entry] <= centroid;
-    end
+  // Entry field gates, one for each field of all three entries
+  logic along_scale_load;
+  logic cross_scale_load;
+  logic chip_id_clk;
+  logic along_scale_clk;
+  logic cross_scale_clk;
+  logic centroid_clk;
+
+  assign along_scale_load = header & (header_count == 2'd2);
+  assign cross_scale_load = header & (header_count == 2'd3);
+
+  sve_clock_gate u_entry_chip_id_gate (
+    .clk_in      (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .clk_out     (chip_id_clk)
+  );
+
+  sve_clock_gate u_entry_along_scale_gate (
+    .clk_in      (clk),
+    .enable      (along_scale_load),
+    .test_enable (scan_en),
+    .clk_out     (along_scale_clk)
+  );
+
+  sve_clock_gate u_entry_cross_scale_gate (
+    .clk_in      (clk),
+    .enable      (cross_scale_load),
+    .test_enable (scan_en),
+    .clk_out     (cross_scale_clk)
+  );
+
+  sve_clock_gate u_entry_centroid_gate (
+    .clk_in      (clk),
+    .enable      (centroid_valid),
+    .test_enable (scan_en),
+    .clk_out     (centroid_clk)
+  );
+
+  always_ff @(posedge chip_id_clk) begin
+    entry_chip_id[tail_entry] <= head_data[15:0];
+  end
+
+  always_ff @(posedge along_scale_clk) begin
+    entry_along_scale[open_entry] <= head_data[15:0];
+  end
+
+  always_ff @(posedge cross_scale_clk) begin
+    entry_cross_scale[open_entry] <= head_data[15:0];
+  end
+
+  always_ff @(posedge centroid_clk) begin
+    entry_centroid[centroid_entry] <= centroid;
   end
 
   assign ctx_valid       = (ctx_committed != 2'd0);

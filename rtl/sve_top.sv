@@ -219,6 +219,7 @@ module sve_top #(
   sve_spec_in u_spec_in (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .spec_valid      (spec_valid),
     .spec_ready      (spec_ready),
     .spec_sop        (spec_sop),
@@ -376,6 +377,7 @@ module sve_top #(
   ) u_corr_ctrl (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .chip_ready           (look_chip_ready),
     .credit_available     (credit_available),
     .credit_take          (credit_take),
@@ -409,6 +411,9 @@ module sve_top #(
     .LAG_UNITS (LAG_UNITS)
   ) u_corr_results (
     .clk             (corr_clk),
+    .free_clk        (clk_core),
+    .clock_enable    (corr_clock_enable),
+    .scan_en         (scan_en),
     .rst_n           (core_rst_n),
     .window_taps     (window_taps),
     .bcast_ref_pixel (bcast_ref_pixel),
@@ -493,6 +498,7 @@ module sve_top #(
   sve_record_out u_record_out (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .record_valid     (record_valid),
     .record_data      (record_data),
     .rec_valid        (rec_valid),

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_report.tcl  Insertion delay, skew and SRAM clock lead of the built tree
+# clock_report.tcl  Insertion delay, skew, SRAM lead and cells of the tree
 # -----------------------------------------------------------------------------
 # Run from the repository root. CLOCK_ODB names the database with its clock
 # tree, CLOCK_SPEF its parasitics (else placement estimates are used) and
@@ -10,12 +10,19 @@
 # the skew their spread. The bounds come from the SVE Engine Specification:
 # section 13.3 (Stage balance) keeps about 0.7 ns of the 1.2 ns rule for
 # clock skew and wire differences, so the spread of clk_core's register
-# arrivals must stay within 0.7 ns; and section 11 (Memories) clocks the
-# five SRAMs about 0.7 ns ahead of the registers (R9), taken here as a lead
-# of 0.5 to 0.9 ns against the mean register arrival of clk_core. Both
-# figures are stated at the slow corner, so at the fast corner they are
-# reported and not bounded. CLOCK_SKEW_LIMIT, CLOCK_LEAD_MIN and
-# CLOCK_LEAD_MAX override the bounds for a test of the script.
+# arrivals must stay within 0.7 ns; section 11 (Memories) clocks the five
+# SRAMs about 0.7 ns ahead of the registers (R9), taken here as a lead of
+# 0.5 to 0.9 ns against the mean register arrival of clk_core; and section
+# 9.5 (Clock tree) bounds the mean register insertion delay of clk_core at
+# 2.4 ns and allows no dummy load. The timing figures are stated at the slow
+# corner, so at the fast corner they are reported and not bounded. The
+# dummy-load rule is structural and holds at both. CLOCK_SKEW_LIMIT,
+# CLOCK_LEAD_MIN, CLOCK_LEAD_MAX and CLOCK_INSERTION_LIMIT override the
+# bounds for a test of the script.
+#
+# Tree cells are classed by their place in the tree (clock_tree_cells.tcl),
+# so that a tree built by the flow's own script and one left to the tree
+# builder read alike.
 
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -24,10 +31,11 @@ proc env_or {name default} {
     return $default
 }
 
-set skew_limit [env_or CLOCK_SKEW_LIMIT 0.7]
-set lead_min   [env_or CLOCK_LEAD_MIN 0.5]
-set lead_max   [env_or CLOCK_LEAD_MAX 0.9]
-set corner     [env_or CLOCK_CORNER slow]
+set skew_limit      [env_or CLOCK_SKEW_LIMIT 0.7]
+set lead_min        [env_or CLOCK_LEAD_MIN 0.5]
+set lead_max        [env_or CLOCK_LEAD_MAX 0.9]
+set insertion_limit [env_or CLOCK_INSERTION_LIMIT 2.4]
+set corner          [env_or CLOCK_CORNER slow]
 
 source scripts/one_corner.tcl
 load_one_corner $corner $::env(CLOCK_ODB) [env_or CLOCK_SPEF ""]
@@ -67,6 +75,10 @@ foreach clock {clk_core pclk} {
         puts [format "clk_core skew %.3f ns over %.2f ns" [expr {$high - $low}] $skew_limit]
         set failed 1
     }
+    if {$corner eq "slow" && $clock eq "clk_core" && $mean > $insertion_limit} {
+        puts [format "clk_core mean insertion %.3f ns over %.2f ns" $mean $insertion_limit]
+        set failed 1
+    }
 }
 
 # -----------------------------------------------------------------------------
@@ -95,6 +107,63 @@ if {[dict exists $mean_of clk_core]} {
             }
         }
     }
+}
+
+# -----------------------------------------------------------------------------
+# Tree cells by level and kind
+# -----------------------------------------------------------------------------
+source scripts/clock_tree_cells.tcl
+set block [ord::get_db_block]
+set kinds {trunk gate branch leaf dummy}
+set dummy_names {}
+foreach clock {clk_core pclk} {
+    set cells [clock_tree_cells $block $clock]
+    dict for {name cell} $cells {
+        if {[lindex $cell 1] eq "dummy"} {
+            lappend dummy_names $name
+        }
+    }
+
+    # Counts
+    set count [dict create]
+    set deepest 0
+    dict for {name cell} $cells {
+        lassign $cell level kind
+        dict incr count "$level $kind"
+        dict incr count "all $kind"
+        set deepest [expr {max($deepest, $level)}]
+    }
+    puts ""
+    puts "$clock tree cells by level from the port"
+    puts [format "%-6s %7s %7s %7s %7s %7s %7s" level {*}$kinds all]
+    set levels {}
+    for {set level 1} {$level <= $deepest} {incr level} {
+        lappend levels $level
+    }
+    foreach level [concat $levels all] {
+        set row {}
+        set total 0
+        foreach kind $kinds {
+            set value [expr {[dict exists $count "$level $kind"] ? [dict get $count "$level $kind"] : 0}]
+            lappend row $value
+            incr total $value
+        }
+        if {$total > 0} {
+            puts [format "%-6s %7d %7d %7d %7d %7d %7d" $level {*}$row $total]
+        }
+    }
+}
+
+puts ""
+set planted [lsearch -all -inline -not -glob $dummy_names clkload*]
+puts [format "dummy loads: %d (%d clkload cells, %d other)" [llength $dummy_names] \
+    [expr {[llength $dummy_names] - [llength $planted]}] [llength $planted]]
+if {[llength $dummy_names] > 0} {
+    puts "dummy loads on clock nets: [llength $dummy_names], none allowed"
+    foreach name [lrange [concat $planted [lsearch -all -inline -glob $dummy_names clkload*]] 0 4] {
+        puts "  dummy load $name ([[[$block findInst $name] getMaster] getName])"
+    }
+    set failed 1
 }
 
 if {$failed} {

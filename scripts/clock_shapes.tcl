@@ -1,66 +1,52 @@
 # -----------------------------------------------------------------------------
-# clock_shapes.tcl  Shapes of the clock tree, in microns
+# clock_shapes.tcl  Shapes of the clock tree by kind, in microns
 # -----------------------------------------------------------------------------
+# Each line is "cell KIND NAME x0 y0 x1 y1" or "wire KIND LAYER x0 y0 x1 y1".
+# A wire takes the kind of the tree cell that drives it, the port nets count
+# as trunk, and a gate's enable and test pins are left out.
 
 read_db $::env(SHAPES_ODB)
 set block [ord::get_db_block]
 source scripts/wire_shapes.tcl
-
-# Clock nets are those that reach a clock pin of a register, gate or macro
-set clock_nets [dict create]
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK A_CLK B_CLK}} {
-            set net [$iterm getNet]
-            if {$net ne "NULL"} {
-                dict set clock_nets [$net getName] $net
-            }
-        }
-    }
-}
-
-# Tree cells, then the clock nets at their pins (a gate's enables left out)
-set tree_cells [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match clkbuf* $name] || [string match delaybuf* $name] || [string match clkload* $name]
-        || [string match eco_clkbuf* $name] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        dict set tree_cells $name $inst
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            set pin [[$iterm getMTerm] getName]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $pin ni {GATE SCE}} {
-                dict set clock_nets [$net getName] $net
-            }
-        }
-    }
-}
+source scripts/clock_tree_cells.tcl
 
 set out [open $::env(SHAPES_OUT) w]
+set cell_count 0
 set wired 0
-dict for {name net} $clock_nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
+foreach clock {clk_core pclk} {
+    set cells [clock_tree_cells $block $clock]
+    set nets [dict create [[[$block findBTerm $clock] getNet] getName] trunk]
+    dict for {name cell} $cells {
+        set kind [lindex $cell 1]
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        puts $out [format "cell %s %s %.3f %.3f %.3f %.3f" $kind $name \
+            [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+        incr cell_count
+        foreach net [clock_tree_outputs $inst] {
+            dict set nets [$net getName] $kind
+        }
     }
-    incr wired
-    foreach shape [wire_shapes $wire] {
-        if {[lindex $shape 0] eq "rect"} {
-            lassign $shape kind layer x0 y0 x1 y1
-            puts $out [format "wire %s %.3f %.3f %.3f %.3f" [$layer getName] \
-                [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+
+    dict for {name kind} $nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        incr wired
+        foreach shape [wire_shapes $wire] {
+            if {[lindex $shape 0] eq "rect"} {
+                lassign $shape type layer x0 y0 x1 y1
+                puts $out [format "wire %s %s %.3f %.3f %.3f %.3f" $kind [$layer getName] \
+                    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+                    [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+            }
         }
     }
 }
-dict for {name inst} $tree_cells {
-    set box [$inst getBBox]
-    puts $out [format "cell %s %.3f %.3f %.3f %.3f" $name \
-        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-}
 close $out
-if {$wired == 0 || [dict size $tree_cells] == 0} {
+if {$wired == 0 || $cell_count == 0} {
     error "clock_shapes.tcl: no routed clock net or no tree cell found"
 }
-puts "clock_shapes.tcl: [dict size $clock_nets] clock nets, $wired routed, [dict size $tree_cells] tree cells"
+puts "clock_shapes.tcl: $cell_count tree cells, $wired routed clock nets"

@@ -24,6 +24,7 @@ SEQUENTIAL_GROUPS = ("ff", "latch", "ff_bank", "latch_bank")
 FIGURES = ("power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
            "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw")
 LEVELS = ("root", "trunk", "gate", "leaf", "dummy load")
+TIERS = ("trunk", "gate", "branch", "leaf", "dummy load")
 
 
 def fail(message):
@@ -473,6 +474,11 @@ def bank_name(inst):
     return name
 
 
+def logical_gate(inst):
+    """A gate cloned for each region of the tree keeps its name with _r<region> added."""
+    return re.sub(r"_r\d+$", "", inst)
+
+
 def domain_order(name):
     return (name.split()[0], "shared" in name, name)
 
@@ -669,7 +675,7 @@ def main():
                 clock_cells[inst] = {"kind": "gate" if cell["gate"] else "cell", "input": net, "port": port}
                 for _, output in netlist.outputs(inst):
                     if output not in context:
-                        context[output] = (port, output if cell["gate"] else gate)
+                        context[output] = (port, logical_gate(inst) if cell["gate"] else gate)
                         queue.append(output)
 
     # Sign-off groups
@@ -738,8 +744,39 @@ def main():
         else:
             level = "trunk"
         tree_cell["level"] = level
+        tree_cell["driver"] = driver if driver in clock_cells else None
         domains = domains_below(driver) if level == "dummy load" and driver else domains_below(inst)
         tree_cell["domain"] = next(iter(domains)) if len(domains) == 1 else f"{tree_cell['port']} shared"
+
+    # Kinds by place in the tree, as in the clock report: a trunk cell has a
+    # gate below it, a branch cell hangs from the trunk or the port with none
+    # below, and every other buffer is a leaf
+    for inst, tree_cell in clock_cells.items():
+        loaded = any(loads[net] for net in tree_cell["outputs"])
+        if tree_cell["level"] == "dummy load" or not loaded or inst.startswith("clkload"):
+            tree_cell["tier"] = "dummy load"
+        elif tree_cell["kind"] == "gate":
+            tree_cell["tier"] = "gate"
+        elif re.match(r"clk(trunk|tap)_", inst):
+            tree_cell["tier"] = "trunk"
+    for inst, tree_cell in clock_cells.items():
+        if tree_cell.get("tier") == "gate":
+            up = tree_cell["driver"]
+            while up and clock_cells[up].get("tier") != "trunk":
+                clock_cells[up]["tier"] = "trunk"
+                up = clock_cells[up]["driver"]
+
+    def depth(inst):
+        tree_cell = clock_cells[inst]
+        if "depth" not in tree_cell:
+            tree_cell["depth"] = 1 if tree_cell["driver"] is None else depth(tree_cell["driver"]) + 1
+        return tree_cell["depth"]
+
+    for inst in sorted(clock_cells, key=depth):
+        tree_cell = clock_cells[inst]
+        if "tier" not in tree_cell:
+            above = clock_cells[tree_cell["driver"]]["tier"] if tree_cell["driver"] else "trunk"
+            tree_cell["tier"] = "branch" if inst.startswith("clkfree_") or above == "trunk" else "leaf"
 
     wanted = {net for tree_cell in clock_cells.values() for net in tree_cell["outputs"]}
     wanted |= {netlist.ports[port][1] for port in periods}
@@ -872,6 +909,25 @@ def main():
     rows.append(level_row("clock tree", list(clock_cells.values())))
     report.table(["level", "cells", "internal (mW)", "wire load (mW)", "pin load (mW)", "dummy (mW)",
                   "leakage (mW)", "total (mW)", "wire (pF)", "pins (pF)"], rows)
+
+    report.note("The same cells by kind, as the clock report classes them. A trunk cell has a clock gate below "
+                "it, a branch cell hangs from the trunk or a clock port with no gate below it, and every other "
+                "buffer is a leaf:")
+    rows = [level_row(tier, [c for c in clock_cells.values() if c["tier"] == tier]) for tier in TIERS]
+    rows.append(level_row("clock tree", list(clock_cells.values())))
+    report.table(["kind", "cells", "internal (mW)", "wire load (mW)", "pin load (mW)", "dummy (mW)",
+                  "leakage (mW)", "total (mW)", "wire (pF)", "pins (pF)"], rows)
+
+    report.note("Tree cells and their power by level from the clock port, level 1 being the cells on the port "
+                "net:")
+    rows = []
+    for number in range(1, max(c["depth"] for c in clock_cells.values()) + 1):
+        members = [c for c in clock_cells.values() if c["depth"] == number]
+        counts = Counter(c["tier"] for c in members)
+        rows.append([number] + [counts[tier] for tier in TIERS] + [len(members),
+                    mw(sum(c["internal"] for c in members)), mw(sum(c["wire"] + c["pin"] for c in members)),
+                    mw(sum(c["total"] for c in members))])
+    report.table(["level", *TIERS, "cells", "internal (mW)", "switching (mW)", "total (mW)"], rows)
     support = [f"switching of the tree rebuilt as 0.5 C V^2 f from SPEF, Liberty and activity: "
                f"{rebuilt * MW:.3f} mW, power table {reported * MW:.3f} mW",
                f"supply {voltage:.2f} V (Liberty nom_voltage of {os.path.basename(libraries[0])})"]
@@ -919,10 +975,11 @@ def main():
     # -------------------------------------------------------------------------
     # 4. Banks
     # -------------------------------------------------------------------------
-    running = {}
+    clock_ratios = defaultdict(list)
     for inst, tree_cell in clock_cells.items():
         if tree_cell["kind"] == "gate":
-            running[tree_cell["domain"]] = density(inst, "GCLK") / density(inst, "CLK")
+            clock_ratios[tree_cell["domain"]].append(density(inst, "GCLK") / density(inst, "CLK"))
+    running = {domain: sum(ratios) / len(ratios) for domain, ratios in clock_ratios.items()}
     banks = defaultdict(list)
     for inst, flop in flops.items():
         banks[flop["bank"]].append(flop)
@@ -968,20 +1025,37 @@ def main():
     report.table(["bank", "flops", "domain", "clock duty", "flops (mW)", "internal (mW)", "pin load (mW)",
                   "hold duty", "Q rate", "load duty", "saving (mW)"], rows)
 
-    report.note("The gate enable duty of each gated group is the duty of the GATE pin of its clock gate cell.")
+    report.note("Each clock gate with its subtree: the gate and its clones for the regions of the tree, the tree "
+                "cells below them, and the registers that they clock. The enable duty is the duty of the GATE "
+                "pin, averaged over the clones that the activity holds, else that of the enable net's driver. "
+                "The largest bank behind the gate is named.")
+    gate_cells = defaultdict(list)
+    for inst, tree_cell in clock_cells.items():
+        if tree_cell["kind"] == "gate":
+            gate_cells[tree_cell["domain"]].append(inst)
     rows = []
-    for inst, tree_cell in sorted(clock_cells.items()):
-        if tree_cell["kind"] != "gate":
-            continue
-        gate_rate, gate_duty = activity.get(key(inst, "GATE"), (None, None))
-        if gate_duty is None:
-            fail(f"no activity for {key(inst, 'GATE')}")
-        registers = [f for f in flops.values() if f["domain"] == tree_cell["domain"]]
-        rows.append([inst, tree_cell["outputs"][0], f"{gate_duty:.4f}", f"{gate_rate:.4g}",
-                     f"{running[tree_cell['domain']]:.4f}", len(registers),
-                     mw(sum(f["internal"] for f in registers))])
-    report.table(["gate", "clock", "GATE duty", "GATE density (/s)", "GCLK/CLK", "registers", "reg internal (mW)"],
-                 rows)
+    unread = []
+    for domain in sorted(gate_cells, key=domain_order):
+        clones = sorted(gate_cells[domain])
+        duties = [activity[key(inst, "GATE")][1] for inst in clones if key(inst, "GATE") in activity]
+        if not duties:
+            duties = [d for d in (net_duty(netlist.pins[inst]["GATE"][1]) for inst in clones) if d is not None]
+        if not duties:
+            unread.append(domain)
+        subtree = [c for c in clock_cells.values() if c["domain"] == domain]
+        registers = [f for f in flops.values() if f["domain"] == domain]
+        bank_counts = Counter(f["bank"] for f in registers)
+        largest = bank_counts.most_common(1)[0] if bank_counts else ("-", 0)
+        rows.append([domain.replace(" (gated)", ""), len(clones),
+                     f"{sum(duties) / len(duties):.4f}" if duties else "-", f"{running[domain]:.4f}",
+                     len(subtree), mw(sum(c["total"] for c in subtree)), len(registers),
+                     mw(sum(f["internal"] for f in registers)), mw(sum(f["total"] for f in registers)),
+                     f"{largest[0]} ({largest[1]})"])
+    report.table(["gate", "cells", "GATE duty", "GCLK/CLK", "subtree cells", "subtree (mW)", "registers",
+                  "reg internal (mW)", "reg total (mW)", "largest bank (flops)"], rows)
+    if unread:
+        report.lines("Gates without enable activity", [f"{domain}: no activity on a GATE pin or its net's driver"
+                                                       for domain in unread])
     with_hold = sum(1 for row in bank_rows if row["hold"] is not None)
     below_q = sum(1 for row in bank_rows if row["hold"] is not None and row["hold"] < row["toggles"])
     report.lines("Supporting lines", [

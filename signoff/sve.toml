@@ -12,17 +12,17 @@ odb   = "build/flow/results/ihp-sg13g2/sve/eco/6_final.odb"
 gds   = "build/flow/results/ihp-sg13g2/sve/eco/6_final.gds"
 
 # -----------------------------------------------------------------------------
-# Power goals of release 2.0
+# Power goals of release 2.1
 # -----------------------------------------------------------------------------
 # Judged as every power figure is: functional mode, typical corner, the
 # bench's workload window
 [[goal]]
 figure = "power_mw"
-max    = 45.0
+max    = 35.0
 
 [[goal]]
 figure = "clock_power_mw"
-max    = 19.0
+max    = 11.0
 
 # -----------------------------------------------------------------------------
 # Interface contract
@@ -66,6 +66,20 @@ name    = "register_on_clock_root"
 build   = "openroad -no_splash -no_init -threads 4 -exit tests/faults/register_on_clock_root.tcl"
 command = "make clock-report NUM_CORES=4"
 says    = "clk_core skew"
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/views/sve_slow.spef", "build/views/sve_fast.spef"]
+
+[[fault]]
+name    = "late_clock_root"
+build   = "openroad -no_splash -no_init -threads 4 -exit tests/faults/late_clock_root.tcl"
+command = "make clock-report NUM_CORES=4"
+says    = "clk_core mean insertion"
+needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/views/sve_slow.spef", "build/views/sve_fast.spef"]
+
+[[fault]]
+name    = "clock_dummy_load"
+build   = "openroad -no_splash -no_init -threads 4 -exit tests/faults/clock_dummy_load.tcl"
+command = "make clock-report NUM_CORES=4"
+says    = "dummy load planted_clock_load"
 needs   = ["build/flow/results/ihp-sg13g2/sve/eco/6_final.odb", "build/views/sve_slow.spef", "build/views/sve_fast.spef"]
 
 [[fault]]

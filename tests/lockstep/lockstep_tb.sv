@@ -334,6 +334,63 @@ module lockstep_tb;
   end
 
   // ===========================================================================
+  // Register banks
+  // ===========================================================================
+
+  // The banks with clock gates of their own in release 2.1 must match the
+  // reference in every cycle, also where no port shows them. They are
+  // sampled mid-cycle, so a load that a gate lost shows at the next falling
+  // edge.
+  task automatic compare_bank(string bank, logic [1023:0] expected, logic [1023:0] actual);
+    if (actual !== expected)
+      mismatch(bank, "clk_core falling", $sformatf("%0h", expected), $sformatf("%0h", actual));
+  endtask
+
+  always @(negedge clk_core) begin
+    if (comparing) begin
+      compare_bank("u_corr_results.results_shift", 1024'(reference.u_corr_results.results_shift),
+                   1024'(dut.u_corr_results.results_shift));
+      compare_bank("u_corr_ctrl.look_rdata_q", 1024'(reference.u_corr_ctrl.look_rdata_q),
+                   1024'(dut.u_corr_ctrl.look_rdata_q));
+      compare_bank("u_record_out.skid_data", 1024'(reference.u_record_out.skid_data),
+                   1024'(dut.u_record_out.skid_data));
+      for (int entry = 0; entry < 3; entry++) begin
+        compare_bank($sformatf("u_spec_in.entry_chip_id[%0d]", entry),
+                     1024'(reference.u_spec_in.entry_chip_id[entry]), 1024'(dut.u_spec_in.entry_chip_id[entry]));
+        compare_bank($sformatf("u_spec_in.entry_along_scale[%0d]", entry),
+                     1024'(reference.u_spec_in.entry_along_scale[entry]), 1024'(dut.u_spec_in.entry_along_scale[entry]));
+        compare_bank($sformatf("u_spec_in.entry_cross_scale[%0d]", entry),
+                     1024'(reference.u_spec_in.entry_cross_scale[entry]), 1024'(dut.u_spec_in.entry_cross_scale[entry]));
+        compare_bank($sformatf("u_spec_in.entry_centroid[%0d]", entry),
+                     1024'(reference.u_spec_in.entry_centroid[entry]), 1024'(dut.u_spec_in.entry_centroid[entry]));
+      end
+    end
+  end
+
+  // Resets that start while every bank gate is closed
+  int resets_gated [2] = '{0, 0};
+
+  function automatic bit bank_gates_closed();
+    return !(dut.u_corr_results.u_results_shift_gate.enable
+             || dut.u_corr_ctrl.u_look_rdata_q_gate.enable
+             || dut.u_record_out.u_skid_data_gate.enable
+             || dut.u_spec_in.u_entry_chip_id_gate.enable
+             || dut.u_spec_in.u_entry_along_scale_gate.enable
+             || dut.u_spec_in.u_entry_cross_scale_gate.enable
+             || dut.u_spec_in.u_entry_centroid_gate.enable);
+  endfunction
+
+  always @(negedge rst_core_n) begin
+    if (counting && bank_gates_closed())
+      resets_gated[RESET_CORE]++;
+  end
+
+  always @(negedge presetn) begin
+    if (counting && bank_gates_closed())
+      resets_gated[RESET_APB]++;
+  end
+
+  // ===========================================================================
   // Activity counts
   // ===========================================================================
 
@@ -991,6 +1048,8 @@ module lockstep_tb;
              apb_reads, apb_snapshot_reads, apb_writes, apb_clear_writes, apb_ctrl_writes, apb_errors, snapshots_loaded);
     $display("lockstep: resets %0d rst_core_n alone, %0d presetn alone, %0d both",
              resets_of_kind[RESET_CORE], resets_of_kind[RESET_APB], resets_of_kind[RESET_BOTH]);
+    $display("lockstep: resets with every bank gate closed, %0d of rst_core_n and %0d of presetn",
+             resets_gated[RESET_CORE], resets_gated[RESET_APB]);
     $display("lockstep: %0d clears; aimed at records %0d, commits %0d, framing errors %0d; clears at the edge of a record %0d, a commit %0d, a framing error %0d",
              clears_done, aims_fired[AIM_RECORD], aims_fired[AIM_COMMIT], aims_fired[AIM_FRAMING],
              clear_hits[AIM_RECORD], clear_hits[AIM_COMMIT], clear_hits[AIM_FRAMING]);
@@ -1013,6 +1072,8 @@ module lockstep_tb;
     require("rst_core_n resets alone", resets_of_kind[RESET_CORE], 1, failures);
     require("presetn resets alone", resets_of_kind[RESET_APB], 1, failures);
     require("resets of both", resets_of_kind[RESET_BOTH], 1, failures);
+    require("rst_core_n resets with the bank gates closed", resets_gated[RESET_CORE], 1, failures);
+    require("presetn resets with the bank gates closed", resets_gated[RESET_APB], 1, failures);
     require("clears at the edge of a record", clear_hits[AIM_RECORD], 1 + chips_to_send / 100, failures);
     require("clears at the edge of a commit", clear_hits[AIM_COMMIT], 1 + chips_to_send / 100, failures);
     require("clears at the edge of a framing error", clear_hits[AIM_FRAMING], 1 + chips_to_send / 100, failures);
