@@ -65,11 +65,12 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth.key flow/die_size.tcl flow/make_tracks.tcl \
 	flow/fastroute.tcl flow/scan_swap.tcl flow/macros.tcl flow/keep_outs.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl \
 	flow/port_buffers.tcl flow/spares.tcl
-CTS_INPUTS       = $(STAMPS)/place.key flow/cts_repair.tcl flow/repair_tools.tcl scripts/stage_groups.tcl
+CTS_INPUTS       = $(STAMPS)/place.key flow/clock_tree.tcl flow/clock_leaves.tcl flow/cts_repair.tcl flow/sram_lead.tcl \
+	flow/repair_tools.tcl scripts/stage_groups.tcl
 GROUTE_INPUTS    = $(STAMPS)/cts.key flow/grt_prepare.tcl flow/grt_repair.tcl
 ROUTE_INPUTS     = $(STAMPS)/groute.key
 FINAL_INPUTS     = $(STAMPS)/route.key
-ECO_INPUTS       = $(STAMPS)/final.key flow/eco.tcl
+ECO_INPUTS       = $(STAMPS)/final.key flow/eco.tcl flow/sram_lead.tcl
 
 define stage_key
 $(STAMPS)/$(1).key: FORCE

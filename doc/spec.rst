@@ -563,29 +563,75 @@ pclk       housekeeping processor  20 ns            50 ns   the APB slave and th
 9.2 Clock gating
 ----------------
 
-The datapaths of the three processing groups sit behind one sve_clock_gate
-each (sg13g2_slgcp_1), enabled by the activity signal of the group. The SCE
-input of each gate is tied to scan_en, so scan_en opens all three. The gates
-and their enables are listed below.
+Every clock gate is an sve_clock_gate (sg13g2_slgcp_1) whose CLK input is the
+free clk_core, so all gates stand at the same level of the clock tree. The
+SCE input of every gate is tied to scan_en, so scan_en opens all of them. The
+enable that a gate latches while clk_core is low decides the rising edge that
+ends the same cycle, exactly as a load enable in front of the flops would.
 
-=========================  ======================================  ===============================
-Gate                       Registers                               Enabled while
-=========================  ======================================  ===============================
-Look former datapath       sve_ifft16, sve_intensity,              a sample, a frame or an energy
-                           sve_look_writer, sve_doppler            is in flight
-Correlator datapath        sve_corr_window, sve_lag_unit,          a chip is being correlated or
-                           sve_corr_results, sve_peak_search       its last surface is in the
-                                                                   peak search
-Estimator datapath         sve_lsq_fit                             surface results wait or a fit
-                                                                   runs
-=========================  ======================================  ===============================
+The datapaths of the three processing groups sit behind one group gate each,
+enabled by the activity signal of the group. The group gates are listed
+below.
 
-The port registers, skid buffers, chip context queue, record register and
-credits, correlator control (sve_corr_ctrl, which makes the correlator's
-enable), APB slave, synchronizers and handshake flops stay on the free clock.
-They must see a transfer or a request before anything else is awake. The flags
-that wake a group (the count of written chips, credits and pending results)
-are kept on the free clock for the same reason.
+==================  ======================================  ===============================  ===========
+Gate                Registers                               Enabled while                    Enable duty
+==================  ======================================  ===============================  ===========
+u_look_gate         sve_ifft16, sve_intensity,              a sample, a frame or an energy   0.223
+                    sve_look_writer, sve_doppler            is in flight
+u_corr_gate         sve_corr_window, sve_lag_unit,          a chip is being correlated or    1.000
+                    sve_corr_results, sve_peak_search       its last surface is in the
+                                                            peak search
+u_est_gate          sve_lsq_fit                             surface results wait or a fit    0.0007
+                                                            runs
+==================  ======================================  ===============================  ===========
+
+Register banks that hold their value in most cycles have a bank gate of
+their own in place of a load enable. A bank inside a gated group takes the
+group's enable AND its own load condition, which gives the edges of the
+group clock with the load enable applied. Each enable comes from a flop or
+from about four gate levels behind flops (and rec_ready for the record skid
+bank). The bank gates are listed below, with the share of clk_core cycles in
+which each enable is high in the workload window of the testbench (RTL, 36,865
+cycles).
+
+=====================================  ===========================  =====================================================  =====  ===========
+Gate                                   Bank                         Enable                                                 Flops  Enable duty
+=====================================  ===========================  =====================================================  =====  ===========
+u_corr_results.u_results_shift_gate    results_shift                corr_active AND (results_load OR results_pending         364  0.0146
+                                                                    not zero)
+u_corr_ctrl.u_look_rdata_q_gate        look_rdata_q                 look_read_done (a look memory was read in the           128  0.499
+                                                                    cycle before)
+u_record_out.u_skid_data_gate          skid_data                    record_valid AND (skid_valid OR (rec_valid AND NOT        80  0.0000
+                                                                    rec_ready))
+u_spec_in.u_entry_chip_id_gate         entry_chip_id, 3 entries     a header word 0 opens a chip                              48  0.00003
+u_spec_in.u_entry_along_scale_gate     entry_along_scale            header word 2 is taken                                    48  0.00003
+u_spec_in.u_entry_cross_scale_gate     entry_cross_scale            header word 3 is taken                                    48  0.00003
+u_spec_in.u_entry_centroid_gate        entry_centroid               centroid_valid                                            48  0.00005
+=====================================  ===========================  =====================================================  =====  ===========
+
+The bank gates hold 764 flops. Within an entry field the entry is still
+selected on D, because the three entries of a field load in different
+cycles.
+
+results_pending counts the shifts left before results_shift is all zero. It
+is set to the lag-unit count at a hand-over and in reset, because a reset can
+cut a hand-over with sums still in the register. look_read_done is set in
+reset for the same reason, and relies on the look memories holding their
+read data between reads.
+
+The correlator window (sve_corr_window, 824 flops) shifts at every edge of
+the correlator clock and has no load enable, so a bank gate would take the
+group's enable and save nothing. It stays on the group clock.
+
+No gated bank has a reset, and every flop with a reset keeps it
+asynchronous, so a closed gate never delays a reset.
+
+The port registers, skid buffers, chip context queue control, record
+register and credits, correlator control (sve_corr_ctrl, which makes the
+correlator's enable), APB slave, synchronizers and handshake flops stay on
+the free clock. They must see a transfer or a request before anything else
+is awake. The flags that wake a group (the count of written chips, credits
+and pending results) are kept on the free clock for the same reason.
 
 9.3 Resets
 ----------

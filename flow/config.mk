@@ -82,17 +82,20 @@ export CAP_MARGIN                    = 15
 # -----------------------------------------------------------------------------
 # Clock tree and repair
 # -----------------------------------------------------------------------------
-# The kit's fanout limit of 8 binds the tree too. Given no buffer list, the
-# tree builder took sg13g2_buf_16 for every buffer, which drew 16.6 mW of
-# internal power in run 18; sg13g2_buf_8 keeps the skew (0.56 ns at the clock
-# tree stage) for about 10 mW less. Buffer distances of 150 and 200 um left
-# pclk's root driving 32 sinks, so the distance stays at 100 um.
+# The whole tree of both clocks comes from clock_tree.tcl and clock_leaves.tcl:
+# trunk, taps, gate clones and fixed-depth leaves. The hook then hands the
+# tree builder only the two port nets, each with a single load, which it
+# skips (CTS-0041). The builder's settings stay, with the kit's fanout limit
+# of 8 and no dummy loads, since ORFS reads no other CTS variable once
+# CTS_ARGS is set.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
-export CTS_BUF_LIST           = sg13g2_buf_8
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+export CTS_BUF_LIST           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF           = sg13g2_buf_4
+export CTS_ARGS               = -sink_clustering_enable -dont_use_dummy_load -apply_ndr none \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
-	-buf_list $(CTS_BUF_LIST) -root_buf $(CTS_BUF_LIST)
+	-buf_list "$(CTS_BUF_LIST)" -root_buf $(CTS_ROOT_BUF)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 # Sign-off's extracted hold at the SRAM write pins came out 0.11 ns below the

@@ -11,45 +11,11 @@ apply_corner_rc $::env(PLATFORM_DIR)/setRC.tcl
 # -----------------------------------------------------------------------------
 # SRAM clocks ahead of the registers
 # -----------------------------------------------------------------------------
-# The tree builder matches the macros to the registers with a chain of delay
-# buffers. Bypassing six of them clocks every macro 0.5 to 0.9 ns early, which
-# gives the SRAM inputs their hold and the read paths their setup.
-
-set macro_lead_buffers 6
-set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
-
-# Chains are shared between macros, so the buffers are chosen first and
-# bypassed once.
-set block [ord::get_db_block]
-set chosen {}
-foreach macro [$block getInsts] {
-    if {[[$macro getMaster] getName] ne $sram_master} {
-        continue
-    }
-    set count 0
-    set net [[$macro findITerm A_CLK] getNet]
-    while {$count < $macro_lead_buffers} {
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            break
-        }
-        set buffer [$driver getInst]
-        if {[string match delaybuf_* [$buffer getName]] && [only_macro_loads $net]} {
-            if {[lsearch -exact $chosen $buffer] < 0} {
-                lappend chosen $buffer
-            }
-            incr count
-        }
-        set net [[$buffer findITerm A] getNet]
-    }
-}
-foreach buffer $chosen {
-    bypass_buffer $buffer
-}
-set bypassed [llength $chosen]
-puts "SRAM clock lead: $bypassed delay buffers bypassed"
-
+source [file join [file dirname [info script]] sram_lead.tcl]
 estimate_parasitics -placement
+if {[check_sram_lead "SRAM clock lead" 0.5 0.9] > 0} {
+    estimate_parasitics -placement
+}
 repair_timing_helper
 
 # -----------------------------------------------------------------------------
