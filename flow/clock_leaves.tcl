@@ -87,7 +87,7 @@ proc buffer_level {items size prefix} {
         set y [expr {$y / [llength $cluster]}]
         set inst [odb::dbInst_create $::block [$::db findMaster sg13g2_buf_2] ${prefix}_$k]
         place_at $inst $x $y
-        set net [odb::dbNet_create $::block ${prefix}_$k]
+        set net [odb::dbNet_create $::block [output_net_name ${prefix}_$k]]
         $net setSigType CLOCK
         [$inst findITerm X] connect $net
         foreach item $cluster {
@@ -133,7 +133,8 @@ foreach root $leaf_roots {
     foreach item $items {
         [lindex $item 2] disconnect
     }
-    set prefix clkleaf_[string map {. _ / _ [ _ ] _} $net_name]
+    regsub {^clknet_} $net_name clk base_name
+    set prefix clkleaf_[string map {. _ / _ [ _ ] _} $base_name]
 
     for {set level $leaf_levels} {$level > 1} {incr level -1} {
         set items [buffer_level $items $size ${prefix}_$level]
@@ -146,7 +147,7 @@ foreach root $leaf_roots {
 
     set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] ${prefix}_1]
     place_at $inst {*}$driver_xy
-    set out_net [odb::dbNet_create $block ${prefix}_1]
+    set out_net [odb::dbNet_create $block [output_net_name ${prefix}_1]]
     $out_net setSigType CLOCK
     [$inst findITerm X] connect $out_net
     foreach item $items {

@@ -82,11 +82,17 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# A net may not share its name with an instance in the netlist, so the
+# output net of clkNAME is clknet_NAME
+proc output_net_name {name} {
+    return clknet_[string range $name 3 end]
+}
+
 proc new_buffer {name cell x y input_net} {
     set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
     place_at $inst $x $y
     [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block [output_net_name $name]]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     return $net
@@ -202,28 +208,16 @@ foreach iterm [$port_net getITerms] {
 set tap_loads [dict create]
 
 # -----------------------------------------------------------------------------
-# SRAM clock buffers
+# SRAM clock pins
 # -----------------------------------------------------------------------------
-# Each macro's two clock pins take a buf_8 of their own at the level of the
-# gates, so the SRAM leads the registers by the three leaf levels less one
-# buffer, about 0.6 ns at the slow corner. Hung on the tap itself, the pins
-# lead by about 0.8 ns, close to the 0.9 ns bound that no later step can
-# lower. buf_8 is chosen for its small delay, not for its load.
-set pins_of [dict create]
+# The clock pins of each macro hang on the tap of their region, one level
+# above the gates, so the SRAM leads the registers by the gate level and the
+# three leaf levels. The clock-tree stage's wire estimate reads those levels
+# about three times slower than the routed block does: with a buf_8 of their
+# own at the gate level the pins led by 0.6 ns here but by only 0.45 to
+# 0.51 ns after routing, below the window.
 foreach iterm $macro_pins {
-    dict lappend pins_of [[$iterm getInst] getName] $iterm
-}
-dict for {macro pins} $pins_of {
-    set name clksram_[lindex [split $macro .] 0]
-    set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] $name]
-    place_at $inst {*}[centroid $pins]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$inst findITerm X] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
-    }
-    dict lappend tap_loads [region_of {*}[centroid $pins]] [list macro [$inst findITerm A]]
+    dict lappend tap_loads [region_of {*}[iterm_xy $iterm]] [list macro $iterm]
 }
 
 # -----------------------------------------------------------------------------
@@ -244,14 +238,14 @@ dict for {region region_sinks} $free_of {
         }
         set inst [odb::dbInst_create $block [$db findMaster $branch_cell] $name]
         place_at $inst {*}[centroid $sinks]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block [output_net_name $name]]
         $net setSigType CLOCK
         [$inst findITerm X] connect $net
         foreach iterm $sinks {
             $iterm connect $net
         }
         dict lappend tap_loads $region [list branch [$inst findITerm A]]
-        lappend leaf_roots [list $name $free_cluster]
+        lappend leaf_roots [list [$net getName] $free_cluster]
         incr part
     }
 }
@@ -486,9 +480,9 @@ proc tap_buffers {region x y input_net} {
 
 set tap_nets {}
 tree_node clktrunk_h $core_left $core_bottom $core_right $core_top $columns $rows $net
-lappend trunk_nets [$block findNet clktrunk_root]
+lappend trunk_nets [$block findNet [output_net_name clktrunk_root]]
 for {set k 1} {$k <= $feeds} {incr k} {
-    lappend trunk_nets [$block findNet clktrunk_feed_$k]
+    lappend trunk_nets [$block findNet [output_net_name clktrunk_feed_$k]]
 }
 puts [format "Clock tree: %d trunk nets, %d tap nets over %d x %d regions of %.0f x %.0f um" \
     [llength $trunk_nets] [llength $tap_nets] $columns $rows $region_width $region_height]

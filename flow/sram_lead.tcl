@@ -2,13 +2,14 @@
 # sram_lead.tcl  SRAM clock lead against the register arrivals
 # -----------------------------------------------------------------------------
 
-# Each SRAM's clock pins hang on a buffer of their own at the level of the
-# clock gates, so they lead the registers by the fixed leaf depth less that
-# buffer. The lead is measured at the slow corner against the mean register
-# arrival of clk_core. A pin that lags the window moves one level up to the
-# tap, and a pin that leads past it gets a small buffer of its own; every
-# change is logged. Returns the number of pins changed.
-proc check_sram_lead {stage lead_min lead_max} {
+# Each SRAM's clock pins hang on their region's tap, one level above the
+# clock gates, so they lead the registers by the gate level and the fixed
+# leaf depth. The lead is measured at the slow corner against the mean
+# register arrival of clk_core. A pin that lags the window moves one level up
+# the trunk, and a pin that leads past it gets a small buffer of its own;
+# every change is logged. Returns the number of pins changed, or with change
+# at 0 the number outside the window, which are then only reported.
+proc check_sram_lead {stage lead_min lead_max {change 1}} {
     set arrivals {}
     foreach pin [all_registers -clock clk_core -rise_clock clk_core -clock_pins] {
         if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
@@ -27,6 +28,11 @@ proc check_sram_lead {stage lead_min lead_max} {
         set lead [expr {$register_mean - [get_property $pin arrival_max_rise]}]
         puts [format "%s: %s leads by %.3f ns" $stage $name $lead]
         if {$lead >= $lead_min && $lead <= $lead_max} {
+            continue
+        }
+        if {!$change} {
+            puts [format "%s: %s lies outside %.1f to %.1f ns, left as it is" $stage $name $lead_min $lead_max]
+            incr changed
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]
@@ -53,6 +59,18 @@ proc check_sram_lead {stage lead_min lead_max} {
             $iterm disconnect
             $iterm connect $upper
             puts "$stage: $name moved up to [$upper getName] ahead of [$driver getName]"
+
+            # A buffer left with no load would stop the router
+            set lower [[$driver findITerm X] getNet]
+            set remaining 0
+            foreach other [$lower getITerms] {
+                incr remaining [$other isInputSignal]
+            }
+            if {$remaining == 0} {
+                puts "$stage: [$driver getName] has no load left and is removed"
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $lower
+            }
         } else {
             lassign [$iterm getAvgXY] found x y
             set buffer clkmacro_[string map {. _ / _} $name]
