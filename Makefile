@@ -283,10 +283,11 @@ ci: model mutants check-floorplan early lockstep lockstep-fault spec-ready-probe
 # The project's own checks follow the sign-off run: scan shift through every
 # chain, the four-state reset check, the stage balance, the clock report, SRAM
 # hold, the floorplan, the views and the lockstep comparison with release 1.2.
-# The port slacks, the stage spread before the ECO stage and the power report
-# follow them as records. SIGNOFF_FLAGS takes --record for a recorded run; the
-# command refuses --record and --release in one run, so make release judges
-# the same build at the release bars afterwards.
+# The port slacks, the stage spread before the ECO stage, the power report and
+# the spare flops' clock reach follow them as records. SIGNOFF_FLAGS takes
+# --record for a recorded run; the command refuses --record and --release in
+# one run, so make release judges the same build at the release bars
+# afterwards.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  ?= 12
 
@@ -299,7 +300,8 @@ signoff: clean-flow
 judge:
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift reset-xcheck stage-balance clock-report sram-hold check-floorplan check-views \
-		lockstep lockstep-fault spec-ready-probe port-slacks stage-balance-routed power-report NUM_CORES=$(NUM_CORES) || status=1; \
+		lockstep lockstep-fault spec-ready-probe port-slacks stage-balance-routed power-report spare-reach \
+		NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status
 
 RELEASE_FLAGS ?=
@@ -406,7 +408,7 @@ NETLIST ?= $(BLOCK_RESULTS)/6_final.v
 # The own checks read the SPEF views, whose wire capacitance is scaled for
 # each corner as sign-off scales it
 
-.PHONY: scan-shift reset-xcheck stage-balance stage-balance-routed clock-report sram-hold port-slacks
+.PHONY: scan-shift reset-xcheck stage-balance stage-balance-routed clock-report sram-hold port-slacks spare-reach
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --work $(SCRATCH)/scan
@@ -438,6 +440,12 @@ clock-report:
 		SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL) \
 		$(OPENROAD) -log $(CHECK_LOGS)/clock_report_$$corner.log scripts/clock_report.tcl || status=1; \
 	done; exit $$status
+
+# Free clock slots within reach of each spare group on the final block, for
+# specification section 12.5 (a report, not a check)
+spare-reach:
+	mkdir -p $(CHECK_LOGS)
+	REACH_ODB=$(BLOCK_RESULTS)/6_final.odb $(OPENROAD) -log $(CHECK_LOGS)/spare_reach.log scripts/spare_reach.tcl
 
 # Worst port slack of each interface, by mode and corner, for the integration
 # notes (a report, not a check)

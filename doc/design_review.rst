@@ -306,3 +306,112 @@ V8   The clock insertion delay changes with the    low       The views are writt
      1.427 ns at the clock-tree stage), so the               integration notes give its figures.   order, make check-views
      release 1.2 views and notes no longer hold.                                                   (run 20)
 ===  ============================================  ========  ====================================  ========================
+
+
+5 Release 2.1 findings
+======================
+
+Release 2.1's plan was reviewed before its full build against the
+requirements, the specification's sections on clocking, gating, scan,
+memories and floorplan, runs 19 and 20, and the plan of changes: register-bank
+gates on the free clock, a trunk and H-tree to 4 x 4 regions, gate clones
+per region, leaves built below the gates by the tree builder, and SRAM clock
+pins on the region taps. The figures come from the kit's Liberty and from
+run 20's placed block cut into the planned regions. The review worked these
+cases through the plan:
+
+- the trunk's delay to the nearest and the farthest region at both corners,
+  and the skew that it leaves for the leaves,
+- a gate clone whose enable flop stands in another region,
+- a bank gate that opens in the cycle in which its data arrives, and one
+  that must close in the cycle after its last load,
+- scan shift and capture, with scan_en opening every gate and clone,
+- rst_core_n or presetn while a bank gate is closed, and the first cycle
+  after,
+- the SRAM lead at both corners from the tap, and write hold at the fast
+  corner,
+- a spare flop clocked by a metal-only change from its reserved load.
+
+The trunk itself is matched: every tap lies 2,439 um of trunk from the pin,
+and the trunk leaves about 0.53 ns of the 0.7 ns for the leaves at the slow
+corner. The findings are listed below with what was done and the run that
+covers each. The figures after the fixes are from the clock-tree stage of
+the new netlist (placement parasitics) unless the entry names run 21.
+
+===  ============================================  ========  ====================================  ========================
+ID   Failing case                                  Severity  Fix                                   Covered by
+===  ============================================  ========  ====================================  ========================
+W1   The tree builder builds each net below a      high      The project builds the leaves: a      make clock-report
+     gate on its own and never balances one                  buf_8 beside every gate and branch    (run 21)
+     against another. Small clones arrive                    cell, then two levels of clusters of
+     0.35 ns after the tap and 553-sink nets                 at most eight, the same three levels
+     1.00 ns, about 0.82 ns of skew against 0.7.             under every gate. Skew 0.357 ns.
+
+W2   With buf_8 repeaters every 240 um the         high      buf_16 on the trunk with a buffer     make clock-report and
+     trunk takes 1.42 ns to the taps, and the                every 600 um. Mean insertion          its late_clock_root
+     mean insertion comes to about 2.6 ns                    2.259 ns at the slow corner.          fault (run 21)
+     against the 2.4 ns bound.
+
+W3   A region tap drives up to 17 gate loads       high      One tap for every eight loads, at     sign-off's electrical
+     once the bank gates come, beyond the                    most four a region, all on the last   check of fanout (run
+     fanout limit of 8 that sign-off applies to              trunk node, so every tap stands at    21); the hook stopped
+     clocks. Twelve gates for the spec_in                    the same level. spec_in takes one     on a planted ninth
+     entries would make it worse.                            gate a field (four, 192 flops). The   load
+                                                             hook stops on any clock net above
+                                                             eight loads.
+
+W4   window_taps has no load enable: it shifts     high      Not gated. The plan's largest         make lockstep (run 21)
+     at every correlator edge, and run 19's                  saving is dropped, and the
+     46% is its toggle rate. A gate on the                   remaining banks are worth at most
+     stream's valid would freeze the window                  3.7 mW.
+     for the last 51 pixels of a pass.
+
+W5   Port registers on small free branches         medium    The equal depth of W1. Port           sign-off's clock item
+     arrive up to 0.47 ns before the mean,                   registers lie within 0.174 ns of the  at every corner (run 21)
+     beyond sign-off's 300 ps window.                        mean at slow and 0.084 ns at fast.
+
+W6   SRAM pins on the tap lead by 0.76 to 0.94     medium    A buf_8 of their own at the gate      make clock-report and
+     ns at slow, past 0.9 ns, and no step can                level gave 0.57 to 0.67 ns at the     make sram-hold (run 21)
+     lower a lead. At the fast corner 0.30 to                clock-tree stage but 0.45 to 0.51 ns
+     0.38 ns, against 0.40 ns of data hold.                  routed, because that stage's wire
+                                                             estimate is three times slow. The
+                                                             pins stay on the tap, and the ECO
+                                                             stage sets the lead on the routed
+                                                             block. Write hold is repaired at
+                                                             both corners.
+
+W7   No free-clock leaf exists in several          medium    Free-clock leaves take at most seven  the tree's own
+     regions, and a leaf kept only for a                     loads, so every one has a slot, and   measurement at the
+     spare flop would be a dummy load.                       each group's nearest slot is          clock-tree stage;
+                                                             measured. 34 of 123 groups have one   specification section
+                                                             within 100 um, the median is 199 um.  12.5. Open.
+                                                             The rest need base layers.
+
+W8   A clone far from its enable flop: setup       none      None. Sign-off times every clone's    sign-off's gating checks
+     holds by about 4.4 ns at slow, hold by                  enable at both corners.               at both corners (run 21)
+     0.08 ns at fast with no logic.
+
+W9   A bank gate must pass the edge of its         none      results_shift's enable counts the     make lockstep with the
+     first load and stop after its last. The                 shifts left after a hand-over         register comparison and
+     latch-based gate does, provided the                     (results_pending), look_rdata_q's is  its second fault (run 21)
+     enables are exact.                                      a flop of the read in the cycle
+                                                             before.
+
+W10  Chains cross clones whose depths differ,      low       The equal depth of W1. scan_en        make scan-shift and
+     which costs shift hold. The scan_en                     reaches every clone's SCE from the    sign-off's shift-mode
+     switch stays untimed (V5).                              nearest scan_en net with a free       hold (run 21); V5 open
+                                                             load.
+
+W11  A reset while a bank gate is closed.          none      No gated bank has a reset, no bank    make reset-xcheck and
+     Holds: every new enable flop resets                     is read before it is written after    the lockstep's resets
+     asynchronously.                                         a reset, and the enable flops reset   with every bank gate
+                                                             to known values.                      closed (run 21)
+
+W12  Without window_taps the power goals rest      medium    The tree's estimate at the typical    sign-off's power goals
+     mostly on the tree.                                     corner with default activity fell     (run 21)
+                                                             from 22.7 to 13.6 mW on run 20's
+                                                             netlist.
+
+W13  Six region centres and one H-tree node lie    low       Nodes and taps move to the nearest    the routed block's
+     inside macros.                                          free edge of the keep-out.            placement check (run 21)
+===  ============================================  ========  ====================================  ========================

@@ -697,17 +697,75 @@ reset no chip is taken until the value of CTRL.ENABLE has crossed.
 9.5 Clock tree
 --------------
 
-The clock tree is built by the flow's tree builder from sg13g2_buf_8 alone,
-root included, with clusters of at most eight sinks and a buffer every 100 um
-of wire. The fanout limit of eight in the kit's Liberty binds the tree as it
-binds the logic. The register arrivals of clk_core must lie within 0.7 ns of
-each other at the slow corner (section 13.3), and the SRAM clock pins lead
-them as given in section 11. Releases 1.0 to 1.2 had a tree of sg13g2_buf_16,
-which the builder chose when given no buffer list. It drew 25.2 mW of the
-block's 51.0 mW in the bench workload (run 19), 17.3 mW of it as the buffers'
-own internal power. A wider buffer spacing took pclk's sink clusters away,
-and sg13g2_buf_4 at the leaves spread the arrivals past 0.7 ns, so neither
-is used.
+The clock tree is the project's own, built by the flow's clock-tree hook on
+the placed block. Its structure follows from the floorplan and the clock
+pins. clk_core enters on the south edge at x = 1,436.64 um, pclk on the north
+edge, and the registers fill the middle band and the east strip beside
+u_surf (section 12.2). The core is cut into a grid of 4 x 4 regions of
+504 x 358 um, and every clk_core register sees the same path: trunk, region
+tap, one cell at the gate level, then three buffer levels. The tree builder
+is handed only the two port nets, each with one load, and adds no cell.
+
+The trunk starts at an sg13g2_buf_16 beside the clk_core pin. A feed rises to
+half the core height east of the south macro row, turns and reaches the core
+centre, 1,134 um in all with one repeater. From the centre an H-tree of
+sg13g2_buf_16 splits each box in two along the side with more regions, so the
+branches to every region have the same length and the same cells. A buffer
+every 600 um keeps the trunk's delay to the taps near 1.3 ns at the slow
+corner (a buffer every 300 um gave 0.2 ns more insertion delay). A node or
+tap that would fall inside a macro keep-out moves to its nearest free edge.
+The trunk nets carry a non-default rule of double width and double spacing.
+
+Each region takes one tap for every eight loads, at most four, all driven
+from the last node of the H-tree, so that every tap stands at the same level.
+The loads of a tap are the cells of the gate level and the SRAM clock pins
+(section 11):
+
+- a clone of each clock gate that has registers in the region. The gate's
+  CLK is on the tap, GATE on the gate's own enable net, and SCE on the
+  nearest net of the scan_en tree with a free load. A region with fewer than
+  eight registers of a gate joins the nearest larger region of that gate,
+  and a region with more than 512 registers of a gate gets two clones.
+- a branch cell (sg13g2_buf_1) for the registers on the free clock, chosen
+  because its delay at that load (0.16 ns at the slow corner) is closest to
+  that of sg13g2_slgcp_1 (0.19 ns).
+
+Below the gate level every net has the same three levels: an sg13g2_buf_8
+beside the gate or branch cell, then two levels of clusters formed from
+placement by recursive bisection, each of at most eight loads (seven on the
+free clock, section 12.5). A small net keeps the depth through buffers with a
+single load. Each buffer is the smallest of sg13g2_buf_1 to sg13g2_buf_16
+whose output slew at the typical corner stays within 100 ps, two thirds of
+the sign-off limit of 150 ps at the clock pins. The estimated load at which
+each size reaches 100 ps is listed below (typical Liberty, 0.1 ns input
+slew).
+
+==============  ==============
+Buffer          Load limit
+==============  ==============
+sg13g2_buf_1    22 fF
+sg13g2_buf_2    44 fF
+sg13g2_buf_4    85 fF
+sg13g2_buf_8    176 fF
+sg13g2_buf_16   349 fF
+==============  ==============
+
+pclk is built the same way below its port, without a trunk.
+
+No fanout in the tree exceeds eight, the limit of the kit's Liberty, and the
+hook stops with an error on any clock net that does. The tree has no dummy
+load. The arrivals of the clk_core registers must lie within 0.7 ns of each
+other at the slow corner (section 13.3), their mean must be at most 2.4 ns
+at the slow corner so that the chip can balance the block against its other
+blocks, and the SRAM clock pins lead the registers as given in section 11.
+make clock-report judges all three on the final block, with the cells of the
+tree by level and the dummy-load count.
+
+Each gate clone takes its enable from the gate's one enable flop or logic,
+over a net that the flow buffers, and not from a flop beside it or a clone
+of the enable flop. A flop added after the scan chains are stitched would be
+outside them. Sign-off times every clone's enable at both corners.
+
 
 10 Test
 =======
@@ -765,13 +823,17 @@ hold slack of the write inputs, and takes one from the setup slack of the
 write inputs, which have over 5 ns to spare. The read paths bind the lower
 bound: their worst setup slack at the slow corner falls to zero at a lead of
 about 0.3 ns, so 0.5 ns keeps at least 0.2 ns of it. The upper bound is not
-set by timing. It keeps each macro branch within the delay buffers that the
-clock tree builder placed, which the flow bypasses: the clock-tree hook six
-on each macro's A_CLK branch, then the ECO stage more on the branches of
-both clock pins, the least leading pin first, until each pin leads by
-0.65 ns, each bypass worth about 0.1 ns, and none that would take a pin past
-0.85 ns. Hold that the lead leaves open on the write inputs is repaired at
-both corners.
+set by timing. The clock pins of each macro hang on the tap of their region
+(section 9.5), one level above the clock gates, so they lead the registers
+by the gate level and the three leaf levels. The clock-tree stage's wire
+estimate reads those levels about three times slower than the routed block
+does, so the clock-tree hook only reports the lead. With a buffer of their
+own at the gate level the pins led by only 0.45 to 0.51 ns on a trial's
+routed block, which is why they have none. The ECO stage measures each pin
+on the routed block and changes it only if it lies outside the window. A pin that leads by less
+than 0.5 ns moves one level up the trunk, and a pin that leads by more than
+0.9 ns gets an sg13g2_buf_2 of its own. Hold that the lead leaves open on the
+write inputs is repaired at both corners.
 
 The margins of the routed block are listed below, with the lead of each macro
 at both corners (run 16, make sram-hold on the SPEF views, whose wire
@@ -1048,15 +1110,34 @@ spare flop out only while its D is still on its tie. A splice changes that
 chain's length and the scan figures of section 10, which are then renewed
 with it.
 
-The clock is the hard part of such a change. In release 1.0, 476 of the
-955 leaf nets of the clock tree already drove eight loads, and the nearest
-leaf with room lay a median of 85 um from a group in the ungated clk_core
-tree but 151 to 298 um in the gated trees and about 960 um for pclk. A long
-stub or a split leaf moves the clock of the flops on that leaf by up to a
-buffer delay, against SRAM write-hold margins of 0.12 to 0.20 ns at the fast
-corner in run 16 (section 11). Any change that clocks a spare flop must therefore be
-timed again at both corners before it is released, and where no leaf with
-room lies near, the change is better made with base layers.
+The clock is the hard part of such a change. The tree of section 9.5 keeps
+every leaf of the free clk_core at seven loads or fewer, so each of them has
+a slot for a spare flop, while the leaves of the gated nets hold up to eight.
+A spare flop clocked from a slot moves that leaf's arrival by about 0.02 ns
+at the slow corner and 0.01 ns at the fast corner. The reach of the slots
+from the spare groups is listed below (make spare-reach on the final block
+of run 21, distances from the group's flop to the leaf buffer, Manhattan). In release 1.0, 476 of 955 leaf nets drove eight loads,
+and the nearest leaf with room lay a median of 85 um from a group on the
+free clock, 151 to 298 um on the gated clocks and about 960 um for pclk.
+
+=========================================  ==============  ==============
+Quantity                                   Free clk_core   Any domain
+=========================================  ==============  ==============
+Leaf nets that drive registers             100 with room   741, 530 at 8
+Median distance to a leaf with room        199 um          83 um
+Largest distance                           995 um          383 um
+Groups with a slot within 100 um           34 of 123       75 of 123
+Arrival at that leaf, slow corner          2.10 to 2.37 ns
+=========================================  ==============  ==============
+
+The free clock's registers are few (662 in release 2.1, most of them port
+and control registers), so several regions, the top row and the rows east of
+the south look macros among them, hold no free leaf at all. A fix whose new
+register belongs to a gated group takes a slot on that group's leaf, which
+the second column covers. A group with no slot within about 100 um of its
+own domain needs a long stub or a split leaf, whose delay must be timed
+again at both corners against the SRAM write-hold margins of section 11, and
+such a change is better made with base layers.
 
 
 13 Timing

@@ -138,7 +138,11 @@ balance_stages 0.6 -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_shift_hold constraints/sve_func.sdc constraints/sve_shift.sdc -hold_margin $hold_margin
-repair_design -cap_margin $cap_margin
+
+# The new routes also raise slews: an SRAM address wire came out at 0.63 ns
+# against the macro's 0.60 ns after the full route of a release 2.1 trial, so
+# this last repair keeps 20% of slew in hand as well.
+repair_design -cap_margin $cap_margin -slew_margin 20
 
 detailed_placement
 check_placement -verbose
