@@ -408,7 +408,8 @@ NETLIST ?= $(BLOCK_RESULTS)/6_final.v
 # The own checks read the SPEF views, whose wire capacitance is scaled for
 # each corner as sign-off scales it
 
-.PHONY: scan-shift reset-xcheck stage-balance stage-balance-routed clock-report sram-hold port-slacks spare-reach
+.PHONY: scan-shift reset-xcheck stage-balance stage-balance-routed clock-report sram-hold port-slacks spare-reach \
+	net-connectivity net-connectivity-fault
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --netlist $(NETLIST) --work $(SCRATCH)/scan
@@ -446,6 +447,26 @@ clock-report:
 spare-reach:
 	mkdir -p $(CHECK_LOGS)
 	REACH_ODB=$(BLOCK_RESULTS)/6_final.odb $(OPENROAD) -log $(CHECK_LOGS)/spare_reach.log scripts/spare_reach.tcl
+
+# Nets that the parasitic extraction leaves in pieces, each checked for one
+# connected route from its DEF shapes, vias and pin shapes. It stands in for
+# sign-off's parasitics item where that item reads a connected net as open.
+net-connectivity:
+	mkdir -p $(CHECK_LOGS)
+	PARTIAL_ODB=$(BLOCK_RESULTS)/6_final.odb PARTIAL_OUT=$(CHECK_LOGS)/partial_nets.txt \
+		$(OPENROAD) -log $(CHECK_LOGS)/partial_nets.log scripts/partial_nets.tcl
+	openroad -no_splash -python -exit scripts/net_connectivity.py --odb $(BLOCK_RESULTS)/6_final.odb \
+		--def $(BLOCK_RESULTS)/6_final.def --nets $(CHECK_LOGS)/partial_nets.txt
+
+# The same on a DEF copy with the first wire of each such net taken out,
+# which must fail
+net-connectivity-fault: net-connectivity
+	$(PYTHON) tests/faults/cut_first_wire.py $(BLOCK_RESULTS)/6_final.def $(CHECK_LOGS)/partial_nets.txt \
+		$(CHECK_LOGS)/cut_first_wire.def
+	if openroad -no_splash -python -exit scripts/net_connectivity.py --odb $(BLOCK_RESULTS)/6_final.odb \
+		--def $(CHECK_LOGS)/cut_first_wire.def --nets $(CHECK_LOGS)/partial_nets.txt; then \
+		echo "net-connectivity-fault: the check passed with a wire taken out"; exit 1; \
+	fi
 
 # Worst port slack of each interface, by mode and corner, for the integration
 # notes (a report, not a check)
