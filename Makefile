@@ -282,7 +282,8 @@ ci: model mutants check-floorplan early lockstep lockstep-fault spec-ready-probe
 
 # The project's own checks follow the sign-off run: scan shift through every
 # chain, the four-state reset check, the stage balance, the clock report, SRAM
-# hold, the floorplan, the views and the lockstep comparison with release 1.2.
+# hold, the floorplan, the views, the lockstep comparison with release 1.2 and
+# the connectivity of any net that the extraction splits.
 # The port slacks, the stage spread before the ECO stage, the power report and
 # the spare flops' clock reach follow them as records. SIGNOFF_FLAGS takes
 # --record for a recorded run; the command refuses --record and --release in
@@ -300,8 +301,8 @@ signoff: clean-flow
 judge:
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift reset-xcheck stage-balance clock-report sram-hold check-floorplan check-views \
-		lockstep lockstep-fault spec-ready-probe port-slacks stage-balance-routed power-report spare-reach \
-		NUM_CORES=$(NUM_CORES) || status=1; \
+		lockstep lockstep-fault spec-ready-probe net-connectivity net-connectivity-fault port-slacks \
+		stage-balance-routed power-report spare-reach NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status
 
 RELEASE_FLAGS ?=

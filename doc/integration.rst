@@ -13,13 +13,31 @@ number formats of the SVE Engine Specification, section 2, are the interface
 definition towards both neighbours, and the record latency that the refocus
 stage books its memory window from is given in its section 6.2.
 
-Every figure below comes from the routed block of run 20 (release 2.0), the
+Every figure below comes from the routed block of run 21 (release 2.1), the
 block after the ECO stage that the hand-off views are written from, unless
 it names another run. Port slacks are from make port-slacks on that block, one corner a
 session, with the SPEF view of the corner and the mode's SDC with its 5% OCV
 derates. Against sign-off's worst port slacks of run 16, this report gave
 spec_ready setup 1.717 ns against 1.815 ns, and apb_prdata hold at the fast
 corner 0.172 ns against 0.171 ns.
+
+Release 2.1 is a new base-layer build with release 2.0's function, outline,
+pins, pin order and interface (SVE Engine Specification, sections 9.2 and
+9.5). Its clock tree is the project's own, with a trunk to one tap per
+region, a clone of each clock gate in every region that it serves and leaf
+buffers below the gates, and it has no dummy loads. Seven register banks
+that hold their value in most cycles have clock gates of their own. The
+chip takes a new GDS, netlist, Liberty, SPEF and SDC from it, with new clock
+insertion delays (sections 4 and 10.1) and the power of section 3. Its LEF
+differs from release 2.0's only in the antenna areas of 25 pins. Every
+pin shape, the outline and the obstructions are unchanged, and the pin
+order view is the same byte for byte.
+
+Release 2.1 is not signed off. Its sign-off run found one Metal2 notch on
+an internal net (DRC rule M2.b) and one spare tie net that the parasitic
+extraction reads as open, though the routing and LVS checks find it whole
+(run 21, section 6). Release 2.0 remains the signed-off block until a
+rebuild clears both.
 
 Release 2.0 is a new base-layer build with release 1.2's function, outline,
 pins, pin order and scan chains, and a clock tree of sg13g2_buf_8 in place of
@@ -137,20 +155,21 @@ analysed again with the block.
 The static IR drop limit is 2.5% on each rail (SVE Engine Specification,
 section 12.4), and the drops of the block and of the chip grid above it add.
 The block's share, from the crossings to the worst cell, is listed below
-(sign-off of run 20, static, with ideal supplies at the feed points).
+(sign-off of run 21, static, with ideal supplies at the feed points).
 
 =====  ========  =======  ==================================================
 Rail   Drop      Share    Worst instance
 =====  ========  =======  ==================================================
-VDD    0.580 mV  0.048%   clkbuf_2_1_1_corr_clk at (718.04, 575.01) um
-VSS    0.675 mV  0.056%   delaybuf_20_clk_core at (1,431.32, 570.48) um
+VDD    0.454 mV  0.038%   clkleaf_clkfree_r15_3_24 at (2,015.59, 1,262.80) um
+VSS    0.443 mV  0.037%   hold16689 at (841.16, 570.99) um
 =====  ========  =======  ==================================================
 
-The chip grid may therefore drop up to 2.44% on each rail down to the
-crossings. Release 2.0 draws 41.3 mW in the testbench workload at the
-typical corner (sign-off of run 20), of which 15.6 mW is in the clock tree,
-21.4 mW in the registers, 3.9 mW in the logic and 0.45 mW in the SRAMs.
-Releases 1.1 and 1.2 drew 51.0 mW, 25.2 mW of it in the clock tree (run 18).
+The chip grid may therefore drop up to 2.46% on each rail down to the
+crossings. Release 2.1 draws 29.2 mW in the testbench workload at the
+typical corner (sign-off of run 21), of which 7.1 mW is in the clock tree,
+17.9 mW in the registers, 3.8 mW in the logic and 0.45 mW in the SRAMs.
+Release 2.0 drew 41.3 mW, 15.6 mW of it in the clock tree (run 20), and
+releases 1.1 and 1.2 drew 51.0 mW, 25.2 mW of it in the clock tree (run 18).
 
 
 4 Clocks
@@ -164,38 +183,38 @@ in functional mode and 50 ns for both in scan shift.
 
 The chip's clock tree must balance the block's clock pins against the
 registers outside it. The insertion delay from each clock pin to the block's
-registers in run 20 is listed below, with the SRAMs left out (make
+registers in run 21 is listed below, with the SRAMs left out (make
 clock-report).
 
 =========  ======  =========  ==========  =========  =========
 Clock      Corner  Min (ns)   Mean (ns)   Max (ns)   Skew (ns)
 =========  ======  =========  ==========  =========  =========
-clk_core   slow    2.634      2.838       3.083      0.449
-clk_core   fast    1.092      1.179       1.301      0.209
-pclk       slow    0.529      0.541       0.548      0.019
-pclk       fast    0.215      0.219       0.223      0.008
+clk_core   slow    1.832      2.074       2.330      0.498
+clk_core   fast    0.763      0.864       0.983      0.220
+pclk       slow    0.565      0.589       0.609      0.045
+pclk       fast    0.226      0.236       0.245      0.019
 =========  ======  =========  ==========  =========  =========
 
 These are late arrivals, with the late derate, on the SPEF view of each
 corner. The port budgets of section 5 are counted from the register that
 sign-off's clock arrival helper takes as nearest the mean of its clock. Its
-late and early arrivals are 2.958 and 2.676 ns at the slow corner and 1.231
-and 1.114 ns at the fast corner for clk_core, and 0.540 and 0.489 ns, 0.218
-and 0.197 ns for pclk (run 20); the stand-alone SDC views carry them as the
+late and early arrivals are 2.196 and 1.987 ns at the slow corner and 0.831
+and 0.752 ns at the fast corner for clk_core, and 0.593 and 0.537 ns, 0.238
+and 0.215 ns for pclk (run 21); the stand-alone SDC views carry them as the
 latencies of their virtual clocks. If the chip clocks a neighbour's
 registers earlier or later than that, the difference comes out of the
 budget of that interface.
 
 The five SRAM macros are clocked ahead of the registers, because their
 write inputs need long hold (SVE Engine Specification, section 11). The lead
-over the mean clk_core register arrival in run 20 is listed below. It is
+over the mean clk_core register arrival in run 21 is listed below. It is
 internal to the block and needs no action from the chip.
 
 ==================  ===============  ===============
 Macros              Slow lead (ns)   Fast lead (ns)
 ==================  ===============  ===============
-u_look0 to u_look3  0.654 to 0.726   0.261 to 0.292
-u_surf              0.629            0.279
+u_look0 to u_look3  0.552 to 0.832   0.230 to 0.346
+u_surf              0.627            0.265
 ==================  ===============  ===============
 
 
@@ -206,31 +225,34 @@ Each budget is the time that the chip may use outside the block, counted from
 the mean clock arrival of section 4, at both corners. The minimum delay
 outside is 0 ns in every mode, and every input is timed with an sg13g2_buf_4
 driver and every output with a 10 fF load. The budgets of the functional
-mode are listed below with the worst slack inside the block in run 20, setup
+mode are listed below with the worst slack inside the block in run 21, setup
 at the slow corner and hold at the fast corner.
 
 ===============================  ========  ===========  =========  ========
 Ports                            Clock     Budget, in   Setup      Hold
                                            and out      slack      slack
 ===============================  ========  ===========  =========  ========
-spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.399 ns   0.141 ns
-spec_ready                       clk_core  5.4 ns       1.061 ns   0.403 ns
-rec_ready                        clk_core  3.3 ns       0.559 ns   0.404 ns
-rec_valid, rec_data              clk_core  3.3 ns       2.826 ns   0.188 ns
-apb_* inputs                     pclk      10 ns        5.155 ns   0.210 ns
-apb_prdata, apb_pready,          pclk      10 ns        8.957 ns   0.169 ns
+spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.649 ns   0.275 ns
+spec_ready                       clk_core  5.4 ns       2.022 ns   0.218 ns
+rec_ready                        clk_core  3.3 ns       0.461 ns   0.473 ns
+rec_valid, rec_data              clk_core  3.3 ns       2.933 ns   0.232 ns
+apb_* inputs                     pclk      10 ns        6.115 ns   0.168 ns
+apb_prdata, apb_pready,          pclk      10 ns        8.972 ns   0.167 ns
 apb_pslverr
-scan_in, scan_out                both      2.50 ns or   3.461 ns   0.177 ns
+scan_in, scan_out                both      2.50 ns or   3.408 ns   0.089 ns
                                            6.0 ns
 ===============================  ========  ===========  =========  ========
+
+From release 2.1 on, rec_ready also drives the enable of the record skid
+bank's clock gate, where its worst setup path ends.
 
 The scan budget is 30% of the period of the chain's clock, 2.50 ns for
 chains 0 to 6 on clk_core and 6.0 ns for chain 7 on pclk. scan_en and
 scan_mode are held at 0 in functional mode and are not timed there. In scan
 shift every port has a budget of 15 ns (30% of the 50 ns period) in and out,
 with scan_en and scan_mode held at 1. The worst port slack in shift is
-30.155 ns setup at the slow corner (apb_paddr) and 0.141 ns hold at the
-fast corner (spec_data) (run 20).
+30.428 ns setup at the slow corner (rec_ready) and 0.089 ns hold at the
+fast corner (scan_in) (run 21).
 
 The reset pins have no budget. The path from each reset pin to its
 synchronizer, and in scan mode to every flop that it resets, is held to
@@ -272,20 +294,21 @@ and the tester holds both high while it shifts.
 
 The block has full scan with eight chains, stitched by location. No chain
 mixes clocks, and the SRAM macros are in no chain. The chains are listed
-below (run 20).
+below (run 21).
 
 =======  ===========  ============  ========  =====
 Chain    Scan in      Scan out      Clock     Flops
 =======  ===========  ============  ========  =====
-0 to 6   scan_in[n]   scan_out[n]   clk_core  788 each
+0        scan_in[0]   scan_out[0]   clk_core  788
+1 to 6   scan_in[n]   scan_out[n]   clk_core  789 each
 7        scan_in[7]   scan_out[7]   pclk      145
 =======  ===========  ============  ========  =====
 
-The 5,661 scan flops are every flop of the block but the spares. The 123
+The 5,667 scan flops are every flop of the block but the spares. The 123
 spare flops (spare_g*_flop_0), one in each spare group, are on no chain by
 design until a metal-only change puts one to use and splices it into a
 chain (SVE Engine Specification, section 12.5). Shift runs at 20 MHz with
-both clocks at 50 ns, so a full load takes 788 shift cycles. The settings of
+both clocks at 50 ns, so a full load takes 789 shift cycles. The settings of
 the test pins in each mode are listed below.
 
 =======  =========  =======  ======================================
@@ -296,11 +319,12 @@ shift    1          1        both at 50 ns
 capture  1          0        both at 50 ns
 =======  =========  =======  ======================================
 
-scan_en opens the three clock gates, and scan_mode takes both resets straight
-from their pins. Capture is timed under the shift constraints, at 50 ns, so
-the block has no at-speed capture. Chain 7 holds the pclk flops only, so the
-chip can join it to its own chains of the housekeeping clock. A shift
-simulation through all eight chains passed on the final netlist in run 20.
+scan_en opens every clock gate, the clones in the clock tree included, and
+scan_mode takes both resets straight from their pins. Capture is timed
+under the shift constraints, at 50 ns, so the block has no at-speed
+capture. Chain 7 holds the pclk flops only, so the chip can join it to its
+own chains of the housekeeping clock. A shift
+simulation through all eight chains passed on the final netlist in run 21.
 
 
 8 Memory test pins
@@ -342,7 +366,7 @@ slow and fast RC are the kit's nominal extraction scaled by 1.12 and 0.88.
 ========
 
 The views are written by make views into build/views from the routed block
-of run 20. None of them is committed. They are listed below.
+of run 21. None of them is committed. They are listed below.
 
 ===============  ================================================================
 View             Content
@@ -413,7 +437,7 @@ in their clock-to-output tables. The early tables hold the earliest arrival
 under the block's early derate of 0.95 on cell and net delays, with which
 the block's hold was signed off.
 
-The two releases differ in the derate of the other arcs, as listed below.
+The releases differ in the derate of the other arcs, as listed below.
 
 =======  ======================================================================
 Release  Late clock-to-output tables, setup and hold arcs
@@ -431,16 +455,19 @@ Release  Late clock-to-output tables, setup and hold arcs
          the late clock for hold. A further derate that the chip applies is
          pessimistic only.
 2.0      As release 1.2, and the clock insertion arcs carry the derate too.
+2.1      As release 2.0.
 =======  ======================================================================
 
-In release 2.0 max_clock_tree_path holds the latest arrival at the block's
-register and SRAM clock pins under the late derate of 1.05, and
+From release 2.0 on, max_clock_tree_path holds the latest arrival at the
+block's register and SRAM clock pins under the late derate of 1.05, and
 min_clock_tree_path the earliest under the early derate of 0.95, in both
 views of a mode and corner, counted from the clock pin without a driving
-cell. For clk_core on the rising edge they read 1.681 and 2.806 ns at the
-slow corner and 0.740 and 1.232 ns at the fast corner (run 20). The chip must apply no further derate to them. A chip
-tree builder that balances to max_clock_tree_path then targets the derated
-figure, and must divide it by 1.05 to balance to the nominal one. The
+cell. For clk_core on the rising edge they read 1.070 and 2.272 ns at the
+slow corner and 0.449 and 0.962 ns at the fast corner (run 21), against
+1.681 and 2.806 ns and 0.740 and 1.232 ns in release 2.0 (run 20). The
+chip must apply no further derate to them. A chip tree builder that
+balances to max_clock_tree_path then targets the derated figure, and must
+divide it by 1.05 to balance to the nominal one. The
 figures differ from those of section 4, which count from an sg13g2_buf_4
 driver and give the mean. In releases 1.1 and 1.2 the insertion arcs carry
 no derate. With VIEWS_OCV=1 the view check compares the late tables, the
@@ -460,25 +487,25 @@ The shift views are written with scan_mode held at 1 and scan_en left free,
 because scan_en switches between shift and capture during a test. They
 therefore time shift and capture together at the 50 ns period, and scan_en
 has setup and hold arcs to both clocks. The scan arcs of the shift views are
-listed below (run 16). Each setup and hold figure is the largest over the
+listed below (run 21). Each setup and hold figure is the largest over the
 bits and both edges. Each clock-to-output figure is the latest delay of the
 late view and the earliest of the early view, at a 10 fF load.
 
 ===========================  ========  ================  ===============  ===============
 Ports                        Clock     Arc               Slow (ns)        Fast (ns)
 ===========================  ========  ================  ===============  ===============
-scan_in[0] to scan_in[6]     clk_core  setup             -0.448           -0.424
-scan_in[0] to scan_in[6]     clk_core  hold              1.210            0.645
-scan_in[7]                   pclk      setup             1.145            0.355
-scan_in[7]                   pclk      hold              -0.909           -0.273
-scan_out[0] to scan_out[6]   clk_core  clock to output   3.767 late,      1.601 late,
-                                                         2.821 early      1.234 early
-scan_out[7]                  pclk      clock to output   1.585 late,      0.646 late,
-                                                         1.449 early      0.595 early
-scan_en                      clk_core  setup             6.085            1.907
-scan_en                      clk_core  hold              -0.035           0.263
-scan_en                      pclk      setup             3.968            1.395
-scan_en                      pclk      hold              -2.659           -0.888
+scan_in[0] to scan_in[6]     clk_core  setup             0.003            -0.104
+scan_in[0] to scan_in[6]     clk_core  hold              1.365            0.598
+scan_in[7]                   pclk      setup             0.969            0.313
+scan_in[7]                   pclk      hold              -0.592           -0.180
+scan_out[0] to scan_out[6]   clk_core  clock to output   3.842 late,      1.510 late,
+                                                         2.709 early      1.079 early
+scan_out[7]                  pclk      clock to output   1.784 late,      0.711 late,
+                                                         1.576 early      0.632 early
+scan_en                      clk_core  setup             4.755            1.573
+scan_en                      clk_core  hold              -0.039           0.152
+scan_en                      pclk      setup             4.205            1.501
+scan_en                      pclk      hold              -2.328           -0.792
 ===========================  ========  ================  ===============  ===============
 
 The figures count from the block's clock pins, so they contain the insertion
@@ -508,3 +535,22 @@ are fixed. They draw only leakage, are on no scan chain and no clock tree,
 and need no action from the chip. A change that puts a spare flop to use
 must connect its clock, reset and scan pins as the specification gives and
 be timed again at both corners, and it renews the views.
+
+A spare flop takes its clock from a leaf net of the clock tree with fewer
+than eight loads. The reach of those slots from the groups is listed below
+(make spare-reach on the block of run 21, Manhattan distance from the
+group's flop to the leaf buffer).
+
+=========================================  ==============  ===================
+Quantity                                   Free clk_core   Any domain
+=========================================  ==============  ===================
+Leaf nets that drive registers             99 with room    737, 526 at 8 loads
+Median distance to a leaf with room        199 um          83 um
+Largest distance                           995 um          383 um
+Groups with a slot within 100 um           34 of 123       75 of 123
+=========================================  ==============  ===================
+
+A change whose new register belongs to a gated group takes a slot on that
+group's leaf, which the second column covers. A group with no slot of its
+domain within about 100 um needs a long stub or a split leaf, and such a
+change is better made with base layers.

@@ -594,20 +594,21 @@ bank). The bank gates are listed below, with the share of clk_core cycles in
 which each enable is high in the workload window of the testbench (RTL, 36,865
 cycles).
 
-=====================================  ===========================  =====================================================  =====  ===========
-Gate                                   Bank                         Enable                                                 Flops  Enable duty
-=====================================  ===========================  =====================================================  =====  ===========
-u_corr_results.u_results_shift_gate    results_shift                corr_active AND (results_load OR results_pending         364  0.0146
-                                                                    not zero)
-u_corr_ctrl.u_look_rdata_q_gate        look_rdata_q                 look_read_done (a look memory was read in the           128  0.499
-                                                                    cycle before)
-u_record_out.u_skid_data_gate          skid_data                    record_valid AND (skid_valid OR (rec_valid AND NOT        80  0.0000
-                                                                    rec_ready))
-u_spec_in.u_entry_chip_id_gate         entry_chip_id, 3 entries     a header word 0 opens a chip                              48  0.00003
-u_spec_in.u_entry_along_scale_gate     entry_along_scale            header word 2 is taken                                    48  0.00003
-u_spec_in.u_entry_cross_scale_gate     entry_cross_scale            header word 3 is taken                                    48  0.00003
-u_spec_in.u_entry_centroid_gate        entry_centroid               centroid_valid                                            48  0.00005
-=====================================  ===========================  =====================================================  =====  ===========
+=====================================  ======================  ===========================================  =====  ===========
+Gate                                   Bank                    Enable                                       Flops  Enable duty
+=====================================  ======================  ===========================================  =====  ===========
+u_corr_results.u_results_shift_gate    results_shift           corr_active AND (results_load OR             364    0.0146
+                                                               results_pending not zero)
+u_corr_ctrl.u_look_rdata_q_gate        look_rdata_q            look_read_done (a look memory was read in    128    0.499
+                                                               the cycle before)
+u_record_out.u_skid_data_gate          skid_data               record_valid AND (skid_valid OR (rec_valid   80     0.0000
+                                                               AND NOT rec_ready))
+u_spec_in.u_entry_chip_id_gate         entry_chip_id,          a header word 0 opens a chip                 48     0.00003
+                                       3 entries
+u_spec_in.u_entry_along_scale_gate     entry_along_scale       header word 2 is taken                       48     0.00003
+u_spec_in.u_entry_cross_scale_gate     entry_cross_scale       header word 3 is taken                       48     0.00003
+u_spec_in.u_entry_centroid_gate        entry_centroid          centroid_valid                               48     0.00005
+=====================================  ======================  ===========================================  =====  ===========
 
 The bank gates hold 764 flops. Within an entry field the entry is still
 selected on D, because the three entries of a field load in different
@@ -711,9 +712,9 @@ half the core height east of the south macro row, turns and reaches the core
 centre, 1,134 um in all with one repeater. From the centre an H-tree of
 sg13g2_buf_16 splits each box in two along the side with more regions, so the
 branches to every region have the same length and the same cells. A buffer
-every 600 um keeps the trunk's delay to the taps near 1.3 ns at the slow
-corner (a buffer every 300 um gave 0.2 ns more insertion delay). A node or
-tap that would fall inside a macro keep-out moves to its nearest free edge.
+every 600 um gave 0.2 ns less insertion delay at the clock-tree stage than a
+buffer every 300 um. A node or tap that would fall inside a macro keep-out
+moves to its nearest free edge.
 The trunk nets carry a non-default rule of double width and double spacing.
 
 Each region takes one tap for every eight loads, at most four, all driven
@@ -759,7 +760,29 @@ other at the slow corner (section 13.3), their mean must be at most 2.4 ns
 at the slow corner so that the chip can balance the block against its other
 blocks, and the SRAM clock pins lead the registers as given in section 11.
 make clock-report judges all three on the final block, with the cells of the
-tree by level and the dummy-load count.
+tree by level and the dummy-load count. Its figures for the final block of
+run 21 are listed below (SPEF views, sign-off derates).
+
+=================================  ==================  ==================
+Quantity                           Slow corner         Fast corner
+=================================  ==================  ==================
+clk_core registers                 5,522               5,522
+Insertion delay, min               1.832 ns            0.763 ns
+Insertion delay, mean              2.074 ns            0.864 ns
+Insertion delay, max               2.330 ns            0.983 ns
+Skew                               0.498 ns            0.220 ns
+SRAM clock lead                    0.552 to 0.833 ns   0.230 to 0.346 ns
+pclk insertion, mean               0.589 ns            0.236 ns
+pclk skew                          0.045 ns            0.019 ns
+=================================  ==================  ==================
+
+The clk_core tree holds 982 cells: 33 of the trunk and taps (levels 1 to
+7), 44 gates and 10 branch cells (level 8) and 895 leaf buffers (levels 9
+to 12). The ECO stage's clock-slew step put an sg13g2_buf_8 behind five
+leaves, whose registers are the only ones at a fourth leaf level, and one
+in front of the clock pins of two SRAMs, counted as branch cells. pclk's
+tree holds 23 cells.
+The clock-tree stage's wire estimate put the mean insertion at 2.35 ns.
 
 Each gate clone takes its enable from the gate's one enable flop or logic,
 over a net that the flow buffers, and not from a flop beside it or a clone
@@ -825,18 +848,18 @@ bound: their worst setup slack at the slow corner falls to zero at a lead of
 about 0.3 ns, so 0.5 ns keeps at least 0.2 ns of it. The upper bound is not
 set by timing. The clock pins of each macro hang on the tap of their region
 (section 9.5), one level above the clock gates, so they lead the registers
-by the gate level and the three leaf levels. The clock-tree stage's wire
-estimate reads those levels about three times slower than the routed block
-does, so the clock-tree hook only reports the lead. With a buffer of their
-own at the gate level the pins led by only 0.45 to 0.51 ns on a trial's
-routed block, which is why they have none. The ECO stage measures each pin
-on the routed block and changes it only if it lies outside the window. A pin that leads by less
+by the gate level and the three leaf levels. With a buffer of their own at
+the gate level the pins led by 0.58 to 0.69 ns at the clock-tree stage but
+by only 0.45 to 0.51 ns on a trial's routed block, so they have none, and
+the clock-tree hook only reports the lead. The ECO stage measures each pin
+on the routed block and changes it only if it lies outside the window. A
+pin that leads by less
 than 0.5 ns moves one level up the trunk, and a pin that leads by more than
 0.9 ns gets an sg13g2_buf_2 of its own. Hold that the lead leaves open on the
 write inputs is repaired at both corners.
 
 The margins of the routed block are listed below, with the lead of each macro
-at both corners (run 16, make sram-hold on the SPEF views, whose wire
+at both corners (run 21, make sram-hold on the SPEF views, whose wire
 capacitance is scaled for each corner as sign-off scales it). The lead is the
 smaller of the leads of the macro's two clock pins, and write hold is the
 worst of the data, mask, address and control pins.
@@ -845,17 +868,18 @@ worst of the data, mask, address and control pins.
 Macro    Lead slow   Lead fast   Read setup  Read setup  Write hold   Write hold
          (ns)        (ns)        slow (ns)   fast (ns)   slow (ns)    fast (ns)
 =======  ==========  ==========  ==========  ==========  ===========  ===========
-u_look0  0.661       0.289       0.815       5.440       0.429        0.173
-u_look1  0.671       0.296       1.034       5.523       0.296        0.115
-u_look2  0.685       0.300       0.534       5.329       0.404        0.161
-u_look3  0.685       0.300       0.599       5.357       0.479        0.202
-u_surf   0.730       0.332       1.042       5.550       0.494        0.179
+u_look0  0.552       0.230       0.551       5.339       0.233        0.029
+u_look1  0.832       0.346       1.085       5.551       0.387        0.111
+u_look2  0.832       0.338       0.535       5.330       0.336        0.105
+u_look3  0.676       0.243       0.421       5.257       0.665        0.193
+u_surf   0.627       0.265       0.912       5.475       0.281        0.064
 =======  ==========  ==========  ==========  ==========  ===========  ===========
 
-In run 15 the ECO stage measured only the A_CLK pins, and the B_CLK pin of
-u_look3, on a branch of its own below the shared chain, kept a lead of
-0.448 ns at the slow corner, below the bound. The stage has measured both
-pins since, and both pins of every macro now arrive together.
+The ECO stage's clock-slew step put an sg13g2_buf_8 in front of the clock
+pins of u_look0 and u_surf, whose wires from their taps broke the slew
+limit, and their leads are the smallest. u_look0's
+write hold at the fast corner (0.029 ns on B_ADDR[3]) is the smallest
+margin of the block. Both clock pins of every macro arrive together.
 
 
 12 Floorplan
@@ -1123,11 +1147,10 @@ free clock, 151 to 298 um on the gated clocks and about 960 um for pclk.
 =========================================  ==============  ==============
 Quantity                                   Free clk_core   Any domain
 =========================================  ==============  ==============
-Leaf nets that drive registers             100 with room   741, 530 at 8
+Leaf nets that drive registers             99 with room    737, 526 at 8
 Median distance to a leaf with room        199 um          83 um
 Largest distance                           995 um          383 um
 Groups with a slot within 100 um           34 of 123       75 of 123
-Arrival at that leaf, slow corner          2.10 to 2.37 ns
 =========================================  ==============  ==============
 
 The free clock's registers are few (662 in release 2.1, most of them port

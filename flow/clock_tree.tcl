@@ -212,10 +212,9 @@ set tap_loads [dict create]
 # -----------------------------------------------------------------------------
 # The clock pins of each macro hang on the tap of their region, one level
 # above the gates, so the SRAM leads the registers by the gate level and the
-# three leaf levels. The clock-tree stage's wire estimate reads those levels
-# about three times slower than the routed block does: with a buf_8 of their
-# own at the gate level the pins led by 0.6 ns here but by only 0.45 to
-# 0.51 ns after routing, below the window.
+# three leaf levels. With a buf_8 of their own at the gate level the pins led
+# by 0.58 to 0.69 ns here but by only 0.45 to 0.51 ns after routing, below
+# the window.
 foreach iterm $macro_pins {
     dict lappend tap_loads [region_of {*}[iterm_xy $iterm]] [list macro $iterm]
 }

@@ -12,9 +12,9 @@ apply_corner_rc $::env(PLATFORM_DIR)/setRC.tcl
 # SRAM clocks ahead of the registers
 # -----------------------------------------------------------------------------
 source [file join [file dirname [info script]] sram_lead.tcl]
-# The wire estimate here reads the leaf levels about three times slower than
-# the routed block does, so the lead is only reported, and the ECO stage sets
-# it on the routed block.
+# The lead moved by up to 0.18 ns between the wire estimate here and the
+# routed block, so it is only reported, and the ECO stage sets it on the
+# routed block.
 estimate_parasitics -placement
 check_sram_lead "SRAM clock lead" 0.5 0.9 0
 repair_timing_helper

@@ -32,6 +32,7 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 18   releases 1.1 and 1.2       sign-off       +0.534    0         +0.086     0          0 decks   746,134
 19   power analysis, trials     clock tree     +1.53     0         +0.20      -          -         -
 20   release 2.0, buf_8 tree    sign-off       +0.520    0         +0.068     0          0 decks   -
+21   release 2.1, own tree      sign-off       +0.421    0         +0.029     0          1 decks   -
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
@@ -52,6 +53,9 @@ whose figures it also gives. Run 18 builds and judges both releases in one
 make signoff, with release 1.2's figures in its row. Run 19 times trial
 clock trees on run 18's placed block with placement parasitics at the
 typical corner (slack and hold at that corner), and its cell area column is
-left empty, as is run 20's, whose synthesis now holds release 1.2's counter
-rule. runs/signoff.csv holds run 20's figures for sve and run 18's for
-sve_eco1, whose configuration has left the head.
+left empty, as are those of run 20, whose synthesis holds release 1.2's
+counter rule, and of run 21, whose RTL has the register-bank gates. Run 21
+failed sign-off's DRC and parasitics items on one net each (its record,
+section 6).
+runs/signoff.csv holds run 21's figures for sve and run 18's for sve_eco1,
+whose configuration has left the head.

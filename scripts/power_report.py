@@ -401,8 +401,13 @@ def read_cts_log(path):
         found = re.search(r"CTS-0036\]\s+inserted (\d+) delay buffers", line)
         if found:
             delay_buffers += int(found.group(1))
+    # The project's own tree (release 2.1 on) leaves the builder nothing to
+    # build; its hook prints the lines that stand for the builder's
+    hook = [line.rstrip() for line in open(path) if re.match(r"Clock (tree|leaves): ", line)]
+    if not trees and any(line.startswith("Clock leaves: ") for line in hook):
+        return {}, 0, [line for line in hook if " serves " not in line]
     if not trees or any("built" not in tree for tree in trees.values()):
-        fail(f"{path}: tree builder lines CTS-0010 and CTS-0018 not found")
+        fail(f"{path}: neither the tree builder's lines CTS-0010 and CTS-0018 nor the clock-tree hook's found")
     return trees, delay_buffers, lines
 
 

@@ -8,15 +8,53 @@ correlation peaks, and emits one 80-bit velocity record per chip for the
 refocus stage. The results are bit-exact against the NumPy model in `model/`.
 
 The block is hardened flat on IHP SG13G2 at 120 MHz, with five two-port
-512 x 32 SRAM macros, 14 lag units and 49,434 synthesized logic cells
-(64,751 cells in the routed block of release 2.0).
+512 x 32 SRAM macros, 14 lag units and 48,169 synthesized logic cells
+(62,315 cells in the routed block of release 2.1).
 The SVE Engine Specification, the SVE Engine Interface (ports and
 registers), the SVE Engine Integration Notes and the SVE Engine Design
 Review are in `doc/`.
 
-![Routed block of run 20, release 2.0, after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
+![Routed block of run 21, release 2.1, after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
 
 ## Status
+
+**Release 2.1** is a new base-layer build with release 2.0's function,
+outline, pins and interface, a clock tree designed from the floorplan, and
+seven register-bank clock gates. It was built and judged in run 21, one
+uninterrupted `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a fresh
+clone of commit cc6e615 with an empty build folder, followed by `make
+release` on the same build. Sign-off printed `SIGNOFF FAIL sve: 29 passed;
+failed: drc, parasitics`, and the release bars `SIGNOFF FAIL sve: 30 passed;
+failed: drc, parasitics`. Two items failed, each on one routed net. The DRC
+deck found one Metal2 notch (M2.b) on an internal net, where the ECO stage's
+full re-route left two segments 5 nm apart. Sign-off's extraction splits one
+routed spare tie net (spare_g094_low_2) in two and reads it as open, while
+its own routing and LVS checks pass on the same block; `make
+net-connectivity` finds that net's route shapes, vias and pins in one piece.
+Both stand in `signoff/pending`, the second as a tool row, but the release
+bars allow nothing open. Release 2.1 is therefore not signed off, and
+release 2.0 remains the signed-off block. Every other check and every own
+check passed, except make power-report, which failed on the new tree's log
+and passed once mended (run 21, section 3). The figures of the targets table
+come from run 21 unless a row names another run.
+
+- Power in the bench workload is 29.2 mW against the goal of 35.0 mW, and
+  the clock group 7.06 mW against 11.0 mW (41.3 and 15.6 mW in release
+  2.0). The sequential group fell from 21.4 to 17.9 mW.
+- The clock tree is the project's own (SVE Engine Specification, section
+  9.5): a buf_16 trunk and H-tree to 4 x 4 regions, gate clones in each
+  region, and three levels of leaves of at most eight sinks under every
+  gate, built from placement, with no dummy load. It holds 1,005 cells
+  against 1,925 in release 2.0, and the mean insertion delay at the slow
+  corner is 2.074 ns against 2.84.
+- Seven register banks (764 flops) have clock gates of their own in place
+  of their load enables (section 9.2). The correlator window, the largest
+  candidate, has no load enable and stays on its group's clock.
+- The SRAM clock pins hang on the region taps, and the ECO stage only
+  measures their lead (0.552 to 0.833 ns at the slow corner in make
+  clock-report).
+- The LEF is a new drop whose pins differ from release 2.0's only in the
+  antenna areas of 25 pins (SVE Engine Integration Notes).
 
 **Release 2.0** is a new base-layer build with release 1.2's function,
 outline, pins and interface, and lower power. It was built and judged in
@@ -26,8 +64,7 @@ by `make release` on the same build. Sign-off printed `SIGNOFF PASS sve: 31
 passed` (DRC with 0 markers, density not checked, faults 12 of 12 caught),
 every own check passed, including the lockstep comparison with release 1.2
 and its fault, and the release bars printed `SIGNOFF PASS sve: 32 passed`.
-Release 2.0 is signed off, and the figures of the targets table come from
-run 20 unless a row names another run.
+Release 2.0 is signed off.
 
 - Power in the bench workload is 41.3 mW against the goal of 45.0 mW, and
   the clock group 15.6 mW against 19.0 mW (50.95 and 25.2 mW in release
@@ -88,27 +125,29 @@ is that build with the fix.
 sign-off run printed `SIGNOFF PASS sve: 30 passed`, `make release` printed
 `SIGNOFF PASS sve: 31 passed`, and every own check passed.
 
-The three exit criteria of the requirements hold on release 2.0 (run 20):
+The three exit criteria of the requirements, on release 2.1 (run 21), of
+which the first is not met:
 
-1. Sign-off passes at the planned 14 lag units (goals 7 of 7, DRC clean),
-   and the stage-balance report is within its limit: stage spread 0.809 ns
-   against 1.2 ns (run 20, make stage-balance on the final block with the
-   slow-corner SPEF view).
+1. Sign-off passes at the planned 14 lag units but for the DRC and
+   parasitics items above (goals 7 of 7), and the stage-balance report is
+   within its limit: stage spread 0.957 ns against 1.2 ns (run 21, make
+   stage-balance on the final block with the slow-corner SPEF view).
 2. The testbench shows both latencies cycle-exact on the RTL and on the
    netlist: pixel latency 36 and record latency 12,414 cycles on the RTL
    and on the routed netlist in all four initializations, chip interval
    12,288 on the RTL and both netlists (sign-off's bench and gatesim, run
-   20; release 1.0's record, run 13 section 7, gives the lines).
+   21; release 1.0's record, run 13 section 7, gives the lines).
 3. The views are handed over: `make views`, part of `make signoff`, wrote
    GDS, LEF, eight Liberty views (both modes, slow and fast, late and
    early), both netlists, SPEF, SDC per mode and corner, the pin order and
    the model into build/views, and `make check-views` passed on them
-   (run 20).
+   (run 21).
 
 **RTL freeze.** The RTL was frozen at commit fb874ef (the rebalanced
-arithmetic stages of run 07). Since then only ECO 1's counter rule has
-entered it, for release 2.0, with its reason in the SVE Engine Design
-Review, section 3. From the freeze on, an RTL change needs a reason from a
+arithmetic stages of run 07). Since then ECO 1's counter rule has entered
+it, for release 2.0, with its reason in the SVE Engine Design Review,
+section 3, and the seven register-bank clock gates of release 2.1, each
+with its line of run 19's bank table as reason (run 21, section 2.1). From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, recorded in `runs/`, and coverage runs
 in CI with the mutants.
 
@@ -148,22 +187,36 @@ Closed:
   lockstep comparison with release 1.2 and its fault, the spec_ready
   probe, derated clock insertion arcs with their view-check fault, and the
   review of the plan (SVE Engine Design Review, section 4)
+- release 2.1's clock tree and gates: the designed tree of the clock-tree
+  hook (trunk, taps, gate clones, fixed-depth leaves, no dummy load), seven
+  register-bank gates, the clock report's new bounds (mean insertion 2.4
+  ns, no dummy load) with two new faults, the lockstep comparison with its
+  second fault in the gating logic, the power report by gate, the clock
+  picture by kind, the spare flops' clock reach (make spare-reach) and the
+  review of the plan (SVE Engine Design Review, section 5)
 
 Open:
-- The routed flow alone is not held to the stage-balance rule: 1.605 ns
-  after detailed routing in run 13, 1.000 ns in runs 15 and 16 and 1.183 ns
-  in run 20, against 1.2 ns. The final block meets it through the ECO
-  stage's balancing repair (0.809 ns in run 20). Three attempts in the flow (run 14) left 1.605, 1.773
-  and 1.466 ns; the cause, registers of the west stages placed far from
-  their logic, was not removed, so a later build can miss it again before
-  the ECO stage.
+- Release 2.1 fails sign-off's DRC on one Metal2 notch (M2.b at
+  (427.68, 713.75) um, net _15042_), where the ECO stage's full re-route
+  left two segments of the net 5 nm apart and the router's own check found
+  nothing. The block must be routed again, or the net mended on the routed
+  block; no flow step looks for such a step before sign-off's DRC.
+- Sign-off's parasitics item fails on one net of release 2.1: its
+  extraction splits the routed spare tie net spare_g094_low_2 in two,
+  while its routing and LVS checks pass. `make net-connectivity` (with its
+  fault, `make net-connectivity-fault`) stands in for the item, and
+  `signoff/pending` holds it as a tool row, so release 2.1 is not signed
+  off. The cause inside the extraction was not found.
+- Each gate clone takes its enable from its gate's one enable flop or logic
+  over a buffered net, not from a flop beside it or a clone of that flop: a
+  flop added after the chains are stitched would be on no chain. Sign-off
+  times every clone's enable at both corners.
 - A spare flop can be clocked by a metal-only change only where a clock leaf
-  with room lies near: in release 1.0 half the leaf nets drove eight loads,
-  and the nearest leaf with room lay 151 to 298 um from a group in the gated
-  trees and about 960 um for pclk (SVE Engine Design Review, T2). Any such
-  change must be timed again at both corners. The specification's leaf
-  counts are release 1.0's and were not measured again on release 2.0's
-  buf_8 tree.
+  with room lies near. Release 2.1 keeps a slot on every free-clock leaf,
+  but only 34 of the 123 spare groups have one within 100 um (median 199
+  um), since the free clock has few registers; on any domain's leaf 75
+  groups do (SVE Engine Specification, section 12.5; Design Review, W7).
+  Any such change must be timed again at both corners.
 - The sign-off run's DRC does not check density: the block has no metal
   fill, which is left to the chip.
 - Survivors of the mutant draw that no test can catch: a term of the
@@ -174,19 +227,28 @@ Open:
   saturation detect, which no 16-bit input reaches (21).
 
 Known weaknesses:
-- The SRAM read paths are the tightest margin of the block: +0.520 ns of
-  setup at the slow corner (run 20), bought by the clock lead of the look
-  memories.
-- Hold at the fast corner keeps +0.068 ns, and write-pin hold on the look
-  memories 0.128 ns (run 20).
-- The ECO stage sets the SRAM clock lead from each bypassed delay buffer's
-  delay read before its repairs, and does not measure the lead again
-  afterwards; make clock-report judges the result (0.629 to 0.726 ns at
-  the slow corner in run 20).
-- The clock tree still holds 1,381 buffers and 541 dummy loads (0.88 mW)
-  against the 821 buffers of a fanout-8 tree; a wider buffer spacing broke
-  pclk's fanout limit (run 19). No register bank has a gate of its own;
-  run 19 lists the candidates.
+- The routed flow's block meets the stage-balance rule before the ECO stage,
+  but by only 19 ps: 1.181 ns against 1.2 ns (run 21; 1.183 ns in run 20,
+  1.605 ns in run 13). The flow does not aim at it, so a later build can
+  miss it before the ECO stage, whose balancing repair takes it to
+  0.957 ns.
+- Hold at the fast corner keeps only +0.029 ns (u_look0 B_ADDR[3], an
+  SRAM write-side pin), against +0.068 ns in release 2.0, and u_look0's
+  clock lead is 0.552 ns, near the 0.5 ns bound (run 21).
+- The SRAM read paths keep +0.421 ns of setup at the slow corner (run 21).
+- The ECO stage measures the SRAM clock lead before its repairs and does not
+  measure it again afterwards; make clock-report judges the result.
+- The ECO stage's slew repair added a buffer behind five leaves of the tree,
+  whose registers sit one level deeper than the rest.
+- The clock-tree stage's wire estimate and the routed block differ by up to
+  0.18 ns in the SRAM lead, so the clock-tree hook only reports the lead.
+- The trunk nets carry a non-default rule of double width and spacing, but
+  their layers are the router's choice, since no per-net layer range is
+  set.
+- In the mutant draws on the new RTL, a stuck-at-0 of rec_ready inside the
+  skid bank's enable was judged equivalent: it only loads the bank in
+  cycles in which nothing reads it, so no port shows it. The lockstep's
+  register comparison would catch it, but no draw planted it there.
 - Some bits of the record register stand west of u_surf and reach their
   pins round the macro (up to 0.27 pF on a wire buffer); the ECO stage keeps
   25% of load in hand because the re-route lengthened one such wire from
@@ -238,41 +300,44 @@ Known weaknesses:
 
 ## Targets and measured results
 
-All figures are from run 20 (the build of release 2.0, commit 3d613c2)
+All figures are from run 21 (the build of release 2.1, commit cc6e615)
 unless the row names another run. Timing is sign-off's: extracted parasitics scaled per corner,
 5% OCV, setup at the slow corner and hold at every corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core, setup | 8.333 ns at the slow corner | +0.520 ns, TNS 0 (shift mode +4.18 ns) | 20 |
-| Hold | at every corner, both modes | +0.068 ns fast, +0.149 ns typical, +0.213 ns slow | 20 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | 20 |
+| clk_core, setup | 8.333 ns at the slow corner | +0.421 ns, TNS 0 (shift mode +4.52 ns) | 21 |
+| Hold | at every corner, both modes | +0.029 ns fast, +0.098 ns typical, +0.233 ns slow | 21 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over | 21 |
+| Parasitics | every loaded net extracted whole | one spare tie net split by the extraction, whole by make net-connectivity; open as a tool row | 21 |
 | Placement slack at 120 MHz | -0.42 ns or better | +0.22 ns, TNS 0 | 03 |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations after the ECO stage's re-route | 20 |
-| DRC decks | clean (density not checked by the run) | 0 markers | 20 |
-| LVS, grid, placement, equivalence, crossings | clean | pass | 20 |
-| Static IR drop | 2.5% per rail | 0.048% (0.580 mV) VDD, 0.056% (0.675 mV) VSS | 20 |
-| Power in the workload | goal of release 2.0: 45.0 mW | 41.3 mW (50.95 mW in release 1.2, run 18) | 20 |
-| Clock power in the workload | goal of release 2.0: 19.0 mW | 15.6 mW (25.2 mW in release 1.2, run 18) | 20 |
-| Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists | 20 |
-| Record latency | constant, 12,800 cycles at 14 units | 12,414 on RTL and the routed netlist, spread 0 | 20 |
-| Pixel latency | 48 cycles | 36 on RTL and the routed netlist | 20 |
-| Cells | about 30,000 (at most 90,000) | 49,434 synthesized logic cells and 5,661 registers at 14 units; 64,751 cells routed | 20 |
-| Die area | 2,966,000 um^2 | 2,037.42 x 1,455.30 um, 2,965,057 um^2 | 20 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations after the ECO stage's re-route | 21 |
+| DRC decks | clean (density not checked by the run) | 1 marker: a Metal2 notch on one net (M2.b), open | 21 |
+| LVS, grid, placement, equivalence, crossings | clean | pass | 21 |
+| Static IR drop | 2.5% per rail | 0.038% (0.454 mV) VDD, 0.037% (0.443 mV) VSS | 21 |
+| Power in the workload | goal of release 2.1: 35.0 mW | 29.2 mW (41.3 mW in release 2.0, run 20) | 21 |
+| Clock power in the workload | goal of release 2.1: 11.0 mW | 7.06 mW (15.6 mW in release 2.0, run 20) | 21 |
+| Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists | 21 |
+| Record latency | constant, 12,800 cycles at 14 units | 12,414 on RTL and the routed netlist, spread 0 | 21 |
+| Pixel latency | 48 cycles | 36 on RTL and the routed netlist | 21 |
+| Cells | about 30,000 (at most 90,000) | 48,169 synthesized logic cells and 5,667 registers at 14 units; 62,315 cells routed | 21 |
+| Die area | 2,966,000 um^2 | 2,037.42 x 1,455.30 um, 2,965,057 um^2 | 21 |
 | Starting utilization | 52% | 53.6% at the floorplan with taps and macros' halos | 20 |
-| Stage balance (R7) | spread 1.2 ns | 0.809 ns (1.183 ns before the ECO stage) | 20 |
-| Clock skew, clk_core registers | 0.7 ns | 0.449 ns slow, 0.209 ns fast; insertion delay 2.84 ns slow, 1.18 ns fast | 20 |
-| SRAM clock lead (R9) | 0.5 to 0.9 ns at the slow corner | 0.654 to 0.726 ns on the look memories, 0.629 ns on u_surf, both clock pins of each | 20 |
-| SRAM write-pin hold and read setup (R9) | met at both corners | hold +0.311 ns slow, +0.128 ns fast; read setup +0.545 ns slow | 20 |
-| Scan | eight chains, no clock mixing | 8 chains, 5,661 flops, shift simulation passes on the final netlist; 123 spare flops on no chain | 20 |
-| Pin plan | fixed, as the committed pin order and LEF | rebuilt check passes; the LEF is a new drop whose antenna areas alone differ | 20 |
-| Function against release 1.2 | every output in every cycle | lockstep comparison passes on 200 chips, fails on a planted one-cycle difference | 20 |
+| Stage balance (R7) | spread 1.2 ns | 0.957 ns (1.181 ns before the ECO stage) | 21 |
+| Clock skew, clk_core registers | 0.7 ns | 0.498 ns slow, 0.220 ns fast | 21 |
+| Clock insertion delay, mean | 2.4 ns at the slow corner | 2.074 ns slow, 0.864 ns fast (2.838 ns slow in run 20) | 21 |
+| Clock tree | no dummy load | 0 dummy loads; 1,005 tree cells, 54 of them gates and branch cells | 21 |
+| SRAM clock lead (R9) | 0.5 to 0.9 ns at the slow corner | 0.552 to 0.833 ns, both clock pins of each macro | 21 |
+| SRAM write-pin hold and read setup (R9) | met at both corners | hold +0.233 ns slow, +0.029 ns fast; read setup +0.421 ns slow | 21 |
+| Scan | eight chains, no clock mixing | 8 chains, 5,667 flops, shift simulation passes on the final netlist; 123 spare flops on no chain | 21 |
+| Pin plan | fixed, as the committed pin order and LEF | rebuilt check passes; the LEF is a new drop whose antenna areas alone differ | 21 |
+| Function against release 1.2 | every output in every cycle | lockstep comparison passes on 200 chips with the gated banks compared too, and fails on both planted faults | 21 |
 | ECO 1 cells (release 1.2) | 0 added, removed, moved or resized | 0 of each | 18 |
 | ECO 1 rerouted nets (release 1.2) | at most 25 | 16 | 18 |
-| Spare cells | a group within about 100 um of every cell | 123 groups, 104.7 um at most, 2.65% of the cell area | 20 |
-| Control outputs after reset | known | four-state check passes | 20 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 85.0% in control | 20 |
-| Coverage | 90% of lines and branches | 99.9% and 99.2% | 20 |
+| Spare cells | a group within about 100 um of every cell | 123 groups, 103.3 um at most, 2.68% of the cell area | 21 |
+| Control outputs after reset | known | four-state check passes | 21 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 85.0% in control | 21 |
+| Coverage | 90% of lines and branches | 99.9% and 99.2% | 21 |
 
 ## Releases
 
@@ -284,6 +349,7 @@ unless the row names another run. Timing is sign-off's: extracted parasitics sca
 | 1.2 (ECO 1), first build, not released | 6105916 | 17 | SIGNOFF FAIL (goal nets_rerouted 63 against 25); release: FAIL on that goal alone | all passed |
 | 1.1 rebuilt and 1.2 (ECO 1) | 563b18e | 18 | SIGNOFF PASS for sve and sve_eco1 (record); release: SIGNOFF PASS for both (32 and 33 passed) | all passed |
 | 2.0 | 3d613c2 | 20 | SIGNOFF PASS (record and release) | all passed |
+| 2.1, not signed off | cc6e615 | 21 | SIGNOFF FAIL (drc, parasitics) for record and release; the same at the release bars with both items in signoff/pending | all passed but make power-report, mended after the run |
 
 Each release is rebuilt from a fresh clone of its commit, with an empty
 build folder and the locked limits present. The bench of an older release
@@ -295,7 +361,8 @@ checkouts.
 |---|---|
 | 1.0 | `git checkout 5e0dba6`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release` |
 | 1.1 and 1.2 | `git checkout 55bc4ed`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, which builds and judges both and judges both at the release bars |
-| 2.0 | the head: `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`, then `make release` |
+| 2.0 | `git checkout 3d613c2`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release` |
+| 2.1 | `git checkout cc6e615`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release`; the head adds make net-connectivity to the own checks, the mended power report and the rows of `signoff/pending` |
 
 At the head, `make signoff` builds the block from synthesis to the ECO
 stage, writes the views, and judges the block with sign-off and the own
@@ -331,11 +398,13 @@ targets:
 | `make synth`, `floorplan`, `place`, `cts`, `groute`, `route`, `final` | flow stages in build/flow, each rerun when the content of its inputs changes |
 | `make eco` | the ECO stage on the routed block, with its final report and GDS (flow variant `eco`) |
 | `make check-floorplan`, `early`, `place-timing`, `picture`, `routed-picture`, `clock-picture` | checks and layout pictures |
-| `make scan-shift`, `reset-xcheck`, `stage-balance`, `clock-report`, `sram-hold` | the project's own checks and reports on the final block |
+| `make scan-shift`, `reset-xcheck`, `stage-balance`, `clock-report`, `sram-hold` | the project's own checks and reports on the final block (the clock report with the tree's cells by level, dummy loads and the mean insertion bound) |
 | `make stage-balance-routed` | the stage spread of the routed flow's block before the ECO stage (a record; the rule is judged on the final block) |
-| `make lockstep`, `lockstep-fault` | release 1.2's RTL from commit 55bc4ed against the head's RTL, every output at every edge; the same with a planted one-cycle difference, which must fail |
+| `make lockstep`, `lockstep-fault` | release 1.2's RTL from commit 55bc4ed against the head's RTL, every output and every gated register bank at every edge; the same with each of two planted one-cycle differences (a late record, a bank enable lost), each of which must fail |
 | `make spec-ready-probe` | spec_ready around an accepted spec_sop into an idle engine and one that cuts a chip |
-| `make power-report` | power tables from a finished sign-off run: groups, clock tree by level and domain, register banks, SRAMs, the largest cells and the tree's buffer count |
+| `make power-report` | power tables from a finished sign-off run: groups, clock tree by level, kind, domain and gate, register banks, SRAMs, the largest cells and the tree's buffer count |
+| `make spare-reach` | the free clock slots within reach of each spare group on the final block (a report) |
+| `make net-connectivity`, `net-connectivity-fault` | the nets that the parasitic extraction splits, each checked for one connected route from its DEF shapes; the same with a wire taken out, which must fail |
 | `make views` | GDS, LEF, late and early Liberty of both modes at the slow and fast corners, netlist, SPEF, SDC, pin order and model in build/views |
 | `make check-views`, `check-views-fault` | the views against the block, and the same on copies with known faults, each of which must fail |
 | `make port-slacks` | worst setup and hold slack of each interface by mode and corner (a report for the integration notes) |
