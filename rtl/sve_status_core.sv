@@ -153,18 +153,14 @@ module sve_status_core (
     end
   end
 
-  // Held from capture until the next capture, which waits for the acknowledge to fall
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snapshot_chips   <= '0;
-      snapshot_records <= '0;
-      snapshot_framing <= '0;
-      snapshot_last_id <= '0;
-      snapshot_range0  <= '0;
-      snapshot_range1  <= '0;
-      snapshot_range2  <= '0;
-      snapshot_busy    <= 1'b0;
-    end else if (snapshot_capture) begin
+  // Held from capture until the next capture, which waits for the acknowledge
+  // to fall. The pclk side copies these on a synchronized request and learns
+  // of a core reset only through its synchronizer, so they have no reset: a
+  // core reset must not change them while a copy can still sample them. The
+  // pclk side zeroes its copies while it sees the core in reset, and copies
+  // only on a request raised after a capture.
+  always_ff @(posedge clk) begin
+    if (snapshot_capture) begin
       snapshot_chips   <= chips_count;
       snapshot_records <= records_count;
       snapshot_framing <= framing_count;

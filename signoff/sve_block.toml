@@ -56,7 +56,7 @@ reason = "levels from the clk_core side, each through a two-flop synchronizer in
 scheme = "qualified"
 from   = ["snapshot_chips", "snapshot_records", "snapshot_framing", "snapshot_last_id",
           "snapshot_range0", "snapshot_range1", "snapshot_range2", "snapshot_busy"]
-reason = "status snapshot held stable from the request until the synchronized acknowledge returns, and loaded in pclk only on the synchronized request"
+reason = "status snapshot held stable from the request until the synchronized acknowledge returns, with no reset, so neither reset changes it while a copy can sample it; loaded in pclk only on the synchronized request, and zeroed there while the core is seen in reset"
 
 # Structure
 # -----------------------------------------------------------------------------
