@@ -10,8 +10,9 @@ registers over APB3 at the north edge, and the core clock, core reset and
 scan pins enter at the south edge. The function is given in the SVE Engine
 Specification and the ports and registers in the SVE Engine Interface. The
 number formats of the SVE Engine Specification, section 2, are the interface
-definition towards both neighbours, and the record latency that the refocus
-stage books its memory window from is given in its section 6.2.
+definition towards both neighbours. The record latency that the refocus
+stage books its memory window from is defined in its section 6.2 and given
+for each lag-unit count in section 6.4.
 
 Every figure below comes from the routed block of run 21 (release 2.1), the
 block after the ECO stage that the hand-off views are written from, unless
@@ -181,6 +182,12 @@ from the housekeeping processor and is asynchronous to clk_core. Neither clock
 is divided or generated inside the block. The periods are 8.333 ns and 20 ns
 in functional mode and 50 ns for both in scan shift.
 
+pclk may stop between APB transfers while no clear is pending
+(STATUS.CLEAR_PENDING at 0) and no reset is held (section 6). The core runs
+on, and the slave works again when pclk returns. A read in the first 20 pclk
+cycles after the return can return a snapshot taken before the stop (SVE
+Engine Interface, section 6.1).
+
 The chip's clock tree must balance the block's clock pins against the
 registers outside it. The insertion delay from each clock pin to the block's
 registers in run 21 is listed below, with the SRAMs left out (make
@@ -320,7 +327,9 @@ capture  1          0        both at 50 ns
 =======  =========  =======  ======================================
 
 scan_en opens every clock gate, the clones in the clock tree included, and
-scan_mode takes both resets straight from their pins. Capture is timed
+scan_mode takes both resets straight from their pins. In capture
+(scan_mode 1, scan_en 0) the block runs its function as in functional mode,
+the resets aside, and gives correct records. Capture is timed
 under the shift constraints, at 50 ns, so the block has no at-speed
 capture. Chain 7 holds the pclk flops only, so the chip can join it to its
 own chains of the housekeeping clock. A shift

@@ -71,11 +71,15 @@ is then held in the input buffer while the open chip is closed. With
 CTRL.ENABLE at 1, spec_ready is therefore low at the second clk_core rising
 edge after the edge that accepts the cutting spec_sop, and no word is taken at
 that edge. It is high again from the third edge, and the new chip then runs
-as any other. A chip opened by spec_sop is open from the next edge, so a
-spec_sop on the word right after another spec_sop also cuts and gives the
-same low edge. A spec_sop accepted while no chip is open, including the word
-after sample 4,095, leaves spec_ready high. Section 8 lists this as a known
-departure.
+as any other. A cutting spec_sop that waited in the input buffer before it
+was framed makes these edges later by the cycles that it waited there, as
+for the counters of section 6.1. A chip opened by spec_sop is open from the
+next edge, so a spec_sop on the word right after another spec_sop also cuts.
+For example, if spec_sop A cuts a chip and spec_sop B is accepted on the next
+word, B waits one cycle while A opens its chip, so spec_ready is low at the
+second edge after A and again at the third edge after B. A spec_sop accepted
+while no chip is open, including the word after sample 4,095, leaves
+spec_ready high. Section 8 lists this as a known departure.
 
 
 3 Record port
@@ -146,14 +150,18 @@ A chip is committed when its sample 4,095 is accepted, and framing errors are
 counted as in section 7 of the specification. A record is formed when it
 enters the record port. Its range offsets are in Q3.8, and the bits above each
 offset read zero rather than its sign. LAST_ID and the RANGE fields change
-together when the last surface of a chip has been fitted, five clk_core cycles
-before its record can raise rec_valid.
+together when the last surface of a chip has been fitted, six clk_core edges
+before the first edge at which its record has rec_valid high.
 
 BUSY is high from the cycle in which the correlator starts a chip until the
-peak search has finished the chip's last surface. It is low while a chip is
-only being received at the spectrum port or written into the look memories,
-and while a record waits for rec_ready, so a BUSY of 0 does not show that the
-engine is empty.
+correlator has drained and the peak search has finished the chip's last
+surface. The drain takes a fixed 48 cycles after the correlator's last read,
+so BUSY can fall after the last fit. After the last chip, BUSY falls within
+15 clk_core cycles after LAST_ID and the RANGE fields of that chip change
+(8 cycles at 14 lag units). BUSY is low
+while a chip is only being received at the spectrum port or written into the
+look memories, and while a record waits for rec_ready, so a BUSY of 0 does not
+show that the engine is empty.
 
 5.2 Errors and side effects
 ---------------------------
@@ -178,9 +186,10 @@ core runs.
 The fields marked S are read from a snapshot of the core taken in one clk_core
 cycle and carried to pclk by request and acknowledge. The snapshot is
 refreshed continuously, and section 6.1 gives the age of the snapshot that a
-read returns. A read always returns fields of one complete snapshot. While
-STATUS.CORE_RESET is 1 the fields read zero, and after presetn they read zero
-until the first snapshot has been loaded.
+read returns. A read always returns fields of one complete snapshot, also
+across a reset of either domain. The fields read zero while the pclk side sees
+the core in reset, as section 7 gives, and after either reset they read zero
+until a snapshot taken after it has been loaded.
 
 
 6 Requests that meet
@@ -213,6 +222,11 @@ edge are cleared and events counted after it are kept. An event counted at
 that edge is kept as the first event of the new count, so the counter is 1
 after the edge. Release 1.1 lost such an event and left the counter at 0.
 
+A write of 1 to CLEAR while STATUS.CLEAR_PENDING is 1 gives a second clear,
+which acts at a later clk_core edge, once the handshake of the pending clear
+has finished. STATUS.CLEAR_PENDING then falls within the 40 pclk cycles of
+section 5.2 after the later write.
+
 A snapshot is captured at one clk_core edge and holds the counters as they
 were counted before that edge, so an event counted at the capture edge goes
 into the next snapshot. A read returns one snapshot, which holds every event
@@ -236,9 +250,8 @@ spec_sop inside a chip                             The chip is cut and discarded
                                                    word (specification, section 7). No pixel of the cut chip is
                                                    written after the second clk_core rising edge that follows the
                                                    edge accepting the new spec_sop. Frames of an earlier complete
-                                                   chip still in the pipeline are kept. spec_ready is low at the
-                                                   second edge after the edge accepting the new spec_sop
-                                                   (section 2).
+                                                   chip still in the pipeline are kept. spec_ready is low for one
+                                                   edge as given in section 2.
 spec_sop on the word that would be sample 4,095    The chip is cut as above and nothing is committed. The word is
                                                    header word 0 of the new chip.
 Chip sent without spec_sop                         Its words are dropped up to the next spec_sop, counted as one
@@ -246,7 +259,9 @@ Chip sent without spec_sop                         Its words are dropped up to t
 Words offered between chips while CTRL.ENABLE is   At most two words are taken, then spec_ready stays low. The
 0 or no look bank or context entry is free         words are held whether spec_sop is high or not. A held word
                                                    without spec_sop is dropped, and counted in FRAMING, only once a
-                                                   chip could start.
+                                                   chip could start. A held spec_sop opens its chip only when the
+                                                   chip can start, so a spec_sop held behind it cuts that chip,
+                                                   and is counted, then.
 spec_sop inside a chip while CTRL.ENABLE is 0      The cut acts and is counted at once. The new chip is held after
                                                    at most two words and starts when ENABLE returns to 1.
 CTRL.ENABLE cleared inside a chip                  The chip completes and gives its record. At most two words of
@@ -285,7 +300,8 @@ Counter clear and counter increment at the same    Both act and the counter is o
 clk_core edge                                      the clear won and the counter was zero.
 Write of 1 to CLEAR while STATUS.CLEAR_PENDING     Completes without error. A second clear follows the one pending,
 is 1                                               so the counters are also cleared after the later write, and
-                                                   CLEAR_PENDING stays 1 until the second clear is done.
+                                                   CLEAR_PENDING stays 1 until the second clear is done
+                                                   (section 6.1).
 Read of a counter while it counts                  The read returns a value that the counter held within the age of
                                                    a snapshot before the read (section 6.1). Successive reads never
                                                    go back.
@@ -313,21 +329,31 @@ Reset               Spectrum and record ports                   APB port
 rst_core_n alone    spec_ready, rec_valid and rec_data fall at  Accesses go on. STATUS.CORE_RESET rises
                     once. The word on offer is not taken, and   within three pclk cycles and writes to CTRL
                     every chip in flight and every record not   and CLEAR are refused while it is 1. A
-                    yet taken are lost. After the reset the     clear in flight is dropped. CTRL.ENABLE is
-                    source starts again with spec_sop, and      kept.
-                    spec_ready rises as in section 9.3 of the
-                    specification.
+                    yet taken are lost. After the reset the     clear in flight is dropped, and
+                    source starts again with spec_sop, and      STATUS.CLEAR_PENDING falls one pclk edge
+                    spec_ready rises as in section 9.3 of the   after STATUS.CORE_RESET rises. A read of an
+                    specification.                              S field whose setup phase ends at that
+                                                                edge or earlier, including a read in the
+                                                                pclk cycle after rst_core_n falls, returns
+                                                                a snapshot taken before the reset, whole.
+                                                                Later reads return zero. CTRL.ENABLE is
+                                                                kept.
 presetn alone       No effect. Chips, records and counters go   apb_pready, apb_prdata and apb_pslverr fall
                     on. CTRL.ENABLE returns to 1 and reaches    at once and an access under way is not
                     the core within three clk_core cycles.      completed. If apb_psel is still 1 after the
                                                                 reset, the access starts again and
                                                                 completes with the effect of one access
                                                                 made after the reset. A clear in flight is
-                                                                made once or not at all.
-Both together       As rst_core_n alone.                        As presetn alone. STATUS.CORE_RESET reads
-                                                                1 until the core reset has ended and
-                                                                crossed.
+                                                                made once, at its edge of section 6.1, or
+                                                                not at all.
+Both together       As rst_core_n alone.                        As presetn alone. STATUS.CORE_RESET falls
+                                                                as given below.
 ==================  ==========================================  ==========================================
+
+STATUS.CORE_RESET falls at the fourth pclk edge after presetn rises while the
+core runs, and at the second pclk edge after the third clk_core edge after
+rst_core_n rises. In silicon each can be one pclk edge later, as the
+synchronizer resolves. After both resets it falls at the later of the two.
 
 Each side of a crossing ignores the other until both reset states have
 crossed, so no reset, alone or with the other, in any cycle of a crossing,
@@ -351,7 +377,6 @@ rec_ready held low across rst_core_n               The records held and the chip
                                                    falls at once and stays low, whatever rec_ready does, until the
                                                    record of a chip sent after the reset. Both record credits
                                                    return, so four chips are held again before spec_ready stays low.
-Read of an S field while STATUS.CORE_RESET is 1    The read returns zero (section 5.3).
 =================================================  =================================================================
 
 
@@ -364,11 +389,11 @@ kept in release 2.0, whose function is release 1.2's.
 =================================  ==============================================================
 Departure                          Behaviour and remedy
 =================================  ==============================================================
-spec_ready low inside a chip's     A spec_sop that cuts an open chip makes spec_ready low at the
-header after a cut                 second clk_core edge after it is accepted (section 2), against
-                                   the rule that spec_ready stays high from the header of a chip
-                                   to its last sample. A later release can close the open chip and
-                                   open the new one at the same edge, so that the cutting word is
-                                   taken without entering the input buffer. The context queue must
-                                   then release and reuse one entry at a single edge.
+spec_ready low inside a chip's     A spec_sop that cuts an open chip makes spec_ready low for one
+header after a cut                 clk_core edge (section 2), against the rule that spec_ready
+                                   stays high from the header of a chip to its last sample. A
+                                   later release can close the open chip and open the new one at
+                                   the same edge, so that the cutting word is taken without
+                                   entering the input buffer. The context queue must then release
+                                   and reuse one entry at a single edge.
 =================================  ==============================================================

@@ -53,10 +53,11 @@ record, so a later header cannot alter an earlier chip.
 
 The correlator contains LAG_UNITS lag units, planned as 21 and allowed from 14
 to 28 after trial synthesis. The count sets the pass count
-P = ceil(49 / LAG_UNITS), which scales the cycle figures of section 6. Trial
-synthesis at 21 units gave 53,425 logic cells (buffers and ties aside) against
-the estimate of about 30,000, and each lag unit adds about 730. The count was
-therefore set to 14, the nearest to the estimate, which gives P = 4.
+P = ceil(49 / LAG_UNITS), and with it the cycle figures of section 6 (section
+6.4). Trial synthesis at 21 units gave 53,425 logic cells (buffers and ties
+aside) against the estimate of about 30,000, and each lag unit adds about 730.
+The count was therefore set to 14, the nearest to the estimate, which gives
+P = 4.
 
 
 2 Word formats
@@ -384,12 +385,13 @@ before rounding. The range offsets reach the status registers only.
 -----------------------------
 
 spec_ready comes from a flop and stays high from the header of a chip to its
-last sample. It is low while the core is in reset. Between chips, while
-CTRL.ENABLE is 0 or no look bank or context entry is free, the next chip is
-not started. Up to two words of it can still be taken into the input buffer
-before spec_ready falls, because spec_ready is registered and the port has no
-logic ahead of its flops. Those words are held and the chip starts once it
-can.
+last sample, but for the one low edge after a cut that the SVE Engine
+Interface, section 2, gives. It is low while the core is in reset. Between
+chips, while CTRL.ENABLE is 0 or no look bank or context entry is free, the
+next chip is not started. Up to two words of it can still be taken into the
+input buffer before spec_ready falls, because spec_ready is registered and the
+port has no logic ahead of its flops. Those words are held and the chip starts
+once it can.
 
 The record port holds two records, in its output register and one skid slot,
 and grants one credit per slot. The correlator takes a credit when it starts a
@@ -423,9 +425,9 @@ is held off for the rest of each interval.
 
 The cycle budget was set for the planned 21 lag units, where a pair takes
 three passes, at 9,300 cycles for the chip interval and 9,600 for the record
-latency. Both scale with the pass count (section 6.4). The engine is built
-with 14 lag units, where a pair takes four passes, so both limits are raised
-by 4/3 and the limits below apply.
+latency. Both limits scale with the pass count (section 6.4). The engine is
+built with 14 lag units, where a pair takes four passes, so both limits are
+raised by 4/3 and the limits below apply.
 
 ::
 
@@ -452,7 +454,8 @@ Largest pixel latency, L0 + 9 at a = 3              36        48
 Record latency, last sample to last pixel written   27
 Record latency, last pixel written to last surface  12,381
 result, including start, window lead of 51 cycles,
-12 passes of 1,024 cycles and the last fit
+12 passes of 1,024 cycles, the 7 sums of the last
+pass (section 6.4) and the last fit
 Record latency, surface result to rec_valid         6
 Record latency, total                               12,414    12,800
 Chip interval                                       12,288    12,400
@@ -470,19 +473,31 @@ current one, so the chip interval is exactly 3P x 1,024 cycles.
 6.4 Scaling with the lag-unit count
 -----------------------------------
 
-Only the passes depend on the lag-unit count. The chip interval is planned at
-3P x 1,024 cycles, and the record latency at 3P x 1,024 cycles plus the other
-steps of section 6.3. If trial synthesis moves LAG_UNITS, both limits are
-restated in proportion to the pass count, as 3,100 P and 3,200 P cycles, which
-gives the values below.
+The lag-unit count sets the pass count P = ceil(49 / LAG_UNITS) of section
+1.1 and the number of lags in the last pass of each pair,
+n = 49 - (P - 1) x LAG_UNITS. The chip interval is 3P x 1,024 cycles. Each
+pass hands its LAG_UNITS sums to the surface memory and the peak search one
+per cycle, and the fit of a surface starts after lag 48, which is sum n of
+the last pass. The record latency is therefore as follows.
 
-===========  ===  ======================  ========================
-LAG_UNITS    P    Chip interval limit     Record latency limit
-===========  ===  ======================  ========================
-14 to 16     4    12,400                  12,800
-17 to 24     3    9,300                   9,600
-25 to 28     2    6,200                   6,400
-===========  ===  ======================  ========================
+::
+
+    record latency = 3P x 1,024 + 119 + n cycles
+
+At 14 units n = 7, which gives the 12,414 cycles of section 6.3. If trial
+synthesis moves LAG_UNITS, both limits are restated in proportion to the
+pass count, as 3,100 P and 3,200 P cycles. The rule and the limits give the
+figures below.
+
+=========  ===  ===  ==============  ======  ==============  ======
+LAG_UNITS  P    n    Chip interval   Limit   Record latency  Limit
+=========  ===  ===  ==============  ======  ==============  ======
+14         4    7    12,288          12,400  12,414          12,800
+16         4    1    12,288          12,400  12,408          12,800
+21         3    7    9,216           9,300   9,342           9,600
+25         2    24   6,144           6,200   6,287           6,400
+28         2    21   6,144           6,200   6,284           6,400
+=========  ===  ===  ==============  ======  ==============  ======
 
 
 7 Framing
@@ -645,14 +660,17 @@ listed below.
 =============  ==================================================  ==========================================
 Reset          Clears                                              Leaves running
 =============  ==================================================  ==========================================
-rst_core_n     every clk_core register, chips in flight (no        APB registers and CTRL.ENABLE, the pclk
-               record for them), counters, look banks back to      side of each crossing. APB writes to CTRL
+rst_core_n     the clk_core control registers, chips in flight     APB registers and CTRL.ENABLE, the pclk
+               (no record for them), counters, look banks back to  side of each crossing. APB writes to CTRL
                bank 0, spec_ready and rec_valid low                and CLEAR are refused while the core is
                                                                    seen in reset (SVE Engine Interface,
                                                                    section 6).
 presetn        APB registers (CTRL.ENABLE back to 1), the pclk     the core, with its chips, records and
                side of each crossing, apb_pready low               counters
 =============  ==================================================  ==========================================
+
+Not every clk_core register has a reset. The gated banks (section 9.2) and
+the holding registers of the status snapshot (section 9.4) have none.
 
 The other domain samples the reset state through a two-stage synchronizer, so
 a reset must last two periods of the other domain's clock plus one period for
@@ -684,8 +702,8 @@ Signal            Direction               Method
 ================  ======================  ==================================================
 CTRL.ENABLE       pclk to clk_core        two-flop synchronizer (sve_sync_bit)
 Counter clear     pclk to clk_core        level request and acknowledge, sve_sync_bit each way
-Status snapshot   clk_core to pclk        request and acknowledge, data held stable while the
-                                          acknowledge crosses
+Status snapshot   clk_core to pclk        request and acknowledge, data held stable from the
+                                          request until the acknowledge has crossed back
 Reset state       each way                sve_sync_bit
 ================  ======================  ==================================================
 
@@ -693,6 +711,12 @@ Each side of a handshake ignores the level of the other until both reset
 states have crossed, so a reset of either domain alone never creates a false
 request. The core side of the ENABLE synchronizer resets to 0, so after a core
 reset no chip is taken until the value of CTRL.ENABLE has crossed.
+
+The pclk side copies the snapshot on the synchronized request, and it learns
+of a core reset only through its own synchronizer. The holding registers of
+the snapshot therefore have no reset, so that neither reset changes them
+while a copy can still sample them. The pclk side zeroes its copies while it
+sees the core in reset, and copies only on a request raised after a capture.
 
 
 9.5 Clock tree
