@@ -278,7 +278,8 @@ clock-picture: $(STAMPS)/eco.done
 power-sources: place
 	openroad -no_splash -python -exit scripts/power_sources.py $(RESULTS)/3_place.odb | grep -v ORD-
 
-ci: model mutants check-floorplan early lockstep lockstep-fault spec-ready-probe
+ci: model mutants check-floorplan early lockstep lockstep-fault spec-ready-probe snapshot-reset-probe \
+	snapshot-reset-probe-fault
 
 # The project's own checks follow the sign-off run: scan shift through every
 # chain, the four-state reset check, the stage balance, the clock report, SRAM
@@ -301,7 +302,8 @@ signoff: clean-flow
 judge:
 	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift reset-xcheck stage-balance clock-report sram-hold check-floorplan check-views \
-		lockstep lockstep-fault spec-ready-probe net-connectivity net-connectivity-fault port-slacks \
+		lockstep lockstep-fault spec-ready-probe snapshot-reset-probe snapshot-reset-probe-fault \
+		net-connectivity net-connectivity-fault port-slacks \
 		stage-balance-routed power-report spare-reach NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status
 
@@ -315,14 +317,21 @@ release:
 # -----------------------------------------------------------------------------
 # Release 1.2 is rtl/ of its release commit with ECO 1's RTL patch applied,
 # both taken from the history. The check runs it beside the working tree's RTL
-# on one seeded stimulus and stops at the first cycle in which an output or a
-# register bank with a clock gate of its own differs. The patch goes through
-# a file because patch takes empty input without an error.
+# on one seeded stimulus and stops at the first cycle in which an output, a
+# register bank with a clock gate of its own or the pclk copy of the status
+# snapshot differs. One difference is allowed: a snapshot copy taken after
+# rst_core_n falls, before the pclk side sees the core in reset, is zero in
+# release 1.2 and the snapshot held before the reset in the working tree, up
+# to the edge at which both zero their copies, and so is a snapshot field read
+# at those edges. Most rst_core_n resets are aimed at such a copy, and the
+# last line counts the allowed differences. The patch goes through a file
+# because patch takes empty input without an error.
 LOCKSTEP_WORK  ?= build/lockstep
 LOCKSTEP_BASE  ?= 55bc4ed
 LOCKSTEP_SEED  ?= 1
 LOCKSTEP_CHIPS ?= 200
-LOCKSTEP_FAULT ?= tests/faults/record_skid_late.patch tests/faults/results_gate_lost_load.patch
+LOCKSTEP_FAULT ?= tests/faults/record_skid_late.patch tests/faults/results_gate_lost_load.patch \
+	tests/faults/snapshot_zero_late.patch tests/faults/snapshot_torn.patch
 
 LOCKSTEP = $(PYTHON) tests/lockstep/lockstep.py --reference $(LOCKSTEP_WORK)/release_1.2 \
 	--reference-name 1.2 --design-name 2.1 --seed $(LOCKSTEP_SEED) --chips $(LOCKSTEP_CHIPS) --jobs 4
@@ -339,8 +348,10 @@ lockstep-reference:
 lockstep: lockstep-reference
 	$(LOCKSTEP) --design . --work $(LOCKSTEP_WORK)/run
 
-# Each fault is a copy of the working tree's RTL with a planted one-cycle
-# difference, which must stop the check at a differing port or register bank
+# Each fault is a copy of the working tree's RTL with a planted difference,
+# which must stop the check at a differing port or register bank. Two of them
+# sit just outside the allowance: copies zeroed one pclk edge late, and a torn
+# copy after a core reset.
 lockstep-fault: lockstep-reference
 	status=0; for fault in $(LOCKSTEP_FAULT); do \
 		name=$$(basename $$fault .patch); \
@@ -379,6 +390,48 @@ spec-ready-probe:
 		status=$$?; cat $(PROBE_WORK)/spec_ready.log; test $$status -eq 0
 	grep -q '^PROBE PASS' $(PROBE_WORK)/spec_ready.log
 	! grep -q 'PROBE FAIL' $(PROBE_WORK)/spec_ready.log
+
+# -----------------------------------------------------------------------------
+# Snapshot reset probe
+# -----------------------------------------------------------------------------
+# A core reset alone falls in each of the two pclk cycles before a snapshot
+# copy edge, at several points and copies. The copy must take the snapshot
+# held before the fall, and the fields read zero once STATUS.CORE_RESET is 1.
+# The fault builds the probe on a copy of rtl/ whose holding registers clear
+# with the core reset, and passes only when the probe fails a case.
+SNAPSHOT_FAULT = tests/faults/snapshot_async_clear.patch
+
+SNAPSHOT_PROBE_TB = tb/sve_sram_monitor_pkg.sv tb/sve_sram_model.sv \
+	tests/models/sg13g2_slgcp_1.sv tests/probes/snapshot_reset_probe.sv
+
+.PHONY: snapshot-reset-probe snapshot-reset-probe-fault
+
+snapshot-reset-probe:
+	rm -rf $(PROBE_WORK)/snapshot_reset
+	mkdir -p $(PROBE_WORK)/snapshot_reset
+	verilator --binary --timing -j 4 -Wno-fatal --top-module snapshot_reset_probe -Mdir $(PROBE_WORK)/snapshot_reset \
+		$(SVE_RTL) $(SNAPSHOT_PROBE_TB)
+	$(PROBE_WORK)/snapshot_reset/Vsnapshot_reset_probe > $(PROBE_WORK)/snapshot_reset.log 2>&1; \
+		status=$$?; cat $(PROBE_WORK)/snapshot_reset.log; test $$status -eq 0
+	grep -q '^PROBE PASS' $(PROBE_WORK)/snapshot_reset.log
+	! grep -q 'PROBE FAIL' $(PROBE_WORK)/snapshot_reset.log
+
+snapshot-reset-probe-fault:
+	rm -rf $(PROBE_WORK)/snapshot_reset_fault
+	mkdir -p $(PROBE_WORK)/snapshot_reset_fault/tree
+	cp -r rtl design.json $(PROBE_WORK)/snapshot_reset_fault/tree/
+	patch -s -p1 -d $(PROBE_WORK)/snapshot_reset_fault/tree < $(SNAPSHOT_FAULT) \
+		|| { echo "snapshot-reset-probe-fault: $(SNAPSHOT_FAULT) does not apply"; exit 1; }
+	verilator --binary --timing -j 4 -Wno-fatal --top-module snapshot_reset_probe \
+		-Mdir $(PROBE_WORK)/snapshot_reset_fault/obj \
+		$(addprefix $(PROBE_WORK)/snapshot_reset_fault/tree/,$(SVE_RTL)) $(SNAPSHOT_PROBE_TB)
+	if $(PROBE_WORK)/snapshot_reset_fault/obj/Vsnapshot_reset_probe > $(PROBE_WORK)/snapshot_reset_fault.log 2>&1; then \
+		tail -n 12 $(PROBE_WORK)/snapshot_reset_fault.log; \
+		echo "snapshot-reset-probe-fault: the probe passed with $(SNAPSHOT_FAULT) applied"; exit 1; \
+	fi
+	tail -n 12 $(PROBE_WORK)/snapshot_reset_fault.log
+	grep -q '^PROBE FAIL: [0-9]* of [0-9]* cases' $(PROBE_WORK)/snapshot_reset_fault.log \
+		|| { echo "snapshot-reset-probe-fault: the probe stopped without failing a case"; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Power report

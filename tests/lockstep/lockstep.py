@@ -166,8 +166,8 @@ def main():
     status, lines = simulate(binary, arguments, work, args.timeout)
     print(f"lockstep: simulation {time.monotonic() - built:.0f} s", flush=True)
 
-    passed = status == 0 and "LOCKSTEP PASS" in lines and not any(line.startswith("LOCKSTEP FAIL")
-                                                                  for line in lines)
+    passed = status == 0 and any(line.startswith("LOCKSTEP PASS") for line in lines) \
+        and not any(line.startswith("LOCKSTEP FAIL") for line in lines)
     if not passed:
         if not any(line.startswith("LOCKSTEP") for line in lines):
             print("\n".join(lines[-20:]))

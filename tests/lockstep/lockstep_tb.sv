@@ -35,6 +35,8 @@ module lockstep_tb;
   localparam logic [11:0] ADDR_CHIPS   = 12'h010;
   localparam logic [11:0] ADDR_RECORDS = 12'h014;
   localparam logic [11:0] ADDR_FRAMING = 12'h018;
+  localparam logic [11:0] ADDR_LAST_ID = 12'h01C;
+  localparam logic [11:0] ADDR_RANGE01 = 12'h020;
   localparam logic [11:0] ADDR_RANGE2  = 12'h024;
 
   // Clear aimed at one counted event
@@ -46,6 +48,17 @@ module lockstep_tb;
   localparam int RESET_CORE  = 0;
   localparam int RESET_APB   = 1;
   localparam int RESET_BOTH  = 2;
+
+  typedef struct packed {
+    logic [15:0] chips;
+    logic [15:0] records;
+    logic [15:0] framing;
+    logic [15:0] last_id;
+    logic [11:0] range0;
+    logic [11:0] range1;
+    logic [11:0] range2;
+    logic        busy;
+  } snapshot_t;
 
   // ===========================================================================
   // Seeded random streams
@@ -210,6 +223,13 @@ module lockstep_tb;
   longint          aim_edge             = -1;
   int              aims_fired [4]       = '{0, 0, 0, 0};
 
+  // Core reset aimed at a snapshot copy, with reads that the APB thread
+  // starts after pclk edge read_after_edge
+  bit              copy_aim_wanted      = 1'b0;
+  bit              copy_aim_parked      = 1'b0;
+  longint          read_after_edge      = -1;
+  int              copy_aims            = 0;
+
   // Counts
   longint          core_compared        = 0;
   longint          pclk_compared        = 0;
@@ -299,7 +319,7 @@ module lockstep_tb;
       mismatch("rec_valid", clock_edge, $sformatf("%b", reference_rec_valid), $sformatf("%b", dut_rec_valid));
     if (dut_rec_data !== reference_rec_data)
       mismatch("rec_data", clock_edge, $sformatf("%h", reference_rec_data), $sformatf("%h", dut_rec_data));
-    if (dut_apb_prdata !== reference_apb_prdata)
+    if (dut_apb_prdata !== reference_apb_prdata && !read_difference_allowed())
       mismatch("apb_prdata", clock_edge, $sformatf("%h", reference_apb_prdata), $sformatf("%h", dut_apb_prdata));
     if (dut_apb_pready !== reference_apb_pready)
       mismatch("apb_pready", clock_edge, $sformatf("%b", reference_apb_pready), $sformatf("%b", dut_apb_pready));
@@ -388,6 +408,125 @@ module lockstep_tb;
   always @(negedge presetn) begin
     if (counting && bank_gates_closed())
       resets_gated[RESET_APB]++;
+  end
+
+  // ===========================================================================
+  // Snapshot copy in a core reset
+  // ===========================================================================
+
+  // Release 1.2 clears the core's snapshot registers with rst_core_n, so a
+  // copy that the pclk side takes after rst_core_n falls, before its
+  // synchronizer shows the core in reset, is zero. Release 2.1 keeps them,
+  // so that copy is the snapshot held before the reset. From that copy edge
+  // to the edge at which both sides zero their copies, the copies may differ
+  // in exactly this way, and so may a snapshot field read at one of those
+  // edges. The copies are compared in every pclk cycle.
+  snapshot_t   held_snapshot     = '0;
+  bit          copy_allowed      = 1'b0;
+  bit          copy_counted      = 1'b0;
+  bit          read_allowed      = 1'b0;
+  bit          read_counted      = 1'b0;
+  logic [31:0] read_mask         = '0;
+  logic [31:0] read_bits         = '0;
+  longint      copies_in_reset   = 0;
+  longint      copy_allowances   = 0;
+  longint      read_allowances   = 0;
+
+  function automatic snapshot_t design_core_snapshot();
+    return '{dut.u_status_core.snapshot_chips, dut.u_status_core.snapshot_records,
+             dut.u_status_core.snapshot_framing, dut.u_status_core.snapshot_last_id,
+             dut.u_status_core.snapshot_range0, dut.u_status_core.snapshot_range1,
+             dut.u_status_core.snapshot_range2, dut.u_status_core.snapshot_busy};
+  endfunction
+
+  function automatic snapshot_t design_copy();
+    return '{dut.u_apb.chips, dut.u_apb.records, dut.u_apb.framing, dut.u_apb.last_id,
+             dut.u_apb.range0, dut.u_apb.range1, dut.u_apb.range2, dut.u_apb.engine_busy};
+  endfunction
+
+  function automatic snapshot_t reference_copy();
+    return '{reference.u_apb.chips, reference.u_apb.records, reference.u_apb.framing, reference.u_apb.last_id,
+             reference.u_apb.range0, reference.u_apb.range1, reference.u_apb.range2, reference.u_apb.engine_busy};
+  endfunction
+
+  function automatic string shown(snapshot_t snapshot);
+    return $sformatf("%h %h %h %h %h %h %h %b", snapshot.chips, snapshot.records, snapshot.framing,
+                     snapshot.last_id, snapshot.range0, snapshot.range1, snapshot.range2, snapshot.busy);
+  endfunction
+
+  // Bits of a snapshot as a read of the address returns them
+  function automatic logic [31:0] snapshot_bits(snapshot_t snapshot, logic [11:0] address);
+    case (address)
+      ADDR_STATUS:  return {29'd0, snapshot.busy, 2'd0};
+      ADDR_CHIPS:   return {16'd0, snapshot.chips};
+      ADDR_RECORDS: return {16'd0, snapshot.records};
+      ADDR_FRAMING: return {16'd0, snapshot.framing};
+      ADDR_LAST_ID: return {16'd0, snapshot.last_id};
+      ADDR_RANGE01: return {4'd0, snapshot.range1, 4'd0, snapshot.range0};
+      ADDR_RANGE2:  return {20'd0, snapshot.range2};
+      default:      return 32'd0;
+    endcase
+  endfunction
+
+  function automatic bit read_difference_allowed();
+    if (!read_allowed)
+      return 1'b0;
+    if ((reference_apb_prdata & read_mask) != 32'd0
+        || dut_apb_prdata !== ((reference_apb_prdata & ~read_mask) | read_bits))
+      return 1'b0;
+    if (!read_counted) begin
+      read_allowances++;
+      read_counted = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  // Every rst_core_n fall goes through here, so the snapshot that the
+  // design held before it is known
+  task automatic core_reset_fall();
+    held_snapshot = design_core_snapshot();
+    rst_core_n    = 1'b0;
+  endtask
+
+  // Pre-edge values decide; the state changes after the edge, so the
+  // comparisons at this edge still see the state of the cycle before
+  always @(posedge pclk) begin
+    if (comparing) begin
+      if (apb_psel && !reference_apb_pready) begin
+        read_allowed <= copy_allowed && !apb_pwrite && snapshot_bits('1, apb_paddr) != 32'd0;
+        read_counted <= 1'b0;
+        read_mask    <= snapshot_bits('1, apb_paddr);
+        read_bits    <= snapshot_bits(held_snapshot, apb_paddr);
+      end
+      if (!rst_core_n && dut.u_apb.presetn && dut.u_apb.listen && dut.u_apb.snapshot_copy) begin
+        copies_in_reset++;
+        copy_allowed <= 1'b1;
+        copy_counted <= 1'b0;
+      end else if (!dut.u_apb.presetn || !dut.u_apb.listen) begin
+        copy_allowed <= 1'b0;
+      end
+    end
+  end
+
+  always @(negedge presetn) begin
+    read_allowed <= 1'b0;
+  end
+
+  always @(negedge pclk) begin
+    snapshot_t design_copies;
+    snapshot_t reference_copies;
+    if (comparing) begin
+      design_copies    = design_copy();
+      reference_copies = reference_copy();
+      if (design_copies !== reference_copies) begin
+        if (!copy_allowed || reference_copies != '0 || design_copies !== held_snapshot)
+          mismatch("u_apb snapshot copies", "pclk falling", shown(reference_copies), shown(design_copies));
+        if (!copy_counted) begin
+          copy_allowances++;
+          copy_counted = 1'b1;
+        end
+      end
+    end
   end
 
   // ===========================================================================
@@ -835,6 +974,27 @@ module lockstep_tb;
     apb_transfer(random, 1'b0, ADDR_STATUS, random.word(), rdata, error);
   endtask
 
+  // STATUS or a field of the last record. The counters are cleared so often
+  // that they are mostly zero, and a zero field reads alike in both releases.
+  function automatic logic [11:0] record_field_address(RandomStream random);
+    int pick = random.below(4);
+    return pick == 0 ? ADDR_STATUS : ADDR_LAST_ID + 12'(4 * (pick - 1));
+  endfunction
+
+  // Idles while the reset thread aims a core reset at a snapshot copy, then
+  // reads two snapshot fields back to back
+  task automatic copy_aim_read(RandomStream random);
+    logic [31:0] rdata;
+    bit          error;
+    copy_aim_parked = 1'b1;
+    while (read_after_edge < 0 || pclk_edge < read_after_edge)
+      pclk_step();
+    apb_transfer(random, 1'b0, record_field_address(random), random.word(), rdata, error);
+    apb_transfer(random, 1'b0, read_only_address(random), random.word(), rdata, error);
+    copy_aim_parked = 1'b0;
+    copy_aim_wanted = 1'b0;
+  endtask
+
   task automatic apb_source();
     RandomStream random = new(seed, 3);
     logic [31:0] rdata;
@@ -846,6 +1006,11 @@ module lockstep_tb;
     pclk_step();
     next_episode = pclk_edge + random.between(5000, 15000);
     forever begin
+      if (copy_aim_wanted) begin
+        copy_aim_read(random);
+        continue;
+      end
+
       pick = random.below(100);
       if (pick >= 97)
         apb_idle(random.between(61, 600));
@@ -905,6 +1070,40 @@ module lockstep_tb;
     return (length_ps + CORE_PERIOD_PS - 1) / CORE_PERIOD_PS;
   endfunction
 
+  // Parks the APB thread and waits for the pclk edge at which the snapshot
+  // request enters the first synchronizer stage, so that the second edge
+  // after it copies. Returns 0.5 ns after the first or second clk_core edge
+  // in one of the two pclk cycles before that copy edge, where a core reset
+  // still lets the copy through. The reads follow with their accesses at the
+  // first and third or the second and fourth edge after the copy edge, so
+  // that some fall inside the allowance and some just after it.
+  task automatic aim_at_copy(RandomStream random);
+    int     cycle      = random.between(1, 2);
+    int     core_edges = random.between(1, 2);
+    int     waited     = 0;
+    longint copy_edge;
+    read_after_edge = -1;
+    copy_aim_wanted = 1'b1;
+    while (!copy_aim_parked)
+      @(posedge clk_core);
+
+    do begin
+      pclk_step();
+      if (++waited > 5000)
+        $fatal(1, "lockstep: no snapshot request within %0d pclk cycles", waited);
+    end while (!(reference.u_apb.u_sync_snapshot_request.sync_stage1_reg
+                 && !reference.u_apb.snapshot_request_sync));
+    copy_edge = pclk_edge + 2;
+    if (cycle == 1)
+      pclk_step();
+    repeat (core_edges) @(posedge clk_core);
+    #(RESET_PS);
+    if (pclk_edge != copy_edge - cycle)
+      $fatal(1, "lockstep: aimed core reset outside its pclk cycle");
+    read_after_edge = copy_edge + random.below(2);
+    copy_aims++;
+  endtask
+
   // Each reset starts and ends 0.5 ns after a clk_core edge, which is never
   // near a pclk edge, so it falls at a random point of every pclk transfer.
   task automatic reset_source();
@@ -925,14 +1124,18 @@ module lockstep_tb;
 
     foreach (kinds[k]) begin
       repeat (random.between(20000, 70000)) @(posedge clk_core);
-      @(posedge clk_core);
-      #(RESET_PS);
+      if (kinds[k] == RESET_CORE && random.below(6) != 0) begin
+        aim_at_copy(random);
+      end else begin
+        @(posedge clk_core);
+        #(RESET_PS);
+      end
       core_cycles = reset_cycles(random);
       apb_cycles  = reset_cycles(random);
       resets_of_kind[kinds[k]]++;
       case (kinds[k])
         RESET_CORE: begin
-          rst_core_n = 1'b0;
+          core_reset_fall();
           core_reset_count++;
           repeat (core_cycles) @(posedge clk_core);
           #(RESET_PS);
@@ -945,7 +1148,7 @@ module lockstep_tb;
           presetn = 1'b1;
         end
         default: begin
-          rst_core_n = 1'b0;
+          core_reset_fall();
           presetn = 1'b0;
           core_reset_count++;
           for (int cycle = 1; cycle <= (core_cycles > apb_cycles ? core_cycles : apb_cycles); cycle++) begin
@@ -1010,7 +1213,7 @@ module lockstep_tb;
     comparing = 1'b1;
     repeat (20) @(posedge clk_core);
     #(RESET_PS);
-    rst_core_n = 1'b0;
+    core_reset_fall();
     presetn    = 1'b0;
     repeat (40) @(posedge clk_core);
     #(RESET_PS);
@@ -1053,6 +1256,8 @@ module lockstep_tb;
     $display("lockstep: %0d clears; aimed at records %0d, commits %0d, framing errors %0d; clears at the edge of a record %0d, a commit %0d, a framing error %0d",
              clears_done, aims_fired[AIM_RECORD], aims_fired[AIM_COMMIT], aims_fired[AIM_FRAMING],
              clear_hits[AIM_RECORD], clear_hits[AIM_COMMIT], clear_hits[AIM_FRAMING]);
+    $display("lockstep: %0d rst_core_n resets aimed at a snapshot copy, %0d copies taken in a core reset; allowed differences, %0d in the copies and %0d in reads",
+             copy_aims, copies_in_reset, copy_allowances, read_allowances);
 
     // Least activity for a run of this many chips, and for any run
     require("clk_core cycles compared", core_compared, at_least(5000 * chips_to_send, 300000), failures);
@@ -1074,12 +1279,15 @@ module lockstep_tb;
     require("resets of both", resets_of_kind[RESET_BOTH], 1, failures);
     require("rst_core_n resets with the bank gates closed", resets_gated[RESET_CORE], 1, failures);
     require("presetn resets with the bank gates closed", resets_gated[RESET_APB], 1, failures);
+    require("snapshot copies taken in a core reset", copies_in_reset, 1, failures);
+    require("allowed differences in the snapshot copies", copy_allowances, 1, failures);
     require("clears at the edge of a record", clear_hits[AIM_RECORD], 1 + chips_to_send / 100, failures);
     require("clears at the edge of a commit", clear_hits[AIM_COMMIT], 1 + chips_to_send / 100, failures);
     require("clears at the edge of a framing error", clear_hits[AIM_FRAMING], 1 + chips_to_send / 100, failures);
     if (failures > 0)
       $fatal(1, "stimulus too thin");
-    $display("LOCKSTEP PASS");
+    $display("LOCKSTEP PASS with %0d allowed differences (%0d snapshot copies and %0d reads after a core reset)",
+             copy_allowances + read_allowances, copy_allowances, read_allowances);
     $finish;
   end
 

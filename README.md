@@ -386,10 +386,10 @@ The test command, as CI runs it:
 It runs `make ci`: the model tests, the testbench with coverage and
 mutants, the flow through placement with the floorplan and scan check, the
 early sign-off run on the placed database, the lockstep comparison with its
-fault, and the spec_ready probe. The goals are judged only by the whole run
-(`make signoff`), because the die area and power goals need the routed
-block; CI prints the bench's cycle figures but does not judge them. Other
-targets:
+faults, the spec_ready probe, and the snapshot reset probe with its fault.
+The goals are judged only by the whole run (`make signoff`), because the die
+area and power goals need the routed block; CI prints the bench's cycle
+figures but does not judge them. Other targets:
 
 | Target | Result |
 |---|---|
@@ -400,8 +400,9 @@ targets:
 | `make check-floorplan`, `early`, `place-timing`, `picture`, `routed-picture`, `clock-picture` | checks and layout pictures |
 | `make scan-shift`, `reset-xcheck`, `stage-balance`, `clock-report`, `sram-hold` | the project's own checks and reports on the final block (the clock report with the tree's cells by level, dummy loads and the mean insertion bound) |
 | `make stage-balance-routed` | the stage spread of the routed flow's block before the ECO stage (a record; the rule is judged on the final block) |
-| `make lockstep`, `lockstep-fault` | release 1.2's RTL from commit 55bc4ed against the head's RTL, every output and every gated register bank at every edge; the same with each of two planted one-cycle differences (a late record, a bank enable lost), each of which must fail |
+| `make lockstep`, `lockstep-fault` | release 1.2's RTL from commit 55bc4ed against the head's RTL, every output, every gated register bank and the pclk snapshot copies at every edge, with one allowed difference (a snapshot copy taken after rst_core_n falls, zero in release 1.2), counted in the last line; the same with each of four planted differences (a late record, a bank enable lost, snapshot copies zeroed one edge late, a torn snapshot copy), each of which must fail |
 | `make spec-ready-probe` | spec_ready around an accepted spec_sop into an idle engine and one that cuts a chip |
+| `make snapshot-reset-probe`, `snapshot-reset-probe-fault` | rst_core_n alone falling in the two pclk cycles before a status snapshot copy (40 cases); the copy must take the snapshot held before the fall, and the fields read zero while the core is held in reset; the same with the holding registers cleared by the core reset, which must fail |
 | `make power-report` | power tables from a finished sign-off run: groups, clock tree by level, kind, domain and gate, register banks, SRAMs, the largest cells and the tree's buffer count |
 | `make spare-reach` | the free clock slots within reach of each spare group on the final block (a report) |
 | `make net-connectivity`, `net-connectivity-fault` | the nets that the parasitic extraction splits, each checked for one connected route from its DEF shapes; the same with a wire taken out, which must fail |
