@@ -168,6 +168,18 @@ foreach net [[ord::get_db_block] getNets] {
 puts "ECO: $wires signal wires taken out, the block is routed again"
 
 global_route -congestion_iterations 30 -verbose
+
+# Loads once more on the new global routes. The repairs above judge the nets
+# that they make or change without wire load (EST-0027), and a buf_1 that load
+# repair put in front of three u_look0 data pins drove 427 um of wire at
+# 0.93 ns slew, against the macro's 0.60 ns, on the routed block of a release
+# 2.1 build. The global routes give every net its wire.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -cap_margin $cap_margin -slew_margin 20
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_iterations 30 -verbose
 set_propagated_clock [all_clocks]
 
 set route_args [list -output_drc [file join $::env(ECO_WORK) route_drc.rpt] -verbose 1]
