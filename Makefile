@@ -513,12 +513,20 @@ net-connectivity:
 		--def $(BLOCK_RESULTS)/6_final.def --nets $(CHECK_LOGS)/partial_nets.txt
 
 # The same on a DEF copy with the first wire of each such net taken out,
-# which must fail
+# which must fail. When the extraction splits no net, a spare tie net that
+# every build routes stands in, so that the fault always has a net to cut.
+NET_FAULT_STANDIN ?= spare_g094_low_2
+
 net-connectivity-fault: net-connectivity
-	$(PYTHON) tests/faults/cut_first_wire.py $(BLOCK_RESULTS)/6_final.def $(CHECK_LOGS)/partial_nets.txt \
+	if grep -q "[^[:space:]]" $(CHECK_LOGS)/partial_nets.txt; then \
+		cp $(CHECK_LOGS)/partial_nets.txt $(CHECK_LOGS)/fault_nets.txt; \
+	else \
+		echo $(NET_FAULT_STANDIN) > $(CHECK_LOGS)/fault_nets.txt; \
+	fi
+	$(PYTHON) tests/faults/cut_first_wire.py $(BLOCK_RESULTS)/6_final.def $(CHECK_LOGS)/fault_nets.txt \
 		$(CHECK_LOGS)/cut_first_wire.def
 	if openroad -no_splash -python -exit scripts/net_connectivity.py --odb $(BLOCK_RESULTS)/6_final.odb \
-		--def $(CHECK_LOGS)/cut_first_wire.def --nets $(CHECK_LOGS)/partial_nets.txt; then \
+		--def $(CHECK_LOGS)/cut_first_wire.def --nets $(CHECK_LOGS)/fault_nets.txt; then \
 		echo "net-connectivity-fault: the check passed with a wire taken out"; exit 1; \
 	fi
 
