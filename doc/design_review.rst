@@ -336,7 +336,7 @@ The trunk itself is matched: every tap lies 2,439 um of trunk from the pin,
 and the trunk leaves about 0.53 ns of the 0.7 ns for the leaves at the slow
 corner. The findings are listed below with what was done and the run that
 covers each. The figures after the fixes are from the clock-tree stage of
-the new netlist (placement parasitics) unless the entry names run 21, whose
+the new netlist (placement parasitics) unless the entry names run 23, whose
 figures are those of the final block.
 
 ===  ============================================  ========  ====================================  ========================
@@ -347,14 +347,14 @@ W1   The tree builder builds each net below a      high      The project builds 
      against another. Small clones arrive                    cell, then two levels of clusters of
      0.35 ns after the tap and 553-sink nets                 at most eight, the same three levels
      1.00 ns, about 0.82 ns of skew against 0.7.             under every gate. Skew 0.357 ns at
-                                                             the clock-tree stage, 0.498 ns on
-                                                             the final block of run 21.
+                                                             the clock-tree stage, 0.489 ns on
+                                                             the final block of run 23.
 
 W2   With buf_8 repeaters every 240 um the         high      buf_16 on the trunk with a buffer     make clock-report and
      trunk takes 1.42 ns to the taps, and the                every 600 um. Mean insertion          its late_clock_root
      mean insertion comes to about 2.6 ns                    2.259 ns at the slow corner at the    fault (run 21)
-     against the 2.4 ns bound.                               clock-tree stage, 2.074 ns on the
-                                                             final block of run 21.
+     against the 2.4 ns bound.                               clock-tree stage, 2.087 ns on the
+                                                             final block of run 23.
 
 W3   A region tap drives up to 17 gate loads       high      One tap for every eight loads, at     sign-off's electrical
      once the bank gates come, beyond the                    most four a region, all on the last   check of fanout (run
@@ -373,24 +373,25 @@ W4   window_taps has no load enable: it shifts     high      Not gated. The plan
 W5   Port registers on small free branches         medium    The equal depth of W1. Port           sign-off's clock item
      arrive up to 0.47 ns before the mean,                   registers lie within 0.174 ns of the  at every corner (run 21)
      beyond sign-off's 300 ps window.                        mean at slow at the clock-tree
-                                                             stage, and within 0.230 ns in
-                                                             sign-off's port skew of run 21.
+                                                             stage, and within 0.225 ns in
+                                                             sign-off's port skew of run 23.
 
 W6   SRAM pins on the tap lead by 0.76 to 0.94     medium    A buf_8 of their own at the gate      make clock-report and
      ns at slow, past 0.9 ns, and no step can                level gave 0.58 to 0.69 ns at the     make sram-hold (run 21)
      lower a lead. At the fast corner 0.30 to                clock-tree stage but 0.45 to 0.51 ns
      0.38 ns, against 0.40 ns of data hold.                  routed. The pins stay on the tap,
                                                              and the ECO stage sets the lead on
-                                                             the routed block: 0.552 to 0.833 ns
-                                                             at slow in run 21. Write hold is
-                                                             repaired at both corners (0.029 ns
+                                                             the routed block: 0.532 to 0.853 ns
+                                                             at slow in run 23. Write hold is
+                                                             repaired at both corners (0.024 ns
                                                              left at fast).
 
 W7   No free-clock leaf exists in several          medium    Free-clock leaves take at most seven  the tree's own
      regions, and a leaf kept only for a                     loads, so every one has a slot, and   measurement at the
      spare flop would be a dummy load.                       each group's nearest slot is          clock-tree stage;
-                                                             measured. 34 of 123 groups have one   specification section
-                                                             within 100 um, the median is 199 um.  12.5. Open.
+                                                             measured. 28 of 123 groups have one   specification section
+                                                             within 100 um, the median is 248 um   12.5. Open.
+                                                             (run 23).
                                                              The rest need base layers.
 
 W8   A clone far from its enable flop: setup       none      None. Sign-off times every clone's    sign-off's gating checks

@@ -14,13 +14,21 @@ definition towards both neighbours. The record latency that the refocus
 stage books its memory window from is defined in its section 6.2 and given
 for each lag-unit count in section 6.4.
 
-Every figure below comes from the routed block of run 21 (release 2.1), the
+Every figure below comes from the routed block of run 23 (release 2.2), the
 block after the ECO stage that the hand-off views are written from, unless
 it names another run. Port slacks are from make port-slacks on that block, one corner a
 session, with the SPEF view of the corner and the mode's SDC with its 5% OCV
 derates. Against sign-off's worst port slacks of run 16, this report gave
 spec_ready setup 1.717 ns against 1.815 ns, and apb_prdata hold at the fast
 corner 0.172 ns against 0.171 ns.
+
+Release 2.2 (run 23) is release 2.1 built again with two changes. The
+status snapshot holding registers have no reset (SVE Engine Specification,
+section 9.4), and the ECO stage repairs loads once more on the global routes
+of its re-route. The chip takes a new GDS, netlist, Liberty, SPEF and SDC
+from it. Its LEF differs from release 2.1's only in the antenna areas of 27
+pins. Every pin shape, the outline and the obstructions are unchanged, and
+the pin order view is the same byte for byte.
 
 Release 2.1 is a new base-layer build with release 2.0's function, outline,
 pins, pin order and interface (SVE Engine Specification, sections 9.2 and
@@ -156,19 +164,20 @@ analysed again with the block.
 The static IR drop limit is 2.5% on each rail (SVE Engine Specification,
 section 12.4), and the drops of the block and of the chip grid above it add.
 The block's share, from the crossings to the worst cell, is listed below
-(sign-off of run 21, static, with ideal supplies at the feed points).
+(sign-off of run 23, static, with ideal supplies at the feed points).
 
 =====  ========  =======  ==================================================
 Rail   Drop      Share    Worst instance
 =====  ========  =======  ==================================================
-VDD    0.454 mV  0.038%   clkleaf_clkfree_r15_3_24 at (2,015.59, 1,262.80) um
-VSS    0.443 mV  0.037%   hold16689 at (841.16, 570.99) um
+VDD    0.432 mV  0.036%   clkleaf_corr_clk_r5_2_2 at (652.30, 454.09) um
+VSS    0.435 mV  0.036%   clkleaf_corr_clk_r5_1_3_26 at (968.82, 494.87) um
 =====  ========  =======  ==================================================
 
 The chip grid may therefore drop up to 2.46% on each rail down to the
-crossings. Release 2.1 draws 29.2 mW in the testbench workload at the
-typical corner (sign-off of run 21), of which 7.1 mW is in the clock tree,
+crossings. Release 2.2 draws 29.1 mW in the testbench workload at the
+typical corner (sign-off of run 23), of which 7.0 mW is in the clock tree,
 17.9 mW in the registers, 3.8 mW in the logic and 0.45 mW in the SRAMs.
+Release 2.1 drew 29.2 mW, 7.1 mW of it in the clock tree (run 21).
 Release 2.0 drew 41.3 mW, 15.6 mW of it in the clock tree (run 20), and
 releases 1.1 and 1.2 drew 51.0 mW, 25.2 mW of it in the clock tree (run 18).
 
@@ -190,38 +199,38 @@ Engine Interface, section 6.1).
 
 The chip's clock tree must balance the block's clock pins against the
 registers outside it. The insertion delay from each clock pin to the block's
-registers in run 21 is listed below, with the SRAMs left out (make
+registers in run 23 is listed below, with the SRAMs left out (make
 clock-report).
 
 =========  ======  =========  ==========  =========  =========
 Clock      Corner  Min (ns)   Mean (ns)   Max (ns)   Skew (ns)
 =========  ======  =========  ==========  =========  =========
-clk_core   slow    1.832      2.074       2.330      0.498
-clk_core   fast    0.763      0.864       0.983      0.220
-pclk       slow    0.565      0.589       0.609      0.045
-pclk       fast    0.226      0.236       0.245      0.019
+clk_core   slow    1.830      2.087       2.319      0.489
+clk_core   fast    0.768      0.869       0.967      0.199
+pclk       slow    0.612      0.661       0.754      0.142
+pclk       fast    0.250      0.270       0.309      0.058
 =========  ======  =========  ==========  =========  =========
 
 These are late arrivals, with the late derate, on the SPEF view of each
 corner. The port budgets of section 5 are counted from the register that
 sign-off's clock arrival helper takes as nearest the mean of its clock. Its
-late and early arrivals are 2.196 and 1.987 ns at the slow corner and 0.831
-and 0.752 ns at the fast corner for clk_core, and 0.593 and 0.537 ns, 0.238
-and 0.215 ns for pclk (run 21); the stand-alone SDC views carry them as the
+late and early arrivals are 2.127 and 1.924 ns at the slow corner and 0.875
+and 0.792 ns at the fast corner for clk_core, and 0.687 and 0.622 ns, 0.279
+and 0.252 ns for pclk (run 23); the stand-alone SDC views carry them as the
 latencies of their virtual clocks. If the chip clocks a neighbour's
 registers earlier or later than that, the difference comes out of the
 budget of that interface.
 
 The five SRAM macros are clocked ahead of the registers, because their
 write inputs need long hold (SVE Engine Specification, section 11). The lead
-over the mean clk_core register arrival in run 21 is listed below. It is
+over the mean clk_core register arrival in run 23 is listed below. It is
 internal to the block and needs no action from the chip.
 
 ==================  ===============  ===============
 Macros              Slow lead (ns)   Fast lead (ns)
 ==================  ===============  ===============
-u_look0 to u_look3  0.552 to 0.832   0.230 to 0.346
-u_surf              0.627            0.265
+u_look0 to u_look3  0.532 to 0.853   0.217 to 0.354
+u_surf              0.669            0.281
 ==================  ===============  ===============
 
 
@@ -232,21 +241,21 @@ Each budget is the time that the chip may use outside the block, counted from
 the mean clock arrival of section 4, at both corners. The minimum delay
 outside is 0 ns in every mode, and every input is timed with an sg13g2_buf_4
 driver and every output with a 10 fF load. The budgets of the functional
-mode are listed below with the worst slack inside the block in run 21, setup
+mode are listed below with the worst slack inside the block in run 23, setup
 at the slow corner and hold at the fast corner.
 
 ===============================  ========  ===========  =========  ========
 Ports                            Clock     Budget, in   Setup      Hold
                                            and out      slack      slack
 ===============================  ========  ===========  =========  ========
-spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.649 ns   0.275 ns
-spec_ready                       clk_core  5.4 ns       2.022 ns   0.218 ns
-rec_ready                        clk_core  3.3 ns       0.461 ns   0.473 ns
-rec_valid, rec_data              clk_core  3.3 ns       2.933 ns   0.232 ns
-apb_* inputs                     pclk      10 ns        6.115 ns   0.168 ns
-apb_prdata, apb_pready,          pclk      10 ns        8.972 ns   0.167 ns
+spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.045 ns   0.177 ns
+spec_ready                       clk_core  5.4 ns       2.026 ns   0.236 ns
+rec_ready                        clk_core  3.3 ns       1.154 ns   0.352 ns
+rec_valid, rec_data              clk_core  3.3 ns       2.984 ns   0.144 ns
+apb_* inputs                     pclk      10 ns        5.224 ns   0.169 ns
+apb_prdata, apb_pready,          pclk      10 ns        8.518 ns   0.210 ns
 apb_pslverr
-scan_in, scan_out                both      2.50 ns or   3.408 ns   0.089 ns
+scan_in, scan_out                both      2.50 ns or   3.692 ns   0.254 ns
                                            6.0 ns
 ===============================  ========  ===========  =========  ========
 
@@ -258,8 +267,8 @@ chains 0 to 6 on clk_core and 6.0 ns for chain 7 on pclk. scan_en and
 scan_mode are held at 0 in functional mode and are not timed there. In scan
 shift every port has a budget of 15 ns (30% of the 50 ns period) in and out,
 with scan_en and scan_mode held at 1. The worst port slack in shift is
-30.428 ns setup at the slow corner (rec_ready) and 0.089 ns hold at the
-fast corner (scan_in) (run 21).
+30.224 ns setup at the slow corner (apb_* inputs) and 0.143 ns hold at the
+fast corner (rec_valid, rec_data) (run 23).
 
 The reset pins have no budget. The path from each reset pin to its
 synchronizer, and in scan mode to every flop that it resets, is held to
@@ -301,7 +310,7 @@ and the tester holds both high while it shifts.
 
 The block has full scan with eight chains, stitched by location. No chain
 mixes clocks, and the SRAM macros are in no chain. The chains are listed
-below (run 21).
+below (run 23).
 
 =======  ===========  ============  ========  =====
 Chain    Scan in      Scan out      Clock     Flops
@@ -333,7 +342,7 @@ the resets aside, and gives correct records. Capture is timed
 under the shift constraints, at 50 ns, so the block has no at-speed
 capture. Chain 7 holds the pclk flops only, so the chip can join it to its
 own chains of the housekeeping clock. A shift
-simulation through all eight chains passed on the final netlist in run 21.
+simulation through all eight chains passed on the final netlist in run 23.
 
 
 8 Memory test pins
@@ -375,7 +384,7 @@ slow and fast RC are the kit's nominal extraction scaled by 1.12 and 0.88.
 ========
 
 The views are written by make views into build/views from the routed block
-of run 21. None of them is committed. They are listed below.
+of run 23. None of them is committed. They are listed below.
 
 ===============  ================================================================
 View             Content
@@ -465,14 +474,15 @@ Release  Late clock-to-output tables, setup and hold arcs
          pessimistic only.
 2.0      As release 1.2, and the clock insertion arcs carry the derate too.
 2.1      As release 2.0.
+2.2      As release 2.0.
 =======  ======================================================================
 
 From release 2.0 on, max_clock_tree_path holds the latest arrival at the
 block's register and SRAM clock pins under the late derate of 1.05, and
 min_clock_tree_path the earliest under the early derate of 0.95, in both
 views of a mode and corner, counted from the clock pin without a driving
-cell. For clk_core on the rising edge they read 1.070 and 2.272 ns at the
-slow corner and 0.449 and 0.962 ns at the fast corner (run 21), against
+cell. For clk_core on the rising edge they read 1.064 and 2.261 ns at the
+slow corner and 0.447 and 0.946 ns at the fast corner (run 23), against
 1.681 and 2.806 ns and 0.740 and 1.232 ns in release 2.0 (run 20). The
 chip must apply no further derate to them. A chip tree builder that
 balances to max_clock_tree_path then targets the derated figure, and must
@@ -496,25 +506,25 @@ The shift views are written with scan_mode held at 1 and scan_en left free,
 because scan_en switches between shift and capture during a test. They
 therefore time shift and capture together at the 50 ns period, and scan_en
 has setup and hold arcs to both clocks. The scan arcs of the shift views are
-listed below (run 21). Each setup and hold figure is the largest over the
+listed below (run 23). Each setup and hold figure is the largest over the
 bits and both edges. Each clock-to-output figure is the latest delay of the
 late view and the earliest of the early view, at a 10 fF load.
 
 ===========================  ========  ================  ===============  ===============
 Ports                        Clock     Arc               Slow (ns)        Fast (ns)
 ===========================  ========  ================  ===============  ===============
-scan_in[0] to scan_in[6]     clk_core  setup             0.003            -0.104
-scan_in[0] to scan_in[6]     clk_core  hold              1.365            0.598
-scan_in[7]                   pclk      setup             0.969            0.313
-scan_in[7]                   pclk      hold              -0.592           -0.180
-scan_out[0] to scan_out[6]   clk_core  clock to output   3.842 late,      1.510 late,
-                                                         2.709 early      1.079 early
-scan_out[7]                  pclk      clock to output   1.784 late,      0.711 late,
-                                                         1.576 early      0.632 early
-scan_en                      clk_core  setup             4.755            1.573
-scan_en                      clk_core  hold              -0.039           0.152
-scan_en                      pclk      setup             4.205            1.501
-scan_en                      pclk      hold              -2.328           -0.792
+scan_in[0] to scan_in[6]     clk_core  setup             -0.213           -0.154
+scan_in[0] to scan_in[6]     clk_core  hold              1.041            0.473
+scan_in[7]                   pclk      setup             0.947            0.322
+scan_in[7]                   pclk      hold              -0.577           -0.185
+scan_out[0] to scan_out[6]   clk_core  clock to output   3.950 late,      1.559 late,
+                                                         2.729 early      1.088 early
+scan_out[7]                  pclk      clock to output   2.144 late,      0.830 late,
+                                                         1.854 early      0.723 early
+scan_en                      clk_core  setup             3.476            1.161
+scan_en                      clk_core  hold              0.561            0.315
+scan_en                      pclk      setup             4.161            1.469
+scan_en                      pclk      hold              -2.260           -0.765
 ===========================  ========  ================  ===============  ===============
 
 The figures count from the block's clock pins, so they contain the insertion
@@ -547,16 +557,16 @@ be timed again at both corners, and it renews the views.
 
 A spare flop takes its clock from a leaf net of the clock tree with fewer
 than eight loads. The reach of those slots from the groups is listed below
-(make spare-reach on the block of run 21, Manhattan distance from the
+(make spare-reach on the block of run 23, Manhattan distance from the
 group's flop to the leaf buffer).
 
 =========================================  ==============  ===================
 Quantity                                   Free clk_core   Any domain
 =========================================  ==============  ===================
-Leaf nets that drive registers             99 with room    737, 526 at 8 loads
-Median distance to a leaf with room        199 um          83 um
-Largest distance                           995 um          383 um
-Groups with a slot within 100 um           34 of 123       75 of 123
+Leaf nets that drive registers             99 with room    739, 500 at 8 loads
+Median distance to a leaf with room        248 um          68 um
+Largest distance                           936 um          502 um
+Groups with a slot within 100 um           28 of 123       82 of 123
 =========================================  ==============  ===================
 
 A change whose new register belongs to a gated group takes a slot on that

@@ -33,6 +33,8 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 19   power analysis, trials     clock tree     +1.53     0         +0.20      -          -         -
 20   release 2.0, buf_8 tree    sign-off       +0.520    0         +0.068     0          0 decks   -
 21   release 2.1, own tree      sign-off       +0.421    0         +0.029     0          1 decks   -
+22   snapshot without reset     sign-off       +0.083    0         +0.045     0          0 decks   -
+23   release 2.2                sign-off       +0.085    0         +0.024     0          0 decks   -
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
@@ -54,8 +56,9 @@ make signoff, with release 1.2's figures in its row. Run 19 times trial
 clock trees on run 18's placed block with placement parasitics at the
 typical corner (slack and hold at that corner), and its cell area column is
 left empty, as are those of run 20, whose synthesis holds release 1.2's
-counter rule, and of run 21, whose RTL has the register-bank gates. Run 21
-failed sign-off's DRC and parasitics items on one net each (its record,
-section 6).
-runs/signoff.csv holds run 21's figures for sve and run 18's for sve_eco1,
+counter rule, and of runs 21 to 23, whose RTL has the register-bank gates.
+Run 21 failed sign-off's DRC and parasitics items on one net each (its
+record, section 6), and run 22 its electrical item on one net that the
+ECO stage made.
+runs/signoff.csv holds run 23's figures for sve and run 18's for sve_eco1,
 whose configuration has left the head.

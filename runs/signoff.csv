@@ -5,20 +5,20 @@ sve,bench_pixel_latency_cycles,36
 sve,bench_power_end_ns,445012
 sve,bench_power_start_ns,137825
 sve,bench_record_latency_cycles,12414
-sve,cell_area_um2,867145
+sve,cell_area_um2,872396
 sve,core_area_um2,2.88954e+06
 sve,die_area_um2,2.96506e+06
-sve,excepted_endpoints,1736
+sve,excepted_endpoints,1538
 sve,exceptions,10
-sve,hold_slack_ns,0.029475
+sve,hold_slack_ns,0.024261
 sve,max_delays_ns,8.333
 sve,period_ns,8.333
-sve,power_mw,29.2428
+sve,power_mw,29.1474
 sve,record_latency_spread_cycles,0
-sve,setup_slack_ns,0.420903
-sve,synth_cells,57931
-sve,timed_endpoints,25070
-sve,wire_length_um,2.29898e+06
+sve,setup_slack_ns,0.085047
+sve,synth_cells,57928
+sve,timed_endpoints,24880
+sve,wire_length_um,2.31263e+06
 sve_eco1,bench_chip_interval_cycles,12288
 sve_eco1,bench_cycles,53726
 sve_eco1,bench_pixel_latency_cycles,36
