@@ -16,8 +16,8 @@ for each lag-unit count in section 6.4.
 
 Every figure below comes from the routed block of run 23 (release 2.2), the
 block after the ECO stage that the hand-off views are written from, unless
-it names another run. Port slacks are from make port-slacks on that block, one corner a
-session, with the SPEF view of the corner and the mode's SDC with its 5% OCV
+it names another run. Port slacks are from make port-slacks on that block,
+one corner a session, with the SPEF view of the corner and the mode's SDC with its 5% OCV
 derates. Against sign-off's worst port slacks of run 16, this report gave
 spec_ready setup 1.717 ns against 1.815 ns, and apb_prdata hold at the fast
 corner 0.172 ns against 0.171 ns.
@@ -45,8 +45,8 @@ order view is the same byte for byte.
 Release 2.1 is not signed off. Its sign-off run found one Metal2 notch on
 an internal net (DRC rule M2.b) and one spare tie net that the parasitic
 extraction reads as open, though the routing and LVS checks find it whole
-(run 21, section 6). Release 2.0 remains the signed-off block until a
-rebuild clears both.
+(run 21, section 6). Release 2.2 is signed off (run 23), and neither
+item recurs in its build.
 
 Release 2.0 is a new base-layer build with release 1.2's function, outline,
 pins, pin order and scan chains, and a clock tree of sg13g2_buf_8 in place of

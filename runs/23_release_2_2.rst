@@ -24,7 +24,8 @@ files present, ran:
 make signoff rebuilt the block from synthesis to the ECO stage at 8
 threads, wrote the views, and ran sign-off with --record (12 cores) and
 then the own checks and reports. make release followed on the same build
-with no step between. The clone started at 18:53, and sign-off printed its verdict at 22:10.
+with no step between. The clone started at 18:53. make signoff ended at 22:21, after 3 hours 28
+minutes, and make release at 22:40.
 
 Commit 07f78a6 differs from run 22's commit b136636 in three ways that
 reach the build. The ECO stage repairs loads once more on the re-route's
@@ -85,7 +86,52 @@ pictures and LEF are this layout's.
 
 .. code-block:: text
 
-   (the own checks were running at this commit)
+   scan-shift PASS: 8 chains, 5667 flops, 3286 shift cycles (152 s)
+   reset-xcheck PASS: control outputs known after reset (1 s)
+   stage-balance: spread 1.003 ns, limit 1.2 ns, STAGE BALANCE PASS
+   clock-report: CLOCK REPORT PASS (slow), CLOCK REPORT PASS (fast)
+   SRAM HOLD PASS: 392 write pins timed at the slow corner, worst hold 0.151 ns on u_look0.u_macro/B_ADDR[8]
+   SRAM HOLD PASS: 392 write pins timed at the fast corner, worst hold 0.024 ns on u_look0.u_macro/B_ADDR[8]
+   check-floorplan: floorplan and scan targets met
+   check-views: PASS (0 failed)
+   LOCKSTEP PASS with 9 allowed differences (5 snapshot copies and 4 reads after a core reset)
+   LOCKSTEP FAIL at 3201885590.5 ps (pclk falling, clk_core edge 384242, pclk edge 160094): rec_valid differs, ...
+   LOCKSTEP FAIL at 155061297.0 ps (clk_core falling, clk_core edge 18608, pclk edge 7753): u_corr_results.results_shift differs, ...
+   LOCKSTEP FAIL at 362785590.5 ps (pclk falling, clk_core edge 43536, pclk edge 18139): u_apb snapshot copies differs, ...
+   LOCKSTEP FAIL at 362765590.5 ps (pclk falling, clk_core edge 43534, pclk edge 18138): u_apb snapshot copies differs, ...
+   PROBE PASS: spec_ready is low only at edge 2 after a spec_sop that cuts an open chip
+   PROBE PASS: 40 cases, every copy in the two pclk cycles after a core reset took the snapshot held before it
+   snapshot-reset-probe-fault: PROBE FAIL: 40 of 40 cases
+   net-connectivity: PASS  the extraction left no net in pieces
+   cut_first_wire.py: no net named, nothing to cut
+   stage-balance-routed (before the ECO stage): spread 0.915 ns, limit 1.2 ns
+   power-report: clock tree 1025 cells, 6.975 mW
+   spare-reach: free domain 28 of 123 groups within 100 um, any domain 82
+
+make signoff exited with 2, because make net-connectivity-fault failed:
+with no net split, the fault of commit 07f78a6 had no net to cut. Commit
+4a11f46 gives it a spare tie net as a stand-in when the list is empty. Run
+from that commit on this build, the pair passed, the check failing on the
+cut copy as it must:
+
+.. code-block:: text
+
+   net-connectivity: PASS  the extraction left no net in pieces
+   net-connectivity: FAIL  spare_g094_low_2 in 2 pieces: spare_g094_a21oi_0/A1, ..., spare_g094_tie_2/L_LO
+
+Every other own check passed in the run.
+
+make release on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/sve.toml -j 12 --release
+   PASS  drc          3 of 3 items passed, 643 s
+   PASS  faults       14 of 14 items passed, 454 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sve: 32 passed; not applicable: frozen, levels
+
+Release 2.2 is signed off.
 
 4 Before and after
 ==================

@@ -32,9 +32,15 @@ It was built and judged in run 23, one uninterrupted `make signoff
 NUM_CORES=8 SIGNOFF_FLAGS=--record` from a fresh clone of commit 07f78a6
 with an empty build folder, followed by `make release` on the same build.
 Sign-off printed `SIGNOFF PASS sve: 31 passed` (DRC with 0 markers,
-density not checked, faults 14 of 14 caught). The own checks and `make release` on the same build were still running at
-this commit. The figures of the targets table come from run 23 unless a row
-names another run.
+density not checked, faults 14 of 14 caught). Every own check passed but
+make net-connectivity-fault, whose fault had no net to cut because the
+extraction split none; it takes a stand-in net since commit 4a11f46 and
+passed on this build (run 23, section 3). `make release` printed `SIGNOFF
+PASS sve: 32 passed`. Release 2.2 is signed off, and `signoff/pending` is
+empty. The figures of the targets table come from run 23 unless a row
+names another run. The figures in this README and the documents come from
+commit 07f78a6's build; the head adds the records and the fault's
+stand-in.
 
 - `make snapshot-reset-probe` drops rst_core_n alone in either of the two
   pclk cycles before a snapshot copy, at 10 fall times and 4 copies, and
@@ -390,7 +396,7 @@ unless the row names another run. Timing is sign-off's: extracted parasitics sca
 | 2.0 | 3d613c2 | 20 | SIGNOFF PASS (record and release) | all passed |
 | 2.1, not signed off | cc6e615 | 21 | SIGNOFF FAIL (drc, parasitics) for record and release; the same at the release bars with both items in signoff/pending | all passed but make power-report, mended after the run |
 | 2.2 first build, not released | b136636 | 22 | SIGNOFF FAIL (electrical on one net the ECO stage made, rebuilt on the LEF's antenna areas, drc on the pending row of run 21's notch with no marker found) | scan-shift started, then stopped; not recorded |
-| 2.2 | 07f78a6 | 23 | SIGNOFF PASS (record); release bars running | running |
+| 2.2 | 07f78a6 | 23 | SIGNOFF PASS (record and release, 31 and 32 passed) | all passed but make net-connectivity-fault, which had no net to cut and passed with the stand-in of 4a11f46 |
 
 Each release is rebuilt from a fresh clone of its commit, with an empty
 build folder and the locked limits present. The bench of an older release
