@@ -150,8 +150,11 @@ A chip is committed when its sample 4,095 is accepted, and framing errors are
 counted as in section 7 of the specification. A record is formed when it
 enters the record port. Its range offsets are in Q3.8, and the bits above each
 offset read zero rather than its sign. LAST_ID and the RANGE fields change
-together when the last surface of a chip has been fitted, six clk_core edges
-before the first edge at which its record has rec_valid high.
+together when the last surface of a chip has been fitted. While no earlier
+record waits at the record port, this is six clk_core edges before the first
+edge at which its record has rec_valid high; while an earlier record waits,
+the chip's record first has rec_valid high only after the waiting record is
+taken, which can be any number of edges later.
 
 BUSY is high from the cycle in which the correlator starts a chip until the
 correlator has drained and the peak search has finished the chip's last
@@ -384,7 +387,7 @@ rec_ready held low across rst_core_n               The records held and the chip
 ==================
 
 The departures of the block from the rules above are listed below. Each is
-kept in release 2.0, whose function is release 1.2's.
+kept in release 2.2.
 
 =================================  ==============================================================
 Departure                          Behaviour and remedy

@@ -39,8 +39,9 @@ passed on this build (run 23, section 3). `make release` printed `SIGNOFF
 PASS sve: 32 passed`. Release 2.2 is signed off, and `signoff/pending` is
 empty. The figures of the targets table come from run 23 unless a row
 names another run. The figures in this README and the documents come from
-commit 07f78a6's build; the head adds the records and the fault's
-stand-in.
+commit 07f78a6's build; the head adds the records, the fault's
+stand-in, document corrections and ECO 1's files outside the build, and
+changes no RTL, constraint, flow or view.
 
 - `make snapshot-reset-probe` drops rst_core_n alone in either of the two
   pclk cycles before a snapshot copy, at 10 fall times and 4 copies, and
@@ -115,8 +116,8 @@ Release 2.0 is signed off.
   sg13g2_buf_16, whose own internal power was 17.3 mW. The tree is now of
   sg13g2_buf_8 (9.0 mW), at the same cluster size and buffer spacing.
 - The RTL holds ECO 1's counter rule as an ordinary change, and the bench is
-  release 1.2's. `eco/`, `sve_eco1.toml` and the RELEASE switch have left
-  the head; commit 55bc4ed keeps them.
+  release 1.2's. The make file has no RELEASE switch and builds no ECO 1
+  (ECO 1's files, below the releases table).
 - The LEF is a new drop: the antenna areas of 25 pins changed with the
   build, while every pin, the outline, the obstructions and the pin order
   are unchanged (SVE Engine Integration Notes).
@@ -330,13 +331,13 @@ Known weaknesses:
   count for coverage and mutants in a whole run, but not at the release bars,
   which do not run them. Their CLEAR-while-counting case accepts both
   counter rules, so only the clear_events run tells them apart.
-- ID reads 0x53564501 in releases 1.1, 1.2 and 2.0, so software cannot
-  tell which counter rule the block has.
-- A spec_sop that cuts an open chip makes spec_ready low at the second
-  clk_core edge after it is accepted, against the rule that spec_ready
-  stays high from a header to its last sample (SVE Engine Interface,
-  sections 2 and 8; make spec-ready-probe). Release 2.0 keeps release
-  1.2's function, so the departure stays for a later release.
+- ID reads 0x53564501 in every release from 1.1 to 2.2, so software
+  cannot tell which counter rule or snapshot rule the block has.
+- A spec_sop that cuts an open chip makes spec_ready low for one edge, as
+  the SVE Engine Interface, section 2, gives, against the rule that
+  spec_ready stays high from a header to its last sample (SVE Engine
+  Interface, section 8; make spec-ready-probe). Release 2.2 keeps it, so
+  the departure stays for a later release.
 - scan_en is held by case analysis in both modes, so the scan-enable pins
   and muxes are not timed for the switch between shift and capture (SVE
   Engine Design Review, V5).
@@ -411,6 +412,20 @@ checkouts.
 | 2.0 | `git checkout 3d613c2`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release` |
 | 2.1 | `git checkout cc6e615`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release`; its record commit 78e7b55 adds make net-connectivity to the own checks, the mended power report and the rows of `signoff/pending` |
 | 2.2 | `git checkout 07f78a6`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release`; the head holds the same RTL, flow and views with the record and documents |
+
+ECO 1's scripts, patches and sign-off configuration are in the tree, outside
+the build: `eco/` (eco1.tcl, the metal-only change, with eco1_hold.py,
+eco1_route.tcl, eco1_splice.tcl, eco1_paths.tcl and layer_diff.py; the RTL
+and bench patches rtl.patch and tb.patch; design.json of the patched RTL),
+`signoff/sve_eco1.toml` with `signoff/sve_eco1.limits.toml`,
+`scripts/eco_shapes.tcl`, and the faults
+`tests/faults/clear_off_chips_gate.tcl` and
+`tests/faults/pslverr_without_reset_eco1.patch`. Neither the make file, its
+default targets nor CI uses them. They run at commit 55bc4ed, whose make
+file has the eco1 targets and the RELEASE switch (the table above), and
+whose `eco/wire_shapes.tcl` is the head's `scripts/wire_shapes.tcl`. make
+lockstep takes release 1.2's RTL patch from commit 55bc4ed, not from the
+tree.
 
 At the head, `make signoff` builds the block from synthesis to the ECO
 stage, writes the views, and judges the block with sign-off and the own
