@@ -67,10 +67,10 @@ PLACE_INPUTS     = $(STAMPS)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl fl
 	flow/port_buffers.tcl flow/spares.tcl
 CTS_INPUTS       = $(STAMPS)/place.key flow/clock_tree.tcl flow/clock_leaves.tcl flow/cts_repair.tcl flow/sram_lead.tcl \
 	flow/repair_tools.tcl scripts/stage_groups.tcl
-GROUTE_INPUTS    = $(STAMPS)/cts.key flow/grt_prepare.tcl flow/grt_repair.tcl
+GROUTE_INPUTS    = $(STAMPS)/cts.key flow/grt_prepare.tcl flow/grt_repair.tcl flow/antenna_diodes.tcl
 ROUTE_INPUTS     = $(STAMPS)/groute.key
 FINAL_INPUTS     = $(STAMPS)/route.key
-ECO_INPUTS       = $(STAMPS)/final.key flow/eco.tcl flow/sram_lead.tcl
+ECO_INPUTS       = $(STAMPS)/final.key flow/eco.tcl flow/sram_lead.tcl flow/antenna_diodes.tcl
 
 define stage_key
 $(STAMPS)/$(1).key: FORCE
@@ -299,12 +299,18 @@ signoff: clean-flow
 	$(MAKE) judge NUM_CORES=$(NUM_CORES)
 
 # Sign-off and the own checks on the built block and views
+# The strict antenna check takes over half an hour and runs beside sign-off.
 judge:
-	status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	mkdir -p $(CHECK_LOGS)
+	status=0; \
+	$(MAKE) antenna-strict > $(CHECK_LOGS)/antenna_strict.out 2>&1 & antenna=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift reset-xcheck stage-balance clock-report sram-hold check-floorplan check-views \
 		lockstep lockstep-fault spec-ready-probe snapshot-reset-probe snapshot-reset-probe-fault \
 		net-connectivity net-connectivity-fault port-slacks \
-		stage-balance-routed power-report spare-reach NUM_CORES=$(NUM_CORES) || status=1; \
+		stage-balance-routed power-report spare-reach antenna-strict-fault NUM_CORES=$(NUM_CORES) || status=1; \
+	wait $$antenna || status=1; \
+	cat $(CHECK_LOGS)/antenna_strict.out; \
 	exit $$status
 
 RELEASE_FLAGS ?=
@@ -529,6 +535,54 @@ net-connectivity-fault: net-connectivity
 		--def $(CHECK_LOGS)/cut_first_wire.def --nets $(CHECK_LOGS)/fault_nets.txt; then \
 		echo "net-connectivity-fault: the check passed with a wire taken out"; exit 1; \
 	fi
+
+# -----------------------------------------------------------------------------
+# Strict antenna check on the block's GDS
+# -----------------------------------------------------------------------------
+# Sign-off's antenna item runs OpenROAD's check_antennas, which sees of an SRAM
+# only the pin areas in its LEF, not the metal and gates inside the macro. The
+# kit's antenna deck reads them in the GDS, but counts a diode or driver for
+# every layer even where only a higher metal joins it. This check makes a copy
+# of the deck in the build folder in which a diode or driver protects a gate
+# only from the layer that joins it upward, runs it on the block's GDS with
+# the SRAMs in it, and fails on any gate above the kit's metal ratio of 200
+# but for ratios up to 220, which may stand and are listed
+# (scripts/antenna_strict.py).
+ANTENNA_DECKS   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_WORK    = $(CHECK_LOGS)/antenna
+ANTENNA_THREADS ?= 4
+SRAM_GDS        = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+.PHONY: antenna-deck antenna-strict antenna-strict-fault
+
+antenna-deck:
+	mkdir -p $(ANTENNA_WORK)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+		-e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_WORK)/strict.drc
+	test "$$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_WORK)/strict.drc | grep -c '^>')" = 4
+
+antenna-strict: antenna-deck
+	rm -f $(ANTENNA_WORK)/block.lyrdb
+	klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(BLOCK_RESULTS))/6_final.gds -rd topcell=sve_top \
+		-rd report=$(abspath $(ANTENNA_WORK))/block.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_WORK)/block.log 2>&1
+	openroad -no_splash -python -exit scripts/antenna_strict.py --lyrdb $(ANTENNA_WORK)/block.lyrdb \
+		--odb $(BLOCK_RESULTS)/6_final.odb --out $(ANTENNA_WORK)/block.txt
+
+# The same deck on one SRAM with a 250 um Metal2 wire on an address pin and no
+# diode (tests/faults/antenna_long_wire.py), which must fail on the marked
+# gates, not on a report that is missing (klayout exits 0 when it can't write
+# its report)
+antenna-strict-fault: antenna-deck
+	rm -f $(ANTENNA_WORK)/fault.lyrdb
+	klayout -b -r tests/faults/antenna_long_wire.py -rd sram=$(SRAM_GDS) -rd out=$(ANTENNA_WORK)/fault.gds
+	klayout -b -r $(ANTENNA_WORK)/strict.drc -rd input=$(abspath $(ANTENNA_WORK))/fault.gds -rd topcell=antenna_fault \
+		-rd report=$(abspath $(ANTENNA_WORK))/fault.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_WORK)/fault.log 2>&1
+	if $(PYTHON) scripts/antenna_strict.py --lyrdb $(ANTENNA_WORK)/fault.lyrdb > $(ANTENNA_WORK)/fault.txt; then \
+		cat $(ANTENNA_WORK)/fault.txt; \
+		echo "antenna-strict-fault: the check passed a 250 um wire without a diode"; exit 1; \
+	fi
+	cat $(ANTENNA_WORK)/fault.txt
+	grep -q "gates break the antenna rule" $(ANTENNA_WORK)/fault.txt
 
 # Worst port slack of each interface, by mode and corner, for the integration
 # notes (a report, not a check)

@@ -1051,6 +1051,18 @@ where the TopMetal2 straps of the chip cross the TopMetal1 straps of the block
 (SVE Engine Integration Notes, section 3). The chip holds the rest of its
 drop budget above this level.
 
+Every net that crosses an SRAM's edge is protected against antenna damage.
+Each connected input pin of each SRAM has an sg13g2_antennanp diode in the
+halo row next to the pin, and each gate input on a net that an SRAM output
+drives has one beside the gate. The diodes are placed before global routing,
+and again after the last repairs for any pin whose net those repairs changed,
+so that every route, including a later one, has them. The antenna rule is
+checked twice: by sign-off, on the LEF's antenna figures, and on the block's
+GDS with the metal and gates inside the SRAMs, by the kit's antenna deck made
+strict, in which a diode or driver protects a gate only from the layer that
+joins it upward. In that check a metal ratio up to 220 against the rule's 200
+may stand, and is listed.
+
 12.5 Spare cells
 ----------------
 

@@ -27,6 +27,7 @@ read_db $::env(ECO_IN)
 set_thread_count $::env(NUM_CORES)
 
 source flow/repair_tools.tcl
+source flow/antenna_diodes.tcl
 read_mode constraints/sve_func.sdc
 set set_rc $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source $set_rc
@@ -177,6 +178,11 @@ global_route -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -cap_margin $cap_margin -slew_margin 20
+# The repairs can split a net between an antenna diode and its pin, and give
+# an SRAM output new loads: diodes are brought back and added before the
+# route (antenna_diodes.tcl)
+sve_antenna_diodes
+global_connect
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_iterations 30 -verbose
