@@ -10,6 +10,13 @@
 
 set setup_margin 0.10
 set hold_margin  0.10
+# The last setup repair keeps more in hand than the others, because the block
+# is routed again in full after it. On a release 2.3 trial the re-route took
+# 0.18 ns from the port path of spec_data[14] (+0.122 ns before it, -0.057 ns
+# after, both on the block's own extraction), and a global route of the
+# routed placement read that path at +0.171 ns, so a repair on global-route
+# parasitics would not have seen it.
+set route_setup_margin 0.30
 
 # -----------------------------------------------------------------------------
 # Views, constraints and parasitics
@@ -137,7 +144,7 @@ balance_stages 0.6 -setup_margin $setup_margin -repair_tns 100
 
 # Then hold, and setup once more for any path that the hold buffers slowed
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_shift_hold constraints/sve_func.sdc constraints/sve_shift.sdc -hold_margin $hold_margin
 
 # The new routes also raise slews: an SRAM address wire came out at 0.63 ns
