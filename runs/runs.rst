@@ -35,6 +35,7 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 21   release 2.1, own tree      sign-off       +0.421    0         +0.029     0          1 decks   -
 22   snapshot without reset     sign-off       +0.083    0         +0.045     0          0 decks   -
 23   release 2.2                sign-off       +0.085    0         +0.024     0          0 decks   -
+24   antenna diodes             ECO stage      -0.057    -0.057    +0.033     0          -         -
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
@@ -59,6 +60,9 @@ left empty, as are those of run 20, whose synthesis holds release 1.2's
 counter rule, and of runs 21 to 23, whose RTL has the register-bank gates.
 Run 21 failed sign-off's DRC and parasitics items on one net each (its
 record, section 6), and run 22 its electrical item on one net that the
-ECO stage made.
+ECO stage made. Run 24 was judged by the ECO stage's own extraction (slow
+and fast wire capacitance scaled as sign-off scales it) and by make
+antenna-strict, not by sign-off, and was stopped before sign-off on its
+setup figure.
 runs/signoff.csv holds run 23's figures for sve and run 18's for sve_eco1,
 whose configuration has left the head.

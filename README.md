@@ -18,6 +18,36 @@ Review are in `doc/`.
 
 ## Status
 
+**Head: release 2.3 in progress.** The head protects every net that
+crosses an SRAM's edge against antenna damage, and adds a strict antenna
+check on the block's GDS. Sign-off's antenna item runs OpenROAD's
+check_antennas, which sees of an SRAM only the pin areas in its LEF, not
+the metal and gates inside the macro; the kit's antenna deck reads them in
+the GDS but counts a diode or driver even where only a higher metal joins
+it. `make antenna-strict` runs that deck made strict on the block's GDS,
+and fails on any gate above the kit's metal ratio of 200 but for ratios up
+to 220, which may stand and are listed (SVE Engine Specification, section
+12.4).
+
+- On release 2.2's layout, rebuilt from commit 4026740 with an ECO
+  database equal to run 23's byte for byte, the strict check fails: two
+  gates inside u_look0.u_macro at a ratio of 250.0 on Metal3 (the net of
+  B_ADDR[4]), and four more at 205.8 to 206.6 that may stand (run 24,
+  section 2). Release 2.2 is therefore a miss on the antenna rule, though
+  sign-off's antenna item passed it.
+- The flow now places an sg13g2_antennanp at each of the 1,560 connected
+  SRAM inputs and at each gate input that an SRAM output drives, before
+  global routing and again after the ECO stage's last repair, with
+  sg13g2_buf_2 buffers where the diodes would take a net past 7 loads.
+- Run 24, the first build with the diodes (commit e135710), passed the
+  strict check (two gates inside u_surf.u_macro at 201.0 stand, none
+  fails), but the ECO stage's own extraction read setup at -0.057 ns on the
+  port path of spec_data[14], which the stage's full re-route had slowed by
+  0.18 ns, so the run was stopped before sign-off. The ECO stage's last
+  setup repair now keeps 0.30 ns in hand (commit 1ff66f6); run 25 redoes
+  the ECO stage on run 24's routed block and reads +0.260 ns there. Its
+  sign-off run has not finished at this commit.
+
 **Release 2.2** is release 2.1 with one change to the RTL: the status
 snapshot holding registers in sve_status_core have no reset. The pclk side
 copies them on a synchronized request and learns of a core reset only
@@ -38,10 +68,10 @@ extraction split none; it takes a stand-in net since commit 4a11f46 and
 passed on this build (run 23, section 3). `make release` printed `SIGNOFF
 PASS sve: 32 passed`. Release 2.2 is signed off, and `signoff/pending` is
 empty. The figures of the targets table come from run 23 unless a row
-names another run. The figures in this README and the documents come from
-commit 07f78a6's build; the head adds the records, the fault's
-stand-in, document corrections and ECO 1's files outside the build, and
-changes no RTL, constraint, flow or view.
+names another run, and so do those of the documents unless they name
+another run. The head's flow differs from commit 07f78a6's by the antenna
+diodes and the ECO stage's setup margin (above); its RTL, constraints and
+views are release 2.2's.
 
 - `make snapshot-reset-probe` drops rst_core_n alone in either of the two
   pclk cycles before a snapshot copy, at 10 fall times and 4 copies, and
@@ -245,6 +275,10 @@ Closed:
   ECO stage's last load repair on the re-route's global routes
 
 Open:
+- Release 2.2's layout breaks the kit's antenna rule by the strict check:
+  two gates inside u_look0.u_macro at a metal ratio of 250.0 on Metal3
+  against 200 (run 24, section 2). The head's flow protects those nets;
+  release 2.3, built with it, is not yet signed off.
 - Each gate clone takes its enable from its gate's one enable flop or logic
   over a buffered net, not from a flop beside it or a clone of that flop: a
   flop added after the chains are stitched would be on no chain. Sign-off
@@ -469,6 +503,7 @@ figures but does not judge them. Other targets:
 | `make power-report` | power tables from a finished sign-off run: groups, clock tree by level, kind, domain and gate, register banks, SRAMs, the largest cells and the tree's buffer count |
 | `make spare-reach` | the free clock slots within reach of each spare group on the final block (a report) |
 | `make net-connectivity`, `net-connectivity-fault` | the nets that the parasitic extraction splits, each checked for one connected route from its DEF shapes; the same with a wire taken out, which must fail (a spare tie net stands in when no net is split) |
+| `make antenna-strict`, `antenna-strict-fault` | the kit's antenna deck, copied into the build folder with a diode or driver counted only from the layer that joins it, on the block's GDS with the SRAMs' metal and gates (over half an hour; make judge runs it beside sign-off); the same on one SRAM with a 250 um Metal2 wire on an address pin and no diode, which must fail |
 | `make views` | GDS, LEF, late and early Liberty of both modes at the slow and fast corners, netlist, SPEF, SDC, pin order and model in build/views |
 | `make check-views`, `check-views-fault` | the views against the block, and the same on copies with known faults, each of which must fail |
 | `make port-slacks` | worst setup and hold slack of each interface by mode and corner (a report for the integration notes) |
