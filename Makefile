@@ -279,7 +279,7 @@ power-sources: place
 	openroad -no_splash -python -exit scripts/power_sources.py $(RESULTS)/3_place.odb | grep -v ORD-
 
 ci: model mutants check-floorplan early lockstep lockstep-fault spec-ready-probe snapshot-reset-probe \
-	snapshot-reset-probe-fault
+	snapshot-reset-probe-fault antenna-strict-fault
 
 # The project's own checks follow the sign-off run: scan shift through every
 # chain, the four-state reset check, the stage balance, the clock report, SRAM

@@ -483,7 +483,9 @@ The test command, as CI runs it:
 It runs `make ci`: the model tests, the testbench with coverage and
 mutants, the flow through placement with the floorplan and scan check, the
 early sign-off run on the placed database, the lockstep comparison with its
-faults, the spec_ready probe, and the snapshot reset probe with its fault.
+faults, the spec_ready probe, the snapshot reset probe with its fault, and
+the strict antenna check on its fault (the check itself needs the routed
+block and runs in make judge).
 The goals are judged only by the whole run (`make signoff`), because the die
 area and power goals need the routed block; CI prints the bench's cycle
 figures but does not judge them. Other targets:
