@@ -14,13 +14,24 @@ definition towards both neighbours. The record latency that the refocus
 stage books its memory window from is defined in its section 6.2 and given
 for each lag-unit count in section 6.4.
 
-Every figure below comes from the routed block of run 23 (release 2.2), the
+Every figure below comes from the routed block of run 25 (release 2.3), the
 block after the ECO stage that the hand-off views are written from, unless
 it names another run. Port slacks are from make port-slacks on that block,
 one corner a session, with the SPEF view of the corner and the mode's SDC with its 5% OCV
 derates. Against sign-off's worst port slacks of run 16, this report gave
 spec_ready setup 1.717 ns against 1.815 ns, and apb_prdata hold at the fast
 corner 0.172 ns against 0.171 ns.
+
+Release 2.3 (run 25) is release 2.2's RTL built again with antenna diodes
+at every net that crosses an SRAM's edge (SVE Engine Specification, section
+12.4), and a larger setup margin in the ECO stage's last repair. The chip
+takes a new GDS, netlist, Liberty, SPEF and SDC from it. Its LEF differs
+from release 2.2's only in the antenna gate area of spec_data[21] (0.1807 to
+0.1092 um2). Every pin shape, the outline and the obstructions are
+unchanged, and the pin order view is the same byte for byte. Release 2.2's
+layout breaks the kit's antenna rule inside u_look0 by the strict check of
+section 9 (two gates at a metal ratio of 250.0 on Metal3 against 200), and
+release 2.3 replaces it (run 25 gives release 2.3's sign-off).
 
 Release 2.2 (run 23) is release 2.1 built again with two changes. The
 status snapshot holding registers have no reset (SVE Engine Specification,
@@ -174,10 +185,10 @@ VSS    0.435 mV  0.036%   clkleaf_corr_clk_r5_1_3_26 at (968.82, 494.87) um
 =====  ========  =======  ==================================================
 
 The chip grid may therefore drop up to 2.46% on each rail down to the
-crossings. Release 2.2 draws 29.1 mW in the testbench workload at the
-typical corner (sign-off of run 23), of which 7.0 mW is in the clock tree,
+crossings. Release 2.3 draws 29.2 mW in the testbench workload at the
+typical corner (sign-off of run 25), of which 7.0 mW is in the clock tree,
 17.9 mW in the registers, 3.8 mW in the logic and 0.45 mW in the SRAMs.
-Release 2.1 drew 29.2 mW, 7.1 mW of it in the clock tree (run 21).
+Release 2.2 drew 29.1 mW with the same split (run 23). Release 2.1 drew 29.2 mW, 7.1 mW of it in the clock tree (run 21).
 Release 2.0 drew 41.3 mW, 15.6 mW of it in the clock tree (run 20), and
 releases 1.1 and 1.2 drew 51.0 mW, 25.2 mW of it in the clock tree (run 18).
 
@@ -199,38 +210,38 @@ Engine Interface, section 6.1).
 
 The chip's clock tree must balance the block's clock pins against the
 registers outside it. The insertion delay from each clock pin to the block's
-registers in run 23 is listed below, with the SRAMs left out (make
+registers in run 25 is listed below, with the SRAMs left out (make
 clock-report).
 
 =========  ======  =========  ==========  =========  =========
 Clock      Corner  Min (ns)   Mean (ns)   Max (ns)   Skew (ns)
 =========  ======  =========  ==========  =========  =========
-clk_core   slow    1.830      2.087       2.319      0.489
-clk_core   fast    0.768      0.869       0.967      0.199
-pclk       slow    0.612      0.661       0.754      0.142
-pclk       fast    0.250      0.270       0.309      0.058
+clk_core   slow    1.850      2.091       2.316      0.466
+clk_core   fast    0.768      0.873       0.972      0.204
+pclk       slow    0.610      0.660       0.754      0.144
+pclk       fast    0.250      0.269       0.309      0.059
 =========  ======  =========  ==========  =========  =========
 
 These are late arrivals, with the late derate, on the SPEF view of each
 corner. The port budgets of section 5 are counted from the register that
 sign-off's clock arrival helper takes as nearest the mean of its clock. Its
-late and early arrivals are 2.127 and 1.924 ns at the slow corner and 0.875
-and 0.792 ns at the fast corner for clk_core, and 0.687 and 0.622 ns, 0.279
-and 0.252 ns for pclk (run 23); the stand-alone SDC views carry them as the
+late and early arrivals are 2.197 and 1.987 ns at the slow corner and 0.934
+and 0.845 ns at the fast corner for clk_core, and 0.687 and 0.622 ns, 0.279
+and 0.252 ns for pclk (run 25); the stand-alone SDC views carry them as the
 latencies of their virtual clocks. If the chip clocks a neighbour's
 registers earlier or later than that, the difference comes out of the
 budget of that interface.
 
 The five SRAM macros are clocked ahead of the registers, because their
 write inputs need long hold (SVE Engine Specification, section 11). The lead
-over the mean clk_core register arrival in run 23 is listed below. It is
+over the mean clk_core register arrival in run 25 is listed below. It is
 internal to the block and needs no action from the chip.
 
 ==================  ===============  ===============
 Macros              Slow lead (ns)   Fast lead (ns)
 ==================  ===============  ===============
-u_look0 to u_look3  0.532 to 0.853   0.217 to 0.354
-u_surf              0.669            0.281
+u_look0 to u_look3  0.611 to 0.835   0.251 to 0.335
+u_surf              0.675 to 0.676   0.283
 ==================  ===============  ===============
 
 
@@ -241,21 +252,21 @@ Each budget is the time that the chip may use outside the block, counted from
 the mean clock arrival of section 4, at both corners. The minimum delay
 outside is 0 ns in every mode, and every input is timed with an sg13g2_buf_4
 driver and every output with a 10 fF load. The budgets of the functional
-mode are listed below with the worst slack inside the block in run 23, setup
+mode are listed below with the worst slack inside the block in run 25, setup
 at the slow corner and hold at the fast corner.
 
 ===============================  ========  ===========  =========  ========
 Ports                            Clock     Budget, in   Setup      Hold
                                            and out      slack      slack
 ===============================  ========  ===========  =========  ========
-spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.045 ns   0.177 ns
-spec_ready                       clk_core  5.4 ns       2.026 ns   0.236 ns
-rec_ready                        clk_core  3.3 ns       1.154 ns   0.352 ns
-rec_valid, rec_data              clk_core  3.3 ns       2.984 ns   0.144 ns
-apb_* inputs                     pclk      10 ns        5.224 ns   0.169 ns
-apb_prdata, apb_pready,          pclk      10 ns        8.518 ns   0.210 ns
+spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.161 ns   0.219 ns
+spec_ready                       clk_core  5.4 ns       2.083 ns   0.189 ns
+rec_ready                        clk_core  3.3 ns       0.822 ns   0.396 ns
+rec_valid, rec_data              clk_core  3.3 ns       3.114 ns   0.080 ns
+apb_* inputs                     pclk      10 ns        5.261 ns   0.170 ns
+apb_prdata, apb_pready,          pclk      10 ns        8.522 ns   0.209 ns
 apb_pslverr
-scan_in, scan_out                both      2.50 ns or   3.692 ns   0.254 ns
+scan_in, scan_out                both      2.50 ns or   3.538 ns   0.205 ns
                                            6.0 ns
 ===============================  ========  ===========  =========  ========
 
@@ -267,8 +278,8 @@ chains 0 to 6 on clk_core and 6.0 ns for chain 7 on pclk. scan_en and
 scan_mode are held at 0 in functional mode and are not timed there. In scan
 shift every port has a budget of 15 ns (30% of the 50 ns period) in and out,
 with scan_en and scan_mode held at 1. The worst port slack in shift is
-30.224 ns setup at the slow corner (apb_* inputs) and 0.143 ns hold at the
-fast corner (rec_valid, rec_data) (run 23).
+30.261 ns setup at the slow corner (apb_* inputs) and 0.080 ns hold at the
+fast corner (rec_valid, rec_data) (run 25).
 
 The reset pins have no budget. The path from each reset pin to its
 synchronizer, and in scan mode to every flop that it resets, is held to
@@ -310,7 +321,7 @@ and the tester holds both high while it shifts.
 
 The block has full scan with eight chains, stitched by location. No chain
 mixes clocks, and the SRAM macros are in no chain. The chains are listed
-below (run 23).
+below (run 25).
 
 =======  ===========  ============  ========  =====
 Chain    Scan in      Scan out      Clock     Flops
@@ -342,7 +353,7 @@ the resets aside, and gives correct records. Capture is timed
 under the shift constraints, at 50 ns, so the block has no at-speed
 capture. Chain 7 holds the pclk flops only, so the chip can join it to its
 own chains of the housekeeping clock. A shift
-simulation through all eight chains passed on the final netlist in run 23.
+simulation through all eight chains passed on the final netlist in run 25.
 
 
 8 Memory test pins
@@ -375,6 +386,13 @@ The checks below were not run on the block, or ran with the limits noted.
   simulation instead.
 * Clock-domain crossings in shift mode, which only shifts the chains.
 
+Sign-off's antenna check reads each SRAM only as the pin areas of its LEF.
+The block's GDS, with the SRAMs' metal and gates, is checked by the kit's
+antenna deck made strict, in which a diode or driver protects a gate only
+from the layer that joins it upward (make antenna-strict); a metal ratio up
+to 220 against the rule's 200 may stand. The chip's own antenna check of
+nets that reach the block's pins reads the LEF's antenna figures.
+
 Timing was signed off at the slow, typical and fast corners. The SRAM fast
 model is characterized at -55 C against -40 C for the standard cells, and the
 slow and fast RC are the kit's nominal extraction scaled by 1.12 and 0.88.
@@ -384,7 +402,7 @@ slow and fast RC are the kit's nominal extraction scaled by 1.12 and 0.88.
 ========
 
 The views are written by make views into build/views from the routed block
-of run 23. None of them is committed. They are listed below.
+of run 25. None of them is committed. They are listed below.
 
 ===============  ================================================================
 View             Content
@@ -482,7 +500,9 @@ block's register and SRAM clock pins under the late derate of 1.05, and
 min_clock_tree_path the earliest under the early derate of 0.95, in both
 views of a mode and corner, counted from the clock pin without a driving
 cell. For clk_core on the rising edge they read 1.064 and 2.261 ns at the
-slow corner and 0.447 and 0.946 ns at the fast corner (run 23), against
+slow corner and 0.447 and 0.946 ns at the fast corner in release 2.2's views
+(run 23; not read again for release 2.3, whose mean insertion delays of
+section 4 differ from release 2.2's by at most 4 ps), against
 1.681 and 2.806 ns and 0.740 and 1.232 ns in release 2.0 (run 20). The
 chip must apply no further derate to them. A chip tree builder that
 balances to max_clock_tree_path then targets the derated figure, and must
@@ -506,7 +526,8 @@ The shift views are written with scan_mode held at 1 and scan_en left free,
 because scan_en switches between shift and capture during a test. They
 therefore time shift and capture together at the 50 ns period, and scan_en
 has setup and hold arcs to both clocks. The scan arcs of the shift views are
-listed below (run 23). Each setup and hold figure is the largest over the
+listed below as release 2.2's shift views gave them (run 23; not read again
+for release 2.3). Each setup and hold figure is the largest over the
 bits and both edges. Each clock-to-output figure is the latest delay of the
 late view and the earliest of the early view, at a 10 fF load.
 
@@ -557,7 +578,7 @@ be timed again at both corners, and it renews the views.
 
 A spare flop takes its clock from a leaf net of the clock tree with fewer
 than eight loads. The reach of those slots from the groups is listed below
-(make spare-reach on the block of run 23, Manhattan distance from the
+(make spare-reach on the block of run 25, Manhattan distance from the
 group's flop to the leaf buffer).
 
 =========================================  ==============  ===================

@@ -1287,4 +1287,7 @@ Release  Content
 2.2      Release 2.1 with the status snapshot holding registers taken off the
          core reset (section 9.4), so that a read across a core reset returns a
          whole snapshot. A new base-layer build (run 23).
+2.3      Release 2.2's RTL, outline, pins and interface, with antenna diodes at
+         every net that crosses an SRAM's edge (section 12.4). A new
+         base-layer build (run 25).
 =======  ======================================================================

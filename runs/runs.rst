@@ -36,6 +36,7 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 22   snapshot without reset     sign-off       +0.083    0         +0.045     0          0 decks   -
 23   release 2.2                sign-off       +0.085    0         +0.024     0          0 decks   -
 24   antenna diodes             ECO stage      -0.057    -0.057    +0.033     0          -         -
+25   release 2.3                sign-off       +0.266    0         +0.033     0          0 decks   -
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
@@ -63,6 +64,8 @@ record, section 6), and run 22 its electrical item on one net that the
 ECO stage made. Run 24 was judged by the ECO stage's own extraction (slow
 and fast wire capacitance scaled as sign-off scales it) and by make
 antenna-strict, not by sign-off, and was stopped before sign-off on its
-setup figure.
-runs/signoff.csv holds run 23's figures for sve and run 18's for sve_eco1,
+setup figure. Run 25 is run 24's build with the ECO stage redone; its
+recorded sign-off run failed one planted fault (late_sram_clock), which was
+then mended.
+runs/signoff.csv holds run 25's figures for sve and run 18's for sve_eco1,
 whose configuration has left the head.
