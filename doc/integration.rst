@@ -31,7 +31,7 @@ from release 2.2's only in the antenna gate area of spec_data[21] (0.1807 to
 unchanged, and the pin order view is the same byte for byte. Release 2.2's
 layout breaks the kit's antenna rule inside u_look0 by the strict check of
 section 9 (two gates at a metal ratio of 250.0 on Metal3 against 200), and
-release 2.3 replaces it (run 25 gives release 2.3's sign-off).
+release 2.3, signed off in run 25, replaces it.
 
 Release 2.2 (run 23) is release 2.1 built again with two changes. The
 status snapshot holding registers have no reset (SVE Engine Specification,
@@ -175,13 +175,13 @@ analysed again with the block.
 The static IR drop limit is 2.5% on each rail (SVE Engine Specification,
 section 12.4), and the drops of the block and of the chip grid above it add.
 The block's share, from the crossings to the worst cell, is listed below
-(sign-off of run 23, static, with ideal supplies at the feed points).
+(sign-off of run 25, static, with ideal supplies at the feed points).
 
 =====  ========  =======  ==================================================
 Rail   Drop      Share    Worst instance
 =====  ========  =======  ==================================================
-VDD    0.432 mV  0.036%   clkleaf_corr_clk_r5_2_2 at (652.30, 454.09) um
-VSS    0.435 mV  0.036%   clkleaf_corr_clk_r5_1_3_26 at (968.82, 494.87) um
+VDD    0.431 mV  0.036%   clkleaf_corr_clk_r5_2_2 at (652.30, 454.09) um
+VSS    0.434 mV  0.036%   clkleaf_corr_clk_r5_1_3_26 at (968.82, 494.87) um
 =====  ========  =======  ==================================================
 
 The chip grid may therefore drop up to 2.46% on each rail down to the

@@ -60,8 +60,11 @@ may stand and are listed.
   c488290 mends the fault (two delay cells in front of the pin; 70 and 75
   write pins with negative hold on this block), and every own check passed
   (run 25, sections 2 and 3).
-- `make release` on the same build at commit 1f08f29 had not finished at this commit, so release 2.3 is not yet signed
-  off; release 2.2 stays the last signed-off release.
+- `make release` on the same build at commit 1f08f29, with the mended
+  fault, printed `SIGNOFF PASS sve: 32 passed` (DRC with 0 markers, faults
+  14 of 14 caught, record 22 of 22). Release 2.3 is signed off at the
+  release bars, and `signoff/pending` is empty. The figures of the targets
+  table come from run 25 unless a row names another run.
 
 **Release 2.2** is release 2.1 with one change to the RTL: the status
 snapshot holding registers in sve_status_core have no reset. The pclk side
@@ -424,7 +427,7 @@ another run. Timing is sign-off's: extracted parasitics scaled per corner,
 | Antennas | the kit's rule, metal ratio 200 | sign-off's antenna item passes; make antenna-strict on the GDS: no gate fails, four stand at 201.0 and 202.4 (release 2.2's layout: two gates at 250.0) | 25 |
 | DRC decks | clean (density not checked by the run) | 0 markers | 25 |
 | LVS, grid, placement, equivalence, crossings | clean | pass | 25 |
-| Static IR drop | 2.5% per rail | 0.036% (0.432 mV) VDD, 0.036% (0.435 mV) VSS | 23 |
+| Static IR drop | 2.5% per rail | 0.036% (0.431 mV) VDD, 0.036% (0.434 mV) VSS | 25 |
 | Power in the workload | goal: 35.0 mW | 29.2 mW (29.1 mW in release 2.2, 41.3 mW in release 2.0) | 25 |
 | Clock power in the workload | goal: 11.0 mW | 6.96 mW (6.98 mW in release 2.2, 15.6 mW in release 2.0) | 25 |
 | Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists | 25 |
@@ -463,7 +466,7 @@ another run. Timing is sign-off's: extracted parasitics scaled per corner,
 | 2.2 first build, not released | b136636 | 22 | SIGNOFF FAIL (electrical on one net the ECO stage made, rebuilt on the LEF's antenna areas, drc on the pending row of run 21's notch with no marker found) | scan-shift started, then stopped; not recorded |
 | 2.2 | 07f78a6 | 23 | SIGNOFF PASS (record and release, 31 and 32 passed) | all passed but make net-connectivity-fault, which had no net to cut and passed with the stand-in of 4a11f46 |
 | 2.3 first build, not released | e135710 | 24 | not run: stopped after the ECO stage on its setup figure (-0.057 ns on the stage's own extraction) | make antenna-strict passed on its GDS |
-| 2.3 | 1f08f29 | 25 | record run at df84fbf: SIGNOFF FAIL (faults: late_sram_clock not caught, 13 of 14); release at 1f08f29 with the mended fault: not finished at this commit | all passed, make antenna-strict included |
+| 2.3 | 1f08f29 | 25 | record run at df84fbf: SIGNOFF FAIL (faults: late_sram_clock not caught, 13 of 14); release at 1f08f29 with the mended fault: SIGNOFF PASS (32 passed) | all passed, make antenna-strict included |
 
 Each release is rebuilt from a fresh clone of its commit, with an empty
 build folder and the locked limits present. The bench of an older release
