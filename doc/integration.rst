@@ -31,7 +31,9 @@ from release 2.2's only in the antenna gate area of spec_data[21] (0.1807 to
 unchanged, and the pin order view is the same byte for byte. Release 2.2's
 layout breaks the kit's antenna rule inside u_look0 by the strict check of
 section 9 (two gates at a metal ratio of 250.0 on Metal3 against 200), and
-release 2.3, signed off in run 25, replaces it.
+release 2.3 replaces it. Release 2.3 is not signed off: its sign-off
+verdicts come from a build assembled from two runs, not from one clean
+build.
 
 Release 2.2 (run 23) is release 2.1 built again with two changes. The
 status snapshot holding registers have no reset (SVE Engine Specification,

@@ -230,5 +230,7 @@ build:
    SIGNOFF PASS sve: 32 passed; not applicable: frozen, levels
 
 Every other item passed as in the recorded run; static IR drop is 0.431 mV
-(0.036%) on VDD and 0.434 mV (0.036%) on VSS. Release 2.3 is signed off at
-the release bars.
+(0.036%) on VDD and 0.434 mV (0.036%) on VSS. This verdict judges a build
+assembled from runs 24 and 25, and the recorded run failed, so it does not
+sign release 2.3 off by the requirements' definition: one make signoff from
+a clean checkout that passes.

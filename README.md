@@ -62,9 +62,15 @@ may stand and are listed.
   (run 25, sections 2 and 3).
 - `make release` on the same build at commit 1f08f29, with the mended
   fault, printed `SIGNOFF PASS sve: 32 passed` (DRC with 0 markers, faults
-  14 of 14 caught, record 22 of 22). Release 2.3 is signed off at the
-  release bars, and `signoff/pending` is empty. The figures of the targets
-  table come from run 25 unless a row names another run.
+  14 of 14 caught, record 22 of 22), and `signoff/pending` is empty. The
+  figures of the targets table come from run 25 unless a row names another
+  run.
+- **Release 2.3 is not signed off.** The requirements sign a design off on
+  one `make signoff` from a clean checkout, ECOs included, that gives
+  SIGNOFF PASS with the project's scripts passing, and ask that sign-off,
+  the latencies and the hand-off hold from one clean build. Run 25 is not
+  such a run: its recorded sign-off failed, and the passing release run
+  judged a build that was assembled from two runs.
 
 **Release 2.2** is release 2.1 with one change to the RTL: the status
 snapshot holding registers in sve_status_core have no reset. The pclk side
@@ -466,10 +472,10 @@ another run. Timing is sign-off's: extracted parasitics scaled per corner,
 | 2.2 first build, not released | b136636 | 22 | SIGNOFF FAIL (electrical on one net the ECO stage made, rebuilt on the LEF's antenna areas, drc on the pending row of run 21's notch with no marker found) | scan-shift started, then stopped; not recorded |
 | 2.2 | 07f78a6 | 23 | SIGNOFF PASS (record and release, 31 and 32 passed) | all passed but make net-connectivity-fault, which had no net to cut and passed with the stand-in of 4a11f46 |
 | 2.3 first build, not released | e135710 | 24 | not run: stopped after the ECO stage on its setup figure (-0.057 ns on the stage's own extraction) | make antenna-strict passed on its GDS |
-| 2.3 | 1f08f29 | 25 | record run at df84fbf: SIGNOFF FAIL (faults: late_sram_clock not caught, 13 of 14); release at 1f08f29 with the mended fault: SIGNOFF PASS (32 passed) | all passed, make antenna-strict included |
+| 2.3, not signed off | 1f08f29 | 25 | record run at df84fbf: SIGNOFF FAIL (faults: late_sram_clock not caught, 13 of 14); release at 1f08f29 with the mended fault: SIGNOFF PASS (32 passed), on a build assembled from runs 24 and 25, not one clean build | all passed, make antenna-strict included |
 
-Each release is rebuilt from a fresh clone of its commit, with an empty
-build folder and the locked limits present. The bench of an older release
+Each release but 2.3 was built and judged from a fresh clone of its
+commit, with an empty build folder and the locked limits present. The bench of an older release
 is the `tb/` committed at its commit: release 1.2's bench patch applies to
 release 1.1's `tb/`, so the head's `tb/` must not be copied into those
 checkouts.
