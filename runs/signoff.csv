@@ -5,20 +5,20 @@ sve,bench_pixel_latency_cycles,36
 sve,bench_power_end_ns,445012
 sve,bench_power_start_ns,137825
 sve,bench_record_latency_cycles,12414
-sve,cell_area_um2,883408
+sve,cell_area_um2,883676
 sve,core_area_um2,2.88954e+06
 sve,die_area_um2,2.96506e+06
 sve,excepted_endpoints,1538
 sve,exceptions,10
-sve,hold_slack_ns,0.033149
+sve,hold_slack_ns,0.069969
 sve,max_delays_ns,8.333
 sve,period_ns,8.333
-sve,power_mw,29.1512
+sve,power_mw,29.1747
 sve,record_latency_spread_cycles,0
-sve,setup_slack_ns,0.266282
+sve,setup_slack_ns,0.253542
 sve,synth_cells,57928
 sve,timed_endpoints,24880
-sve,wire_length_um,2.33351e+06
+sve,wire_length_um,2.3341e+06
 sve_eco1,bench_chip_interval_cycles,12288
 sve_eco1,bench_cycles,53726
 sve_eco1,bench_pixel_latency_cycles,36
