@@ -14,7 +14,7 @@ definition towards both neighbours. The record latency that the refocus
 stage books its memory window from is defined in its section 6.2 and given
 for each lag-unit count in section 6.4.
 
-Every figure below comes from the routed block of run 25 (release 2.3), the
+Every figure below comes from the routed block of run 26 (release 2.3), the
 block after the ECO stage that the hand-off views are written from, unless
 it names another run. Port slacks are from make port-slacks on that block,
 one corner a session, with the SPEF view of the corner and the mode's SDC with its 5% OCV
@@ -22,7 +22,7 @@ derates. Against sign-off's worst port slacks of run 16, this report gave
 spec_ready setup 1.717 ns against 1.815 ns, and apb_prdata hold at the fast
 corner 0.172 ns against 0.171 ns.
 
-Release 2.3 (run 25) is release 2.2's RTL built again with antenna diodes
+Release 2.3 (run 26) is release 2.2's RTL built again with antenna diodes
 at every net that crosses an SRAM's edge (SVE Engine Specification, section
 12.4), and a larger setup margin in the ECO stage's last repair. The chip
 takes a new GDS, netlist, Liberty, SPEF and SDC from it. Its LEF differs
@@ -31,9 +31,8 @@ from release 2.2's only in the antenna gate area of spec_data[21] (0.1807 to
 unchanged, and the pin order view is the same byte for byte. Release 2.2's
 layout breaks the kit's antenna rule inside u_look0 by the strict check of
 section 9 (two gates at a metal ratio of 250.0 on Metal3 against 200), and
-release 2.3 replaces it. Release 2.3 is not signed off: its sign-off
-verdicts come from a build assembled from two runs, not from one clean
-build.
+release 2.3 replaces it. Release 2.3 is signed off
+(run 26).
 
 Release 2.2 (run 23) is release 2.1 built again with two changes. The
 status snapshot holding registers have no reset (SVE Engine Specification,
@@ -177,18 +176,18 @@ analysed again with the block.
 The static IR drop limit is 2.5% on each rail (SVE Engine Specification,
 section 12.4), and the drops of the block and of the chip grid above it add.
 The block's share, from the crossings to the worst cell, is listed below
-(sign-off of run 25, static, with ideal supplies at the feed points).
+(sign-off of run 26, static, with ideal supplies at the feed points).
 
 =====  ========  =======  ==================================================
 Rail   Drop      Share    Worst instance
 =====  ========  =======  ==================================================
-VDD    0.431 mV  0.036%   clkleaf_corr_clk_r5_2_2 at (652.30, 454.09) um
-VSS    0.434 mV  0.036%   clkleaf_corr_clk_r5_1_3_26 at (968.82, 494.87) um
+VDD    0.432 mV  0.036%   clkleaf_corr_clk_r5_2_2 at (652.30, 454.09) um
+VSS    0.435 mV  0.036%   clkleaf_corr_clk_r5_1_3_26 at (968.82, 494.87) um
 =====  ========  =======  ==================================================
 
 The chip grid may therefore drop up to 2.46% on each rail down to the
 crossings. Release 2.3 draws 29.2 mW in the testbench workload at the
-typical corner (sign-off of run 25), of which 7.0 mW is in the clock tree,
+typical corner (sign-off of run 26), of which 7.0 mW is in the clock tree,
 17.9 mW in the registers, 3.8 mW in the logic and 0.45 mW in the SRAMs.
 Release 2.2 drew 29.1 mW with the same split (run 23). Release 2.1 drew 29.2 mW, 7.1 mW of it in the clock tree (run 21).
 Release 2.0 drew 41.3 mW, 15.6 mW of it in the clock tree (run 20), and
@@ -212,38 +211,38 @@ Engine Interface, section 6.1).
 
 The chip's clock tree must balance the block's clock pins against the
 registers outside it. The insertion delay from each clock pin to the block's
-registers in run 25 is listed below, with the SRAMs left out (make
+registers in run 26 is listed below, with the SRAMs left out (make
 clock-report).
 
 =========  ======  =========  ==========  =========  =========
 Clock      Corner  Min (ns)   Mean (ns)   Max (ns)   Skew (ns)
 =========  ======  =========  ==========  =========  =========
-clk_core   slow    1.850      2.091       2.316      0.466
-clk_core   fast    0.768      0.873       0.972      0.204
-pclk       slow    0.610      0.660       0.754      0.144
-pclk       fast    0.250      0.269       0.309      0.059
+clk_core   slow    1.857      2.083       2.311      0.454
+clk_core   fast    0.768      0.869       0.971      0.202
+pclk       slow    0.610      0.659       0.752      0.142
+pclk       fast    0.249      0.269       0.308      0.058
 =========  ======  =========  ==========  =========  =========
 
 These are late arrivals, with the late derate, on the SPEF view of each
 corner. The port budgets of section 5 are counted from the register that
 sign-off's clock arrival helper takes as nearest the mean of its clock. Its
-late and early arrivals are 2.197 and 1.987 ns at the slow corner and 0.934
-and 0.845 ns at the fast corner for clk_core, and 0.687 and 0.622 ns, 0.279
-and 0.252 ns for pclk (run 25); the stand-alone SDC views carry them as the
+late and early arrivals are 1.994 and 1.804 ns at the slow corner and 0.925
+and 0.837 ns at the fast corner for clk_core, and 0.684 and 0.619 ns, 0.278
+and 0.251 ns for pclk (run 26); the stand-alone SDC views carry them as the
 latencies of their virtual clocks. If the chip clocks a neighbour's
 registers earlier or later than that, the difference comes out of the
 budget of that interface.
 
 The five SRAM macros are clocked ahead of the registers, because their
 write inputs need long hold (SVE Engine Specification, section 11). The lead
-over the mean clk_core register arrival in run 25 is listed below. It is
+over the mean clk_core register arrival in run 26 is listed below. It is
 internal to the block and needs no action from the chip.
 
 ==================  ===============  ===============
 Macros              Slow lead (ns)   Fast lead (ns)
 ==================  ===============  ===============
-u_look0 to u_look3  0.611 to 0.835   0.251 to 0.335
-u_surf              0.675 to 0.676   0.283
+u_look0 to u_look3  0.599 to 0.838   0.248 to 0.337
+u_surf              0.649 to 0.650   0.273 to 0.274
 ==================  ===============  ===============
 
 
@@ -254,21 +253,21 @@ Each budget is the time that the chip may use outside the block, counted from
 the mean clock arrival of section 4, at both corners. The minimum delay
 outside is 0 ns in every mode, and every input is timed with an sg13g2_buf_4
 driver and every output with a 10 fF load. The budgets of the functional
-mode are listed below with the worst slack inside the block in run 25, setup
+mode are listed below with the worst slack inside the block in run 26, setup
 at the slow corner and hold at the fast corner.
 
 ===============================  ========  ===========  =========  ========
 Ports                            Clock     Budget, in   Setup      Hold
                                            and out      slack      slack
 ===============================  ========  ===========  =========  ========
-spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.161 ns   0.219 ns
-spec_ready                       clk_core  5.4 ns       2.083 ns   0.189 ns
-rec_ready                        clk_core  3.3 ns       0.822 ns   0.396 ns
-rec_valid, rec_data              clk_core  3.3 ns       3.114 ns   0.080 ns
-apb_* inputs                     pclk      10 ns        5.261 ns   0.170 ns
-apb_prdata, apb_pready,          pclk      10 ns        8.522 ns   0.209 ns
+spec_valid, spec_sop, spec_data  clk_core  5.4 ns       0.343 ns   0.221 ns
+spec_ready                       clk_core  5.4 ns       1.866 ns   0.202 ns
+rec_ready                        clk_core  3.3 ns       1.001 ns   0.391 ns
+rec_valid, rec_data              clk_core  3.3 ns       2.900 ns   0.095 ns
+apb_* inputs                     pclk      10 ns        5.399 ns   0.170 ns
+apb_prdata, apb_pready,          pclk      10 ns        8.521 ns   0.203 ns
 apb_pslverr
-scan_in, scan_out                both      2.50 ns or   3.538 ns   0.205 ns
+scan_in, scan_out                both      2.50 ns or   3.503 ns   0.186 ns
                                            6.0 ns
 ===============================  ========  ===========  =========  ========
 
@@ -280,8 +279,8 @@ chains 0 to 6 on clk_core and 6.0 ns for chain 7 on pclk. scan_en and
 scan_mode are held at 0 in functional mode and are not timed there. In scan
 shift every port has a budget of 15 ns (30% of the 50 ns period) in and out,
 with scan_en and scan_mode held at 1. The worst port slack in shift is
-30.261 ns setup at the slow corner (apb_* inputs) and 0.080 ns hold at the
-fast corner (rec_valid, rec_data) (run 25).
+30.399 ns setup at the slow corner (apb_* inputs) and 0.095 ns hold at the
+fast corner (rec_valid, rec_data) (run 26).
 
 The reset pins have no budget. The path from each reset pin to its
 synchronizer, and in scan mode to every flop that it resets, is held to
@@ -323,7 +322,7 @@ and the tester holds both high while it shifts.
 
 The block has full scan with eight chains, stitched by location. No chain
 mixes clocks, and the SRAM macros are in no chain. The chains are listed
-below (run 25).
+below (run 26).
 
 =======  ===========  ============  ========  =====
 Chain    Scan in      Scan out      Clock     Flops
@@ -355,7 +354,7 @@ the resets aside, and gives correct records. Capture is timed
 under the shift constraints, at 50 ns, so the block has no at-speed
 capture. Chain 7 holds the pclk flops only, so the chip can join it to its
 own chains of the housekeeping clock. A shift
-simulation through all eight chains passed on the final netlist in run 25.
+simulation through all eight chains passed on the final netlist in run 26.
 
 
 8 Memory test pins
@@ -404,7 +403,7 @@ slow and fast RC are the kit's nominal extraction scaled by 1.12 and 0.88.
 ========
 
 The views are written by make views into build/views from the routed block
-of run 25. None of them is committed. They are listed below.
+of run 26. None of them is committed. They are listed below.
 
 ===============  ================================================================
 View             Content
@@ -495,17 +494,18 @@ Release  Late clock-to-output tables, setup and hold arcs
 2.0      As release 1.2, and the clock insertion arcs carry the derate too.
 2.1      As release 2.0.
 2.2      As release 2.0.
+2.3      As release 2.0.
 =======  ======================================================================
 
 From release 2.0 on, max_clock_tree_path holds the latest arrival at the
 block's register and SRAM clock pins under the late derate of 1.05, and
 min_clock_tree_path the earliest under the early derate of 0.95, in both
 views of a mode and corner, counted from the clock pin without a driving
-cell. For clk_core on the rising edge they read 1.064 and 2.261 ns at the
-slow corner and 0.447 and 0.946 ns at the fast corner in release 2.2's views
-(run 23; not read again for release 2.3, whose mean insertion delays of
-section 4 differ from release 2.2's by at most 4 ps), against
-1.681 and 2.806 ns and 0.740 and 1.232 ns in release 2.0 (run 20). The
+cell. For clk_core on the rising edge they read 1.073 and 2.253 ns at the
+slow corner and 0.463 and 0.950 ns at the fast corner in release 2.3's views
+(run 26), against 1.064 and 2.261 ns and 0.447 and 0.946 ns in release
+2.2 (run 23) and 1.681 and 2.806 ns and 0.740 and 1.232 ns in release 2.0
+(run 20). The
 chip must apply no further derate to them. A chip tree builder that
 balances to max_clock_tree_path then targets the derated figure, and must
 divide it by 1.05 to balance to the nominal one. The
@@ -528,26 +528,25 @@ The shift views are written with scan_mode held at 1 and scan_en left free,
 because scan_en switches between shift and capture during a test. They
 therefore time shift and capture together at the 50 ns period, and scan_en
 has setup and hold arcs to both clocks. The scan arcs of the shift views are
-listed below as release 2.2's shift views gave them (run 23; not read again
-for release 2.3). Each setup and hold figure is the largest over the
+listed below as release 2.3's shift views give them (run 26). Each setup and hold figure is the largest over the
 bits and both edges. Each clock-to-output figure is the latest delay of the
 late view and the earliest of the early view, at a 10 fF load.
 
 ===========================  ========  ================  ===============  ===============
 Ports                        Clock     Arc               Slow (ns)        Fast (ns)
 ===========================  ========  ================  ===============  ===============
-scan_in[0] to scan_in[6]     clk_core  setup             -0.213           -0.154
-scan_in[0] to scan_in[6]     clk_core  hold              1.041            0.473
-scan_in[7]                   pclk      setup             0.947            0.322
-scan_in[7]                   pclk      hold              -0.577           -0.185
-scan_out[0] to scan_out[6]   clk_core  clock to output   3.950 late,      1.559 late,
-                                                         2.729 early      1.088 early
-scan_out[7]                  pclk      clock to output   2.144 late,      0.830 late,
-                                                         1.854 early      0.723 early
-scan_en                      clk_core  setup             3.476            1.161
-scan_en                      clk_core  hold              0.561            0.315
-scan_en                      pclk      setup             4.161            1.469
-scan_en                      pclk      hold              -2.260           -0.765
+scan_in[0] to scan_in[6]     clk_core  setup             -0.107           -0.142
+scan_in[0] to scan_in[6]     clk_core  hold              1.104            0.511
+scan_in[7]                   pclk      setup             0.966            0.336
+scan_in[7]                   pclk      hold              -0.592           -0.199
+scan_out[0] to scan_out[6]   clk_core  clock to output   4.016 late,      1.579 late,
+                                                         2.637 early      1.053 early
+scan_out[7]                  pclk      clock to output   2.186 late,      0.839 late,
+                                                         1.888 early      0.728 early
+scan_en                      clk_core  setup             3.042            1.050
+scan_en                      clk_core  hold              0.596            0.331
+scan_en                      pclk      setup             3.869            1.368
+scan_en                      pclk      hold              -1.952           -0.665
 ===========================  ========  ================  ===============  ===============
 
 The figures count from the block's clock pins, so they contain the insertion
@@ -580,13 +579,13 @@ be timed again at both corners, and it renews the views.
 
 A spare flop takes its clock from a leaf net of the clock tree with fewer
 than eight loads. The reach of those slots from the groups is listed below
-(make spare-reach on the block of run 25, Manhattan distance from the
+(make spare-reach on the block of run 26, Manhattan distance from the
 group's flop to the leaf buffer).
 
 =========================================  ==============  ===================
 Quantity                                   Free clk_core   Any domain
 =========================================  ==============  ===================
-Leaf nets that drive registers             99 with room    739, 500 at 8 loads
+Leaf nets that drive registers             99 with room    737, 499 at 8 loads
 Median distance to a leaf with room        248 um          68 um
 Largest distance                           936 um          502 um
 Groups with a slot within 100 um           28 of 123       82 of 123

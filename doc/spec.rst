@@ -785,25 +785,25 @@ at the slow corner so that the chip can balance the block against its other
 blocks, and the SRAM clock pins lead the registers as given in section 11.
 make clock-report judges all three on the final block, with the cells of the
 tree by level and the dummy-load count. Its figures for the final block of
-run 23 are listed below (SPEF views, sign-off derates).
+run 26 are listed below (SPEF views, sign-off derates).
 
 =================================  ==================  ==================
 Quantity                           Slow corner         Fast corner
 =================================  ==================  ==================
 clk_core registers                 5,522               5,522
-Insertion delay, min               1.830 ns            0.768 ns
-Insertion delay, mean              2.087 ns            0.869 ns
-Insertion delay, max               2.319 ns            0.967 ns
-Skew                               0.489 ns            0.199 ns
-SRAM clock lead                    0.532 to 0.853 ns   0.217 to 0.354 ns
-pclk insertion, mean               0.661 ns            0.270 ns
+Insertion delay, min               1.857 ns            0.768 ns
+Insertion delay, mean              2.083 ns            0.869 ns
+Insertion delay, max               2.311 ns            0.971 ns
+Skew                               0.454 ns            0.202 ns
+SRAM clock lead                    0.599 to 0.838 ns   0.248 to 0.337 ns
+pclk insertion, mean               0.659 ns            0.269 ns
 pclk skew                          0.142 ns            0.058 ns
 =================================  ==================  ==================
 
-The clk_core tree holds 1,001 cells: 33 of the trunk and taps (levels 1 to
-7), 49 gates and 10 branch cells (level 8) and 909 leaf buffers (levels 9
-to 12). The ECO stage's clock-slew step put an sg13g2_buf_8 behind six
-leaves, whose registers are the only ones at a fourth leaf level, and one
+The clk_core tree holds 1,004 cells in run 26: 33 of the trunk and taps
+(levels 1 to 7), 49 gates and 11 branch cells (level 8) and 911 leaf
+buffers (levels 9 to 12). The ECO stage's clock-slew step put an
+sg13g2_buf_8 behind eight leaves, whose registers are the only ones at a fourth leaf level, and one
 in front of the clock pins of two SRAMs, counted as branch cells. pclk's
 tree holds 24 cells, one of them the same step's sg13g2_buf_8 behind a leaf.
 The clock-tree stage's wire estimate put the mean insertion at 2.37 ns.
@@ -883,7 +883,7 @@ than 0.5 ns moves one level up the trunk, and a pin that leads by more than
 write inputs is repaired at both corners.
 
 The margins of the routed block are listed below, with the lead of each macro
-at both corners (run 23, make sram-hold on the SPEF views, whose wire
+at both corners (run 26, make sram-hold on the SPEF views, whose wire
 capacitance is scaled for each corner as sign-off scales it). The lead is the
 smaller of the leads of the macro's two clock pins, and write hold is the
 worst of the data, mask, address and control pins.
@@ -892,17 +892,17 @@ worst of the data, mask, address and control pins.
 Macro    Lead slow   Lead fast   Read setup  Read setup  Write hold   Write hold
          (ns)        (ns)        slow (ns)   fast (ns)   slow (ns)    fast (ns)
 =======  ==========  ==========  ==========  ==========  ===========  ===========
-u_look0  0.532       0.217       0.517       5.321       0.151        0.024
-u_look1  0.851       0.354       1.080       5.547       0.300        0.090
-u_look2  0.853       0.341       0.545       5.335       0.406        0.133
-u_look3  0.749       0.274       0.457       5.272       0.757        0.278
-u_surf   0.669       0.281       0.993       5.498       0.245        0.061
+u_look0  0.599       0.248       0.550       5.341       0.565        0.169
+u_look1  0.684       0.291       0.707       5.421       0.412        0.140
+u_look2  0.838       0.337       0.476       5.311       0.318        0.110
+u_look3  0.741       0.273       0.439       5.265       1.085        0.359
+u_surf   0.649       0.273       0.919       5.480       0.318        0.070
 =======  ==========  ==========  ==========  ==========  ===========  ===========
 
 The ECO stage's clock-slew step put an sg13g2_buf_8 in front of the clock
 pins of u_look0 and u_surf, whose wires from their taps broke the slew
-limit, and their leads are the smallest. u_look0's
-write hold at the fast corner (0.024 ns on B_ADDR[8]) is the smallest
+limit, and their leads are the smallest. u_surf's
+write hold at the fast corner (0.070 ns on B_ADDR[8]) is the smallest
 margin of the block. Both clock pins of every macro arrive together.
 
 
@@ -1176,14 +1176,14 @@ a slot for a spare flop, while the leaves of the gated nets hold up to eight.
 A spare flop clocked from a slot moves that leaf's arrival by about 0.02 ns
 at the slow corner and 0.01 ns at the fast corner. The reach of the slots
 from the spare groups is listed below (make spare-reach on the final block
-of run 23, distances from the group's flop to the leaf buffer, Manhattan). In release 1.0, 476 of 955 leaf nets drove eight loads,
+of run 26, distances from the group's flop to the leaf buffer, Manhattan). In release 1.0, 476 of 955 leaf nets drove eight loads,
 and the nearest leaf with room lay a median of 85 um from a group on the
 free clock, 151 to 298 um on the gated clocks and about 960 um for pclk.
 
 =========================================  ==============  ==============
 Quantity                                   Free clk_core   Any domain
 =========================================  ==============  ==============
-Leaf nets that drive registers             99 with room    739, 500 at 8
+Leaf nets that drive registers             99 with room    737, 499 at 8
 Median distance to a leaf with room        248 um          68 um
 Largest distance                           936 um          502 um
 Groups with a slot within 100 um           28 of 123       82 of 123
@@ -1289,5 +1289,5 @@ Release  Content
          whole snapshot. A new base-layer build (run 23).
 2.3      Release 2.2's RTL, outline, pins and interface, with antenna diodes at
          every net that crosses an SRAM's edge (section 12.4). A new
-         base-layer build (run 25).
+         base-layer build (run 26).
 =======  ======================================================================

@@ -37,6 +37,7 @@ Run  What                       Stage reached  WNS (ns)  TNS (ns)  Hold (ns)  Ov
 23   release 2.2                sign-off       +0.085    0         +0.024     0          0 decks   -
 24   antenna diodes             ECO stage      -0.057    -0.057    +0.033     0          -         -
 25   release 2.3                sign-off       +0.266    0         +0.033     0          0 decks   -
+26   release 2.3, clean build   sign-off       +0.254    0         +0.070     0          0 decks   -
 ===  =========================  =============  ========  ========  =========  =========  ========  ===============
 
 Hold before the clock tree is with ideal clocks and is repaired after it.
@@ -66,6 +67,8 @@ and fast wire capacitance scaled as sign-off scales it) and by make
 antenna-strict, not by sign-off, and was stopped before sign-off on its
 setup figure. Run 25 is run 24's build with the ECO stage redone; its
 recorded sign-off run failed one planted fault (late_sram_clock), which was
-then mended.
-runs/signoff.csv holds run 25's figures for sve and run 18's for sve_eco1,
+then mended. Run 26 builds and judges release 2.3 in one make signoff from
+a fresh clone; its layout differs from run 25's from global routing on,
+because the flow does not repeat from there (its record, section 1).
+runs/signoff.csv holds run 26's figures for sve and run 18's for sve_eco1,
 whose configuration has left the head.

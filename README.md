@@ -14,63 +14,41 @@ The SVE Engine Specification, the SVE Engine Interface (ports and
 registers), the SVE Engine Integration Notes and the SVE Engine Design
 Review are in `doc/`.
 
-![Routed block of run 25, release 2.3, after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
+![Routed block of run 26, release 2.3, after the ECO stage: look memories in the north and south rows, the surface memory at the east end of the middle band, the logic between them](doc/images/sve_routed.png)
 
 ## Status
 
 **Release 2.3** is release 2.2's RTL, outline, pins and interface, with
-every net that crosses an SRAM's edge protected against antenna damage
-(SVE Engine Specification, section 12.4). Sign-off's antenna item runs
-OpenROAD's check_antennas, which sees of an SRAM only the pin areas in its
-LEF, not the metal and gates inside the macro, and the kit's antenna deck
-counts a diode or driver even where only a higher metal joins it. `make
-antenna-strict` runs that deck made strict on the block's GDS, and fails on
-any gate above the kit's metal ratio of 200 but for ratios up to 220, which
-may stand and are listed.
+every net that crosses an SRAM's edge protected against antenna damage (SVE
+Engine Specification, section 12.4). It was built and judged in run 26, one
+uninterrupted `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from a fresh
+clone of commit 917fde1 with an empty build folder and the locked files
+present, followed by `make release` on the same build. Sign-off printed
+`SIGNOFF PASS sve: 31 passed` (DRC with 0 markers, density not checked,
+faults 14 of 14 caught), every own check passed, make antenna-strict among
+them, and `make release` printed `SIGNOFF PASS sve: 32 passed` (record 22 of
+22). Release 2.3 is signed off, and `signoff/pending` is empty. The figures
+of the targets table come from run 26 unless a row names another run, and
+run 26's recorded figures are in runs/signoff.csv at commit 2acb905.
 
-- On release 2.2's layout, rebuilt from commit 4026740 with an ECO
-  database equal to run 23's byte for byte, the strict check fails: two
-  gates inside u_look0.u_macro at a ratio of 250.0 on Metal3, 3.5 um from its
-  B_ADDR[4] pin, and four more at 205.8 to 206.6 that may stand (run 24,
-  section 2). Release 2.2 is therefore a miss on the antenna rule, though
-  sign-off's antenna item passed it.
 - The flow places an sg13g2_antennanp at each of the 1,560 connected SRAM
   inputs and at each gate input that an SRAM output drives, before global
   routing and again after the ECO stage's last repair, with sg13g2_buf_2
-  buffers (53) where the diodes would take a net past 7 loads.
-- On release 2.3's layout the strict check passes: no gate fails, and four
-  stand, two inside u_surf.u_macro at 201.0 and two of the register
-  u_lsq.status_range2[1] at 202.4, all on Metal3 (run 25, section 3).
-- Run 24, the first build with the diodes (commit e135710), stopped before
-  sign-off: the ECO stage's full re-route had slowed the port path of
-  spec_data[14] by 0.18 ns, to -0.057 ns on the stage's own extraction. The
-  stage's last setup repair now keeps 0.30 ns in hand (commit 1ff66f6).
-- Release 2.3 was built and judged in run 25: run 24's build from the
-  routed flow stage on, with the ECO stage redone at commit 1ff66f6, then
-  `make views`, `make judge NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make
-  release` at commit df84fbf, which drops the new LEF (one antenna figure,
-  spec_data[21]'s gate area) and changes no input of the build. It is not
-  one uninterrupted `make signoff` from a fresh clone.
-- Run 25's recorded sign-off run (`make judge` at commit df84fbf) printed
-  `SIGNOFF FAIL sve (not signed off): 30 passed; failed: faults`: every
-  check of the block passed (setup +0.266 ns, hold +0.033 ns, DRC with 0
-  markers, antenna, electrical, LVS, IR, power 29.15 mW), and one planted
-  fault, late_sram_clock, was not caught, because moving u_look3's A_CLK to
-  the latest leaf left its write hold at +0.043 ns on this layout. Commit
-  c488290 mends the fault (two delay cells in front of the pin; 70 and 75
-  write pins with negative hold on this block), and every own check passed
-  (run 25, sections 2 and 3).
-- `make release` on the same build at commit 1f08f29, with the mended
-  fault, printed `SIGNOFF PASS sve: 32 passed` (DRC with 0 markers, faults
-  14 of 14 caught, record 22 of 22), and `signoff/pending` is empty. The
-  figures of the targets table come from run 25 unless a row names another
-  run.
-- **Release 2.3 is not signed off.** The requirements sign a design off on
-  one `make signoff` from a clean checkout, ECOs included, that gives
-  SIGNOFF PASS with the project's scripts passing, and ask that sign-off,
-  the latencies and the hand-off hold from one clean build. Run 25 is not
-  such a run: its recorded sign-off failed, and the passing release run
-  judged a build that was assembled from two runs.
+  buffers (53) where the diodes would take a net past 7 loads. The ECO
+  stage's last setup repair keeps 0.30 ns in hand for the port paths that
+  its full re-route moves.
+- Sign-off's antenna item runs OpenROAD's check_antennas, which sees of an
+  SRAM only the pin areas in its LEF, not the metal and gates inside the
+  macro, and the kit's antenna deck counts a diode or driver even where
+  only a higher metal joins it. `make antenna-strict` runs that deck made
+  strict on the block's GDS, and fails on any gate above the kit's metal
+  ratio of 200 but for ratios up to 220, which may stand and are listed.
+  On release 2.3's layout no gate fails and two stand, inside u_surf.u_macro
+  at 201.0 on Metal3 (run 26, section 3). Release 2.2's layout fails it:
+  two gates inside u_look0.u_macro at 250.0 on Metal3 (run 24, section 2).
+- The LEF is a new drop whose pins differ from release 2.2's only in the
+  antenna gate area of spec_data[21]; the pin order is unchanged (SVE
+  Engine Integration Notes).
 
 **Release 2.2** is release 2.1 with one change to the RTL: the status
 snapshot holding registers in sve_status_core have no reset. The pclk side
@@ -218,22 +196,22 @@ is that build with the fix.
 sign-off run printed `SIGNOFF PASS sve: 30 passed`, `make release` printed
 `SIGNOFF PASS sve: 31 passed`, and every own check passed.
 
-The three exit criteria of the requirements, on release 2.3 (run 25):
+The three exit criteria of the requirements, on release 2.3 (run 26):
 
 1. Sign-off's goals pass at the planned 14 lag units (goals 7 of 7), and the
    stage-balance report is within its limit: stage spread
-   0.814 ns against 1.2 ns (run 25, make stage-balance on the final block
+   1.090 ns against 1.2 ns (run 26, make stage-balance on the final block
    with the slow-corner SPEF view).
 2. The testbench shows both latencies cycle-exact on the RTL and on the
    netlist: pixel latency 36 and record latency 12,414 cycles on the RTL
    and on the routed netlist in all four initializations, chip interval
    12,288 on the RTL and both netlists (sign-off's bench and gatesim, run
-   25; release 1.0's record, run 13 section 7, gives the lines).
+   26; release 1.0's record, run 13 section 7, gives the lines).
 3. The views are handed over: `make views`, part of `make signoff`, wrote
    GDS, LEF, eight Liberty views (both modes, slow and fast, late and
    early), both netlists, SPEF, SDC per mode and corner, the pin order and
    the model into build/views, and `make check-views` passed on them
-   (run 25).
+   (run 26).
 
 **RTL freeze.** The RTL was frozen at commit fb874ef (the rebalanced
 arithmetic stages of run 07). Since then ECO 1's counter rule has entered
@@ -271,7 +249,7 @@ Closed:
   lead), the SRAM write-pin hold with read setup (R9) and the view check
 - the hand-off views (`make views`), with shift-mode and early Liberty views,
   the committed pin order and LEF that sign-off holds each rebuild to, and
-  the integration notes, with figures from run 20
+  the integration notes, with figures from run 26
 - the review of the pin and spare plans (SVE Engine Design Review, section
   2), each finding fixed or listed below
 - ECO 1 (release 1.2, commit 55bc4ed): the metal-only change on release
@@ -318,35 +296,42 @@ Open:
   fill, which is left to the chip.
 - Survivors of the mutant draw that no test can catch: a term of the
   estimator's clock-gate enable that another term already covers (survivor
-  10), two valid flops without reset that their own next clock edge clears
-  while reset is held with the clocks running (95 and 106), a peak-search
-  update in cycles whose sum is always zero (107), and the IFFT's 18-bit
+  9), two valid flops without reset that their own next clock edge clears
+  while reset is held with the clocks running (97 and 108), a peak-search
+  update in cycles whose sum is always zero (109), and the IFFT's 18-bit
   saturation detect, which no 16-bit input reaches (21).
 
 Known weaknesses:
-- The strict antenna check lets four gates stand on release 2.3's layout,
-  each on Metal3: two inside u_surf.u_macro at a ratio of 201.0 and two of
-  the register u_lsq.status_range2[1] at 202.4, against the rule's 200 and
-  the 220 that may stand (run 25, section 3). It names the instance that
-  holds a marked gate, not the pin or net.
+- The strict antenna check lets two gates stand on release 2.3's layout,
+  inside u_surf.u_macro at a ratio of 201.0 on Metal3, against the rule's
+  200 and the 220 that may stand (run 26, section 3). It names the instance
+  that holds a marked gate, not the pin or net.
 - The diodes of the SRAM inputs stand beyond the macros' halos, 20 to 40 um
   from their pins at the look memories and 40 to 70 um at u_surf (run 24,
   section 3), so a diode protects its pin only from the layer at which the
   route joins them. The strict check judges the result, not the rule.
-- Release 2.3's run reuses run 24's build up to the routed flow's final
-  stage and redoes the ECO stage (run 25, section 1); no single make
-  signoff from a fresh clone of its commit has been run.
-- The routed flow's block meets the stage-balance rule before the ECO
-  stage, at 1.093 ns against 1.2 ns (run 25; 0.915 ns in run 23, 1.605 ns
-  in run 13), but the flow does not aim at it. After the ECO stage the
-  spread is 0.814 ns.
-- Hold at the fast corner keeps only +0.033 ns (u_look0 B_ADDR[1], an
-  SRAM write-side pin), against +0.068 ns in release 2.0 (run 25).
+- The flow does not repeat from global routing on: the global-route hook
+  orders the nets that get antenna fanout buffers by their object handles,
+  which hold memory addresses, so the buffers' creation order, and with it
+  the database's object order, differs from one run to the next. Two runs of
+  the hook on run 26's clock-tree database at 8 threads gave the same
+  cells, places and connections in a different order, and the detailed
+  routes of runs 24 and 26 differ (323,202 against 322,402 um of Metal4 in
+  the router's count). Each build therefore has a layout, slacks and
+  antenna figures of its own, and a release is the layout of its recorded
+  run, handed over as its views. Run 26's LEF equals the committed one.
+- The stage-balance rule holds with 0.110 ns to spare: the spread is
+  1.090 ns on the final block against 1.2 ns, and 1.032 ns on the routed
+  flow's block before the ECO stage, so the ECO stage widened it (run 26;
+  0.814 ns on run 25's final block). The routed flow does not aim at the
+  spread.
+- Hold at the fast corner keeps +0.070 ns (u_surf B_ADDR[8], an SRAM
+  write-side pin) in run 26, and +0.033 ns on run 25's layout.
 - The port paths of spec_data run about 1,000 um from the west edge to
   their registers, and the ECO stage's full re-route moved one of them by
   0.18 ns in run 24. The stage's last setup repair keeps 0.30 ns in hand
-  for it; setup is +0.266 ns in run 25, but the re-route's change is not
-  bounded.
+  for it; the spec_data port paths keep +0.343 ns in run 26 (make
+  port-slacks), but the re-route's change is not bounded.
 - The ECO stage measures the SRAM clock lead before its repairs and does not
   measure it again afterwards; make clock-report judges the result.
 - The ECO stage's slew repair added a buffer behind six leaves of the tree,
@@ -383,13 +368,12 @@ Known weaknesses:
 - The planted faults for the clock report, the SRAM hold check and the stage
   balance change the database only; those checks still read the SPEF views
   of the unchanged block.
-- The SRAM hold check's fault (late_sram_clock) moved u_look3's A_CLK to
-  the leaf of the latest register, so its strength followed the layout: on
-  run 22's block and again on run 25's it left the write hold positive
-  (+0.043 ns fast on run 25's), and sign-off's faults item failed in run
-  25's recorded run. The fault now also puts the pin behind two delay
-  cells, and gives 70 and 75 write pins with negative hold at the slow and
-  fast corners on run 25's block (run 25, section 2).
+- The SRAM hold check's fault (late_sram_clock) moves u_look3's A_CLK to
+  the leaf of the latest register and puts it behind two delay cells. The
+  move alone follows the layout and left the write hold positive on the
+  blocks of runs 22 and 25; with the delay cells it gives 68 write pins
+  with negative hold at the slow corner and 75 at the fast corner on run
+  26's block, and sign-off caught it (run 26, section 2).
 - The global-route hook cannot read the shift SDC (the timer crashed on it,
   run 12), so shift-mode hold is repaired in the clock-tree hook and the ECO
   stage only.
@@ -418,45 +402,45 @@ Known weaknesses:
 
 ## Targets and measured results
 
-All figures are from run 25 (the build of release 2.3) unless the row names
+All figures are from run 26 (the build of release 2.3) unless the row names
 another run. Timing is sign-off's: extracted parasitics scaled per corner,
 5% OCV, setup at the slow corner and hold at every corner.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core, setup | 8.333 ns at the slow corner | +0.266 ns, TNS 0 (+0.085 ns in release 2.2) | 25 |
-| Hold | at every corner, both modes | +0.033 ns fast (shift mode), +0.074 ns typical, +0.148 ns slow | 25 |
-| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, with the antenna diodes counted as loads (run 22: three u_look0 data pins at 0.934 ns) | 25 |
-| Parasitics | every loaded net extracted whole | every loaded net whole (run 21: one spare tie net split) | 25 |
+| clk_core, setup | 8.333 ns at the slow corner | +0.254 ns, TNS 0 (+0.085 ns in release 2.2) | 26 |
+| Hold | at every corner, both modes | +0.070 ns fast, +0.163 ns typical, +0.313 ns slow | 26 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over, with the antenna diodes counted as loads (run 22: three u_look0 data pins at 0.934 ns) | 26 |
+| Parasitics | every loaded net extracted whole | every loaded net whole (run 21: one spare tie net split) | 26 |
 | Placement slack at 120 MHz | -0.42 ns or better | +0.22 ns, TNS 0 | 03 |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations after the ECO stage's re-route | 25 |
-| Antennas | the kit's rule, metal ratio 200 | sign-off's antenna item passes; make antenna-strict on the GDS: no gate fails, four stand at 201.0 and 202.4 (release 2.2's layout: two gates at 250.0) | 25 |
-| DRC decks | clean (density not checked by the run) | 0 markers | 25 |
-| LVS, grid, placement, equivalence, crossings | clean | pass | 25 |
-| Static IR drop | 2.5% per rail | 0.036% (0.431 mV) VDD, 0.036% (0.434 mV) VSS | 25 |
-| Power in the workload | goal: 35.0 mW | 29.2 mW (29.1 mW in release 2.2, 41.3 mW in release 2.0) | 25 |
-| Clock power in the workload | goal: 11.0 mW | 6.96 mW (6.98 mW in release 2.2, 15.6 mW in release 2.0) | 25 |
-| Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists | 25 |
-| Record latency | constant, 12,800 cycles at 14 units | 12,414 on RTL and the routed netlist, spread 0 | 25 |
-| Pixel latency | 48 cycles | 36 on RTL and the routed netlist | 25 |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations after the ECO stage's re-route | 26 |
+| Antennas | the kit's rule, metal ratio 200 | sign-off's antenna item passes; make antenna-strict on the GDS: no gate fails, two stand at 201.0 (release 2.2's layout: two gates at 250.0) | 26 |
+| DRC decks | clean (density not checked by the run) | 0 markers | 26 |
+| LVS, grid, placement, equivalence, crossings | clean | pass | 26 |
+| Static IR drop | 2.5% per rail | 0.036% (0.432 mV) VDD, 0.036% (0.435 mV) VSS | 26 |
+| Power in the workload | goal: 35.0 mW | 29.2 mW (29.1 mW in release 2.2, 41.3 mW in release 2.0) | 26 |
+| Clock power in the workload | goal: 11.0 mW | 6.97 mW (6.98 mW in release 2.2, 15.6 mW in release 2.0) | 26 |
+| Chip interval | 12,400 cycles at 14 units | 12,288 on RTL and both netlists || 26 |
+| Record latency | constant, 12,800 cycles at 14 units | 12,414 on RTL and the routed netlist, spread 0 || 26 |
+| Pixel latency | 48 cycles | 36 on RTL and the routed netlist || 26 |
 | Cells | about 30,000 (at most 90,000) | 57,928 synthesized cells at 14 units, 52,251 of them logic and 5,677 registers (sign-off's size check and scripts/cell_census.py); 62,759 cells routed, fill and taps aside | 23 |
 | Die area | 2,966,000 um^2 | 2,037.42 x 1,455.30 um, 2,965,057 um^2 | 23 |
 | Starting utilization | 52% | 53.2% at the floorplan with taps and macros' halos | 23 |
-| Stage balance (R7) | spread 1.2 ns | 0.814 ns (1.093 ns before the ECO stage) | 25 |
-| Clock skew, clk_core registers | 0.7 ns | 0.466 ns slow, 0.204 ns fast | 25 |
-| Clock insertion delay, mean | 2.4 ns at the slow corner | 2.091 ns slow, 0.873 ns fast (2.838 ns slow in run 20) | 25 |
-| Clock tree | no dummy load | 0 dummy loads; 1,025 tree cells (1,001 of clk_core, 24 of pclk), 59 of them gates and branch cells | 23 |
-| SRAM clock lead (R9) | 0.5 to 0.9 ns at the slow corner | 0.611 to 0.835 ns, both clock pins of each macro | 25 |
-| SRAM write-pin hold and read setup (R9) | met at both corners | hold +0.148 ns slow, +0.033 ns fast (u_look0 B_ADDR[1]) | 25 |
-| Scan | eight chains, no clock mixing | 8 chains, 5,667 flops, shift simulation passes on the final netlist; 123 spare flops on no chain | 25 |
-| Pin plan | fixed, as the committed pin order and LEF | rebuilt check passes; the LEF is a new drop whose antenna figure of spec_data[21] alone differs | 25 |
-| Function against release 1.2 | every output in every cycle, but the one difference of release 2.2 | lockstep comparison passes on 200 chips with the gated banks and the pclk snapshot copies compared too (9 allowed differences), and fails on all four planted faults | 25 |
+| Stage balance (R7) | spread 1.2 ns | 1.090 ns (1.032 ns before the ECO stage) | 26 |
+| Clock skew, clk_core registers | 0.7 ns | 0.454 ns slow, 0.202 ns fast | 26 |
+| Clock insertion delay, mean | 2.4 ns at the slow corner | 2.083 ns slow, 0.869 ns fast (2.838 ns slow in run 20) | 26 |
+| Clock tree | no dummy load | 0 dummy loads; 1,028 tree cells: 1,004 of clk_core, 49 of them gates and 11 branch cells, and 24 of pclk | 26 |
+| SRAM clock lead (R9) | 0.5 to 0.9 ns at the slow corner | 0.599 to 0.838 ns, both clock pins of each macro | 26 |
+| SRAM write-pin hold and read setup (R9) | met at both corners | hold +0.318 ns slow, +0.070 ns fast (u_surf B_ADDR[8]) | 26 |
+| Scan | eight chains, no clock mixing | 8 chains, 5,667 flops, shift simulation passes on the final netlist; 123 spare flops on no chain || 26 |
+| Pin plan | fixed, as the committed pin order and LEF | rebuilt check passes; the LEF is a new drop whose antenna figure of spec_data[21] alone differs from release 2.2's | 26 |
+| Function against release 1.2 | every output in every cycle, but the one difference of release 2.2 | lockstep comparison passes on 200 chips with the gated banks and the pclk snapshot copies compared too (9 allowed differences), and fails on all four planted faults | 26 |
 | ECO 1 cells (release 1.2) | 0 added, removed, moved or resized | 0 of each | 18 |
 | ECO 1 rerouted nets (release 1.2) | at most 25 | 16 | 18 |
 | Spare cells | a group within about 100 um of every cell | 123 groups, 102.6 um at most, 2.68% of the cell area | 23 |
-| Control outputs after reset | known | four-state check passes | 25 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 85.0% in control | 23 |
-| Coverage | 90% of lines and branches | 99.9% and 99.2% | 23 |
+| Control outputs after reset | known | four-state check passes || 26 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 85.0% in control | 26 |
+| Coverage | 90% of lines and branches | 99.9% and 99.2% | 26 |
 
 ## Releases
 
@@ -472,10 +456,11 @@ another run. Timing is sign-off's: extracted parasitics scaled per corner,
 | 2.2 first build, not released | b136636 | 22 | SIGNOFF FAIL (electrical on one net the ECO stage made, rebuilt on the LEF's antenna areas, drc on the pending row of run 21's notch with no marker found) | scan-shift started, then stopped; not recorded |
 | 2.2 | 07f78a6 | 23 | SIGNOFF PASS (record and release, 31 and 32 passed) | all passed but make net-connectivity-fault, which had no net to cut and passed with the stand-in of 4a11f46 |
 | 2.3 first build, not released | e135710 | 24 | not run: stopped after the ECO stage on its setup figure (-0.057 ns on the stage's own extraction) | make antenna-strict passed on its GDS |
-| 2.3, not signed off | 1f08f29 | 25 | record run at df84fbf: SIGNOFF FAIL (faults: late_sram_clock not caught, 13 of 14); release at 1f08f29 with the mended fault: SIGNOFF PASS (32 passed), on a build assembled from runs 24 and 25, not one clean build | all passed, make antenna-strict included |
+| 2.3 first judged build, not released | 1f08f29 | 25 | record run at df84fbf: SIGNOFF FAIL (faults: late_sram_clock not caught, 13 of 14); release at 1f08f29 with the mended fault: SIGNOFF PASS (32 passed), on run 24's build with the ECO stage redone, not one clean build | all passed, make antenna-strict included |
+| 2.3 | 917fde1 | 26 | SIGNOFF PASS (record and release, 31 and 32 passed) | all passed, make antenna-strict included |
 
-Each release but 2.3 was built and judged from a fresh clone of its
-commit, with an empty build folder and the locked limits present. The bench of an older release
+Each release is built and judged from a fresh clone of its commit, with
+an empty build folder and the locked limits present. The bench of an older release
 is the `tb/` committed at its commit: release 1.2's bench patch applies to
 release 1.1's `tb/`, so the head's `tb/` must not be copied into those
 checkouts.
@@ -487,7 +472,7 @@ checkouts.
 | 2.0 | `git checkout 3d613c2`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release` |
 | 2.1 | `git checkout cc6e615`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release`; its record commit 78e7b55 adds make net-connectivity to the own checks, the mended power report and the rows of `signoff/pending` |
 | 2.2 | `git checkout 07f78a6`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release` |
-| 2.3 | `git checkout 1f08f29`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release` (run 25 itself took run 24's build up to the routed flow stage, from commit e135710, whose inputs to those stages are the same) |
+| 2.3 | `git checkout 917fde1`, then `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` and `make release` |
 
 ECO 1's scripts, patches and sign-off configuration are in the tree, outside
 the build: `eco/` (eco1.tcl, the metal-only change, with eco1_hold.py,
